@@ -1,0 +1,73 @@
+# core clock at the scan shift rate
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# register ring clock at the scan shift rate
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# scan enable is held high, so every flop takes its scan input and every clock gate stays open
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# the register file macros have only a typical view, so they take twice the derate of the cells
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# every port at 40% of the shift period
+set port_delay [expr {0.4 * 10000}]
+
+# ports on the core clock
+set core_inputs [get_ports -filter "direction == input" {req_* rsp_* mrq_* rdd_* wrd_* scan_en}]
+set core_outputs [get_ports -filter "direction == output" {req_* rsp_* mrq_* rdd_* wrd_*}]
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_inputs {*}[get_ports "scan_in\[$chain\]"]
+    lappend core_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max $port_delay $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max $port_delay $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# ports on the ring clock, with chain 15, which holds the ring flops
+set ring_inputs [get_ports {ring_in_* scan_in[15]}]
+set ring_outputs [get_ports {ring_out_* scan_out[15]}]
+set_input_delay {*}$ring_outside -max $port_delay $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max $port_delay $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# clock domain crossings
+# every crossing enters a two-flop synchronizer or is data held still by a handshake whose request is synchronized,
+# so one core period bounds the skew between the data and its request
+set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks ring_clk]
+# the clocks are asynchronous, so a hold check between them means nothing
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# the same bound as from clk, for the ring's request, address and data
+set_max_delay -ignore_clock_latency 941 -from [get_clocks ring_clk] -to [get_clocks clk]
+# asynchronous clocks, no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# asynchronous reset pins
+# each reset pin feeds only the first flop of its two-flop synchronizer, so one core period bounds its wire
+set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n ring_rst_n}]
+# the pins change at any time, so they have no hold check
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
