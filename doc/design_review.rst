@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed twice, each time from the requirements and the plan alone, by working concrete
+cases through it. The first review covered ordinary operation, limits and mode changes, and the
+budgets (DR-01 to DR-16). The second covered the pipeline's release, stall and reset rules (DR-17 to
+DR-20). Each row gives the failing case, its severity, the fix now in the plan or the reason for
+none, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``,
+and the protocol models are described in the protocol document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Atomics to a different sector every cycle each wrote two windows into the register file while
+       one drained, so issue stalled within eight cycles at half the required rate.
+     - serious
+     - Only changed windows enter the register file. P7 writes the new sector to the data SRAM when
+       no fill holds the port, and read port 2 drains only windows that lost the port.
+     - ``+test=workload`` (atomics_per_cycle, encode_sectors_per_cycle), ``+test=bypass`` (fills
+       and writes together)
+   * - DR-02
+     - An atomic to window 1 one cycle after an atomic to window 0 of the same sector read the old
+       window 0 as its sibling and wrote it back over the first result.
+     - serious
+     - The bypass works on whole sectors. The operand and sibling windows are each matched against
+       the pipeline, the register file and the held row.
+     - ``+test=bypass``
+   * - DR-03
+     - A match made at P2, or kept while a request waited at P3, missed a register file write of a
+       later cycle.
+     - serious
+     - The match is made again in every cycle at P3 and sees that cycle's register file writes.
+     - ``+test=bypass``, pipeline protocol model
+   * - DR-04
+     - A line was evicted while its changed window still waited in the register file, and the drain
+       then wrote it over the new line's row.
+     - serious
+     - An entry with a window in the register file, a request in P1 to P8 or a parked request is
+       never a victim.
+     - ``+test=evict``, pipeline protocol model
+   * - DR-05
+     - Two requests parking on one filling line in consecutive cycles needed two metadata writes in
+       one cycle.
+     - serious
+     - The next-slot links are flops, so parking writes one metadata row.
+     - ``+test=ordering``
+   * - DR-06
+     - With write credits withheld, sectors piled up after P6 with nowhere to wait and were lost after
+       their responses had gone.
+     - serious
+     - A write or atomic takes its write credit when it leaves P3 and waits there without one, so no
+       stage after P3 stalls.
+     - ``+test=stalls``, pipeline protocol model
+   * - DR-07
+     - A registered ``rsp_ready`` let the output register show a taken response again, or lose one.
+     - serious
+     - ``rsp_ready`` drives the output register's load enable directly, the one logic exception at a
+       port.
+     - ``+test=stalls``, sign-off timing of the west ports
+   * - DR-08
+     - A partial write or atomic to a poisoned sector re-encoded bad data with valid checks.
+     - serious
+     - A poison bit for each sector of every open line. Atomics and partial writes to it return
+       POISON and change nothing, and a full-sector write clears it.
+     - ``+test=poison``
+   * - DR-09
+     - After a core reset alone, fills for fetches sent before it arrived under reused entry numbers,
+       and the credit counters disagreed with the scheduler.
+     - serious
+     - ``mrq_up`` is low in reset. The scheduler then sends nothing, drops its fetches and grants its
+       credits again after ``mrq_up`` rises, and the block's counters restart at zero.
+     - ``+test=core_reset``, message protocol model
+   * - DR-10
+     - A response slot reserved at intake for each of 64 request slots needed 17,280 flops.
+     - serious
+     - A response slot is taken when a request passes from P1 to P2, and parked requests hold none.
+       The queue has 8 slots.
+     - ``+test=stalls``
+   * - DR-11
+     - A ring reset cleared a ring-side copy of the configuration while the core kept the old one.
+     - minor
+     - The configuration lives only on ``clk`` and is read back across the handshake.
+     - ``+test=ring``
+   * - DR-12
+     - The plan said that three symbol errors could be miscorrected, which distance 5 rules out.
+     - minor
+     - Four or more symbols can be miscorrected, and the interface says so.
+     - ``+test=ecc``
+   * - DR-13
+     - A case at ``LANES`` = 2 was reported without detail.
+     - not shown
+     - The plan states that a window then takes consecutive passes. Only ``LANES`` = 4 is built, so
+       no other value is run.
+     - none; only the built value is run
+   * - DR-14
+     - Five 64x64 macros in a row did not fit their column, and pins facing south turned the M4 rails
+       parallel to the M5 straps.
+     - serious
+     - Macros are placed R0 or MY only, in facing pairs around pin channels, flush with the north
+       edge.
+     - ``scripts/check_floorplan.tcl``, the placed layout picture in ``runs/``
+   * - DR-15
+     - The IR budget gave this level the whole 2% while feeding it at chip grid points whose own drop
+       adds.
+     - serious
+     - No change of limit. The block carries the chip's M8 and M9 grid over its area and is fed at
+       the bump sites above it, so the drop from bump to cell is measured whole here.
+     - sign-off ``ir`` with the bump sources in ``signoff/power.toml``
+   * - DR-16
+     - Output delays counted from the clock pin left nothing for the east outputs.
+     - minor
+     - Port delays count from the mean clock arrival at the registers.
+     - sign-off ``sdc`` and ``slack`` in ``func``
+   * - DR-17
+     - An atomic waiting at P3 for a write credit had read its row before its source wrote the SRAM.
+       The register file entry was then released, and when the credit came the atomic used the stale
+       row, losing the source's update.
+     - serious
+     - While a request waits at P3, every forwarded window is stored over its held row, so the row
+       is never stale.
+     - ``+test=bypass``
+   * - DR-18
+     - An integer atomic one cycle behind an FP add to the other window of the same sector carried
+       the unfinished window and wrote it back over the FP result.
+     - serious
+     - Every request, of any type, waits at P3 while an FP operation to the same sector is in P4, P5
+       or P6.
+     - ``+test=bypass``
+   * - DR-19
+     - A full register file stalled P3 too late for the three requests already in P4 to P6, and
+       reserving entries from P3 to P8 allowed only 0.8 full-sector writes per cycle.
+     - serious
+     - Entries are reserved when a request leaves P3 and counted free once their SRAM write is
+       granted, since they are released before a request reserved then reaches P6.
+     - ``+test=workload`` (encode_sectors_per_cycle), ``+test=bypass``
+   * - DR-20
+     - A core reset alone lost writes that had already been answered: the scheduler dropped what it
+       held, and the pipeline was cleared with answered writes still in P7 and P8.
+     - serious
+     - The scheduler drops only fetches and completes every write. The last three pipeline stages
+       finish their transfers after the core enters reset.
+     - ``+test=core_reset``, message protocol model

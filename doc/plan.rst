@@ -1,0 +1,245 @@
+Clementine-NMA implementation plan
+==================================
+
+Clementine-NMA is the near-memory atomic and ECC data path of one DDR5 subchannel of a CXL
+memory-expansion controller. It is hardened once in ASAP7 at 1.0625 GHz and placed four times by the
+controller's top level. Requests from the transaction layer enter on the west edge. Line fetches and
+write-through sectors leave for the DRAM scheduler on the east edge, and fill sectors return there. A
+200 MHz register ring and the clocks enter on the south edge at the south-west corner. The ports,
+operations and registers are specified in the interface document. This document gives the
+structure, the budgets and the floorplan.
+
+Levels, clocks and modes
+------------------------
+
+The design is one flat level, ``nma``, with sign-off configuration ``signoff/nma.toml``. At about
+50,000 cells a flat layout takes minutes, so a partition would add budgets and views without
+shortening any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - core clock
+     - 941 ps in ``func``, 10 ns in ``shift``
+   * - ``ring_clk``
+     - ring clock
+     - 5 ns in ``func``, 10 ns in ``shift``, asynchronous to ``clk``
+   * - ``rst_n``
+     - core reset
+     - active low, synchronized to ``clk`` by two flops, then synchronous
+   * - ``ring_rst_n``
+     - ring reset
+     - the same on ``ring_clk``
+   * - ``func``
+     - mode
+     - functional, ``scan_en`` held at 0
+   * - ``shift``
+     - mode
+     - scan shift, ``scan_en`` held at 1, both clocks at 100 MHz
+
+Every flop has a synchronous reset or none, and every flop is a scan flop after layout. Clock gates,
+synchronizers and SRAMs are instantiated only through ``nma_icg``, ``nma_sync`` and the
+``nma_sram_*`` wrappers. The clock gate takes ``scan_en`` as its test enable.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``nma_intake``
+     - west-edge request register, two-entry skid buffer, ``req_ready`` from a flop
+   * - ``nma_olt``
+     - 64-entry open-line table: 30-bit tags in flops, full compare, true LRU, entry state, two
+       poison bits per entry, per-line pending lists
+   * - ``nma_park``
+     - 64 request slots, next-slot links in flops, metadata and pending-write SRAMs, replay
+   * - ``nma_mrq``
+     - fetch queue, ``mrq_`` output register and credit counter
+   * - ``nma_dec``
+     - ``rdd_`` input register and the three-stage Reed-Solomon decoder
+   * - ``nma_exec``
+     - P3 to P8: issue control, register file allocation and drain, data SRAM write port
+   * - ``nma_opsel``
+     - window match and the bypass into the operand and sibling registers
+   * - ``nma_lane``
+     - one 32-bit lane: integer operations in one cycle, pair links for the 64-bit forms, FP32 add
+       in three stages, FP32 minimum and maximum
+   * - ``nma_merge``
+     - byte-enable merge of sector writes
+   * - ``nma_rf``
+     - register file of 8 windows of 32 x ``LANES`` bits, two write and three read ports
+   * - ``nma_enc``
+     - Reed-Solomon encoder, ``wrd_`` output register and credit counter
+   * - ``nma_rsp``
+     - eight-slot response queue and the west output register
+   * - ``nma_ring``
+     - ring node, registers, error counters and the crossings to and from ``clk``
+
+Memories
+--------
+
+All nine macros are the kit's two-port register files, with one read and one write port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - decoded line data
+     - ``fakeregfile_128x64``
+     - 4
+     - row {entry, sector}; macro *k* holds bytes 8k to 8k+7 of the sector
+   * - pending-write data
+     - ``fakeregfile_64x64``
+     - 4
+     - row = request slot; macro *k* holds bytes 8k to 8k+7 of the parked request's data
+   * - request metadata
+     - ``fakeregfile_64x64``
+     - 1
+     - row = request slot; byte enables, tag, opcode, window and sector
+
+The macros have typical timing only (218 ps read access, 50 ps setup), so sign-off derates them by
+10%, and every figure that rests on them is an estimate. Their signal pins are all on the west edge,
+on M4, so they are placed R0 or MY and face the logic that uses them. The project writes its own
+simulation model of each (``sim/``), because the kit's model has other ports.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - P0
+     - request taken into the west-edge register
+   * - P1
+     - tag compare against 64 entries, victim chosen a cycle ahead, allocation, parking, response
+       slot, data SRAM read address
+   * - P2
+     - data SRAM read of the whole sector, LRU update
+   * - P3
+     - window match and operand select into the operand and sibling registers, issue
+   * - P4
+     - lanes execute (integer in one cycle), merge of sector writes, response pushed
+   * - P5, P6
+     - FP32 add stages, integer results carried alongside; the changed windows are written to the
+       register file at the end of P6
+   * - P7
+     - encode, and the new sector written to the data SRAM unless a fill holds its write port
+   * - P8
+     - ``wrd_`` output register
+
+A request transfers at the port in cycle 0, is compared in cycle 1, reads the SRAM in cycle 2,
+selects its operands in cycle 3 and executes in cycle 4. The response is pushed at the end of P4 and
+loaded into the west output register at the end of P5, so an uncontended hit is answered in cycle 6,
+within the limit of 7.
+
+Open lines and ordering
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each open-line entry is INVALID, FILLING or OPEN and holds a pending list (head, tail and count) of
+parked requests in arrival order. The next-slot links are flops in ``nma_park``, so parking a request
+writes one metadata row and the four pending-write rows of its slot. A request that hits an OPEN
+entry with an empty list goes on to P2 and takes a response slot. A request that hits a FILLING
+entry, or an OPEN entry whose list is not empty, is parked at the tail. A miss takes an INVALID
+entry, or else the least recently used OPEN entry that has an empty list, no request in P1 to P8 and
+no window in the register file. The entry becomes FILLING, the request is parked and a fetch is
+queued. When no entry, request slot, response slot or fetch queue place is free, P1 holds its
+request and ``req_ready`` falls.
+
+Both fill sectors pass the decoder and are written to the data SRAM, and the fill always has the
+write port. The entry becomes OPEN at the edge after its second sector is written, and its list is
+replayed one request per cycle, ahead of new requests. The list count includes replayed requests
+that have not yet left P1, so a new request to the line parks behind them. Writes are written
+through, so an eviction only invalidates the entry.
+
+Bypass
+~~~~~~
+
+The bypass works on whole sectors. At P3 the operand window and the sibling window of the request
+are each taken from the newest of these sources:
+
+#. the P4 result of an integer operation or a write merge, combinationally,
+#. the sector registers of P5, P6, P7 and P8, which carry the whole new sector of a request that
+   changed it,
+#. the register file, through read ports 0 and 1,
+#. the held row, which is the SRAM row read for the request.
+
+While a request waits at P3, whatever the sources give is written over its held row in every cycle,
+so the held row never goes stale once a source retires. The decoder output is not a source. An entry
+becomes OPEN only after both fill sectors are in the data SRAM, and a request to it reaches P1 only
+after that, so no request at P3 can need a sector that is still in the decoder. Leaving that leg out
+keeps a 256-bit input off the critical loop.
+
+Every request waits at P3 while an FP operation to the same sector is in P4, P5 or P6, because the FP
+result is not final before the end of P6.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file holds the current value of every changed window from the end of P6 until its data
+SRAM write has completed and no request can still hold an older copy of the row. A row that is read
+at the edge where it is written returns the old data, and that request reaches P3 two cycles later,
+so an entry stays readable for two cycles after its write edge. Read ports 0 and 1 give the operand
+and sibling windows, and read port 2 drains windows whose P7 write lost the port to a fill. The file
+keeps at most one entry per window, and a later write to the same window reuses it.
+
+A request that changes windows reserves their entries when it leaves P3. An entry counts as free
+again once its SRAM write is granted, because it is then released before a request reserved in that
+cycle reaches P6. With full-sector writes every cycle this holds six entries, so eight entries
+sustain one write per cycle. When the entries are not free the request waits at P3, and no stage
+after P3 ever stalls.
+
+Write credits
+~~~~~~~~~~~~~
+
+A write or atomic takes its ``wrd_`` credit when it leaves P3 and waits there without one. The
+sector then goes out from P8 without any further wait.
+
+Core reset
+~~~~~~~~~~
+
+The synchronized core reset clears every unit at its first edge, except the valid bits of P7 and P8,
+which are cleared one and two cycles later from delayed copies of the reset. The requests that were
+in P6, P7 and P8 therefore finish their ``wrd_`` transfers. A response leaves from the west output
+register no earlier than P6, so every write whose response has transferred reaches the scheduler,
+which completes every write that it receives.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget at SS, 0.63 V, 100 C
+   * - period less setup uncertainty
+     - 941 - 30 = 911 ps
+   * - ``req_`` and ``rsp_`` ports
+     - 380 ps outside, so 531 ps inside from the pin to its flop
+   * - ``mrq_``, ``rdd_`` and ``wrd_`` ports
+     - 470 ps outside, so 441 ps inside
+   * - ``ring_`` ports
+     - 2.25 ns outside on a 5 ns clock, so 2.72 ns inside
+   * - crossings and reset inputs
+     - bounded at 941 ps by ``set_max_delay``
+   * - SRAM read to held row
+     - 218 ps access, 240 ps derated, registered at the end of P2
+
+Port delays count from the mean clock arrival at the registers, because the neighbouring blocks
+balance to the same spine.
