@@ -1,0 +1,15 @@
+module nma_icg (
+  input clk,
+  input enable,
+  input test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .GCLK(gated_clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .CLK(clk)
+  );
+
+endmodule
