@@ -1,0 +1,1 @@
+PNR_RUN = laypnr -exit -no_init -no_splash
