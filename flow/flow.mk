@@ -1,0 +1,68 @@
+NMA_BUILD ?= build/nma
+NMA_NETLIST ?= $(NMA_BUILD)/synth/nma.v
+NMA_SDC ?= constraints/func.sdc
+NMA_THREADS ?= 8
+NMA_VT ?= RVT LVT
+FLOW_HOME ?= /opt/orfs/flow
+
+# the outline is derived from the netlist until it is frozen here
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+
+export NMA_BUILD NMA_NETLIST NMA_SDC NMA_THREADS NMA_VT FLOW_HOME CORE_WIDTH CORE_HEIGHT
+
+FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
+    flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
+PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl
+
+.PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image
+.PHONY: FORCE
+
+floorplan: $(NMA_BUILD)/1_floorplan.odb
+place: $(NMA_BUILD)/2_place.odb
+
+# a stage reruns only when the content of its inputs or settings changes, not their time stamps
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# runs a stage script and keeps its log, showing the end of it on failure
+define stage
+	@mkdir -p $(NMA_BUILD)/logs $(NMA_BUILD)/reports
+	$(PNR_RUN) $(1) > $(NMA_BUILD)/logs/$(2).log 2>&1 || { tail -n 30 $(NMA_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+$(NMA_BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(NMA_VT) $(CORE_WIDTH) $(CORE_HEIGHT))
+
+$(NMA_BUILD)/stamps/place: $(PLACE_INPUTS) FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(NMA_VT))
+
+$(NMA_BUILD)/1_floorplan.odb: $(NMA_BUILD)/stamps/floorplan
+	$(call stage,flow/floorplan.tcl,1_floorplan)
+	@grep -E '^(outline|macro: rows|pins|scan):' $(NMA_BUILD)/logs/1_floorplan.log
+
+$(NMA_BUILD)/2_place.odb: $(NMA_BUILD)/stamps/place
+	$(call stage,flow/place.tcl,2_place)
+	@grep -E '^(scan|place):' $(NMA_BUILD)/logs/2_place.log
+
+# checks of the placed design
+check-floorplan: $(NMA_BUILD)/2_place.odb
+	$(PNR_RUN) scripts/check_floorplan.tcl
+
+rf-distance: $(NMA_BUILD)/2_place.odb
+	$(PNR_RUN) scripts/rf_distance.tcl
+
+vt-share: $(NMA_BUILD)/2_place.odb
+	$(PNR_RUN) scripts/vt_share.tcl
+
+# bump feed points for the grid analysis, from the floorplan's M9 straps
+power-sources: $(NMA_BUILD)/1_floorplan.odb
+	$(PNR_RUN) flow/power_sources.tcl
+
+layout-image: $(NMA_BUILD)/2_place.odb
+	@mkdir -p $(NMA_BUILD)/images
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/image.tcl > $(NMA_BUILD)/logs/image.log 2>&1 \
+	    || { tail -n 20 $(NMA_BUILD)/logs/image.log; exit 1; }

@@ -1,0 +1,25 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set liberty_dir $platform/lib/NLDM
+
+# slow corner, one set for each threshold voltage
+foreach vt $::env(NMA_VT) {
+    read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $liberty_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $liberty_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $liberty_dir/fakeregfile_128x64.lib
+read_liberty $liberty_dir/fakeregfile_64x64.lib
+
+# cells kept out of repair
+# the scan flops come in only through the swap, and the fractional drive cells crowd the pins
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# layer values
+source $platform/setRC.tcl
+# the platform leaves M8 and M9 without resistance, which stops the grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -signal -layers {M2 M3 M4}
+set_wire_rc -clock -layer M5

@@ -1,0 +1,59 @@
+set build $::env(NMA_BUILD)
+set reports $build/reports
+set_thread_count $::env(NMA_THREADS)
+
+read_db $build/1_floorplan.odb
+source [file dirname [info script]]/libraries.tcl
+read_sdc $::env(NMA_SDC)
+
+# signals on M2 to M7, the clock tree from M4 up; M8 and M9 carry only the grid
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.62
+
+# scan chains by location
+source [file dirname [info script]]/scan_stitch.tcl
+
+# ties, ports and electrical repair
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# timing at the slow corner, ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $reports/2_place_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/2_place_hold.txt
+report_tns -digits 1 > $reports/2_place_tns.txt
+report_wns -digits 1 > $reports/2_place_wns.txt
+report_worst_slack -max -digits 1 > $reports/2_place_worst_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_electrical.txt
+report_design_area > $reports/2_place_area.txt
+
+# summary
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set used 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "place: %d instances, %.1f%% of the core taken by cells, taps and macros" $cells [expr {100 * $used / $core_area}]]
+puts [format "place: worst slack %.1f ps, total negative slack %.1f ps at the slow corner" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+write_db $build/2_place.odb
+write_def $build/2_place.def
+write_verilog $build/2_place.v
