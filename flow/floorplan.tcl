@@ -44,7 +44,7 @@ set derived_width [expr {$aspect * $derived_height}]
 set row_step 2.16
 set column_step 0.432
 set core_height [expr {$row_step * round($derived_height / $row_step)}]
-set core_width [expr {$column_step * round($derived_width / $column_step)}]
+set core_width [expr {$column_step * round($aspect * $core_height / $column_step)}]
 puts [format "outline: cells %.1f um2 (scan flops included), macros %.1f um2, at %.0f%% a core of %.1f um2" \
     $cell_area $macro_area [expr {100 * $utilization}] $core_area]
 puts [format "outline: %.1f / %.1f = %.2f um tall, %.2f um wide; on the row and track grid %.2f x %.2f um" \
@@ -66,6 +66,41 @@ source $platform/openRoad/make_tracks.tcl
 
 # macros
 source [file dirname [info script]]/macros.tcl
+
+# register file beside the operand select
+# their flops share one region under the west end of the 128x64 row, so that every read port reaches the
+# operand registers within 60 um; the read muxes and the lanes are free to join them
+set operand_flops {}
+set operand_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match {u_exec.u_rf.*} [$inst getName]] || [string match {u_exec.u_opsel.*} [$inst getName]]} {
+        if {[[$inst getMaster] isSequential]} {
+            lappend operand_flops $inst
+            set operand_area [expr {$operand_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+        }
+    }
+}
+# the flops fill 70% of the region, which is 1.25 times as wide as it is tall; its width and height add up to
+# no more than 60 um, so no two flops inside it can be farther apart than that
+set region_height [expr {sqrt($operand_area / 0.7 / 1.25)}]
+set region_width [expr {1.25 * $region_height}]
+if {$region_width + $region_height > 60.0} {
+    error [format "region: %.1f x %.1f um would let register file flops stand over 60 um from the operand registers" \
+        $region_width $region_height]
+}
+set region_left [expr {$margin + 75.0 * $core_width / 155.0}]
+set region_top [expr {$margin + $core_height - 33.6 - 2.0}]
+set region [odb::dbRegion_create $block operands]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round(($region_top - $region_height) * $dbu)}] \
+    [expr {round(($region_left + $region_width) * $dbu)}] [expr {round($region_top * $dbu)}]
+set group [odb::dbGroup_create $region operands]
+foreach inst $operand_flops {
+    $group addInst $inst
+}
+puts [format "region: %d register file and operand flops, %.1f um2, in x %.1f to %.1f, y %.1f to %.1f" \
+    [llength $operand_flops] $operand_area $region_left [expr {$region_left + $region_width}] \
+    [expr {$region_top - $region_height}] $region_top]
 
 # taps
 # row pieces under 14 um beside a macro would get no tap, so they are dropped with the pin channels

@@ -10,10 +10,10 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $build/$stage.def
 
-# cells, macros and ports, with the upper straps left out so the rows stay visible
+# cells, macros and ports, without the grid, which would hide them
 set options {}
-foreach layer {M7 M8 M9 V7 V8} {
-    lappend options -display_option [list Layers/$layer false]
+foreach control {Nets/Power Nets/Ground} {
+    lappend options -display_option [list $control false]
 }
 set area {}
 if {[info exists ::env(NMA_IMAGE_AREA)]} {
