@@ -56,7 +56,9 @@ set east_pitch [edge_pitch [llength $east] [expr {$die_height - 8.0}]]
 place_edge $east M4 east [expr {$die_height - 4.0}] [expr {-$east_pitch}]
 
 # south edge from the south-west corner: clocks and resets, the ring, then scan
-# the clock pins come first because the chip's spine reaches the block at this corner
+# the chip's spine reaches the block at this corner, so the clock pins come first; the clock tree stage is to run a
+# trunk of large buffers from clk on M6 and M7 north-east to the register file region below the 128x64 row, the
+# centre of the register mass, and balance the tree from there
 set south [ordered_ports {clk rst_n ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data*
     scan_en scan_in* scan_out*}]
 place_edge $south M5 south 3.0 0.24

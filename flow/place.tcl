@@ -10,7 +10,7 @@ read_sdc $::env(NMA_SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.62
+global_placement -timing_driven -routability_driven -density 0.70
 
 # scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl
@@ -27,6 +27,21 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# supplies of the new buffers and ties
+global_connect
+set block [ord::get_db_block]
+set open_supplies {}
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+            lappend open_supplies "[$inst getName]/[[$pin getMTerm] getName]"
+        }
+    }
+}
+if {[llength $open_supplies] > 0} {
+    error "place: [llength $open_supplies] supply pins are unconnected, such as [lindex $open_supplies 0]"
+}
+
 # timing at the slow corner, ideal clocks
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 \
@@ -39,7 +54,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area > $reports/2_place_area.txt
 
 # summary
-set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set used 0.0
 set cells 0
