@@ -46,7 +46,20 @@ module nma_exec #(parameter LANES = 4) (
   genvar n;
   integer e;
 
-  // p3 registers
+  // p2 predecode of what p3 waits on
+  wire [3:0] p2_code = p2_opcode[3:0];
+  wire p2_integer = (p2_code >= 4'h2) & (p2_code <= 4'ha);
+  wire p2_float = ~p2_opcode[4] & (p2_code >= 4'hc) & (p2_code <= 4'he);
+  wire p2_write = p2_opcode == 5'h01;
+  wire p2_atomic = (~p2_opcode[4] & (p2_integer | p2_float)) | (p2_opcode[4] & (p2_integer | (p2_code == 4'hb)));
+  wire [15:0] p2_own_enable = p2_window ? p2_be[31:16] : p2_be[15:0];
+  wire [15:0] p2_other_enable = p2_window ? p2_be[15:0] : p2_be[31:16];
+  wire p2_own_changed = p2_write ? (p2_own_enable != 16'd0) : 1'b1;
+  wire p2_other_changed = p2_write & (p2_other_enable != 16'd0);
+  wire p2_changes = p2_write | (p2_atomic & atomic_enable);
+  wire [1:0] p2_need = p2_changes ? ({1'b0, p2_own_changed} + {1'b0, p2_other_changed}) : 2'd0;
+
+  // p3 registers, with the data turned to the request's window
   reg p3_valid;
   reg p3_poison;
   reg [5:0] p3_entry;
@@ -55,8 +68,13 @@ module nma_exec #(parameter LANES = 4) (
   reg [4:0] p3_opcode;
   reg [11:0] p3_tag;
   reg [29:0] p3_addr;
-  reg [31:0] p3_be;
-  reg [255:0] p3_data;
+  reg [15:0] own_enable;
+  reg [15:0] other_enable;
+  reg [127:0] own_data;
+  reg [127:0] other_data;
+  reg p3_atomic_enable;
+  reg p3_changes;
+  reg [1:0] p3_need;
 
   wire accept;
   wire leave;
@@ -76,8 +94,13 @@ module nma_exec #(parameter LANES = 4) (
     p3_opcode <= p2_opcode;
     p3_tag <= p2_tag;
     p3_addr <= p2_addr;
-    p3_be <= p2_be;
-    p3_data <= p2_data;
+    p3_atomic_enable <= atomic_enable;
+    p3_changes <= p2_changes;
+    p3_need <= p2_need;
+    own_enable <= p2_window ? p2_be[31:16] : p2_be[15:0];
+    other_enable <= p2_window ? p2_be[15:0] : p2_be[31:16];
+    own_data <= p2_window ? p2_data[255:128] : p2_data[127:0];
+    other_data <= p2_window ? p2_data[127:0] : p2_data[255:128];
   end
 
   // p3 decode
@@ -90,13 +113,8 @@ module nma_exec #(parameter LANES = 4) (
   wire narrow_atomic = ~wide & (integer_code | float_code);
   wire wide_atomic = wide & (integer_code | (code == 4'hb));
   wire atomic = narrow_atomic | wide_atomic;
-  wire unsupported = (~is_read & ~is_write & ~atomic) | (atomic & ~atomic_enable);
-  wire full_write = is_write & (p3_be == 32'hffffffff);
-
-  wire [15:0] own_enable = p3_window ? p3_be[31:16] : p3_be[15:0];
-  wire [15:0] other_enable = p3_window ? p3_be[15:0] : p3_be[31:16];
-  wire [127:0] own_data = p3_window ? p3_data[255:128] : p3_data[127:0];
-  wire [127:0] other_data = p3_window ? p3_data[127:0] : p3_data[255:128];
+  wire unsupported = (~is_read & ~is_write & ~atomic) | (atomic & ~p3_atomic_enable);
+  wire full_write = is_write & (own_enable == 16'hffff) & (other_enable == 16'hffff);
 
   wire [3:0] word_full;
   wire [3:0] lane_enable;
@@ -125,7 +143,7 @@ module nma_exec #(parameter LANES = 4) (
 
   wire operand_changed = is_write ? (own_enable != 16'd0) : 1'b1;
   wire sibling_changed = is_write & (other_enable != 16'd0);
-  wire [1:0] need = modify ? ({1'b0, operand_changed} + {1'b0, sibling_changed}) : 2'd0;
+  wire [1:0] need = modify ? p3_need : 2'd0;
 
   // p3 hold conditions
   reg p4_valid;
@@ -138,9 +156,11 @@ module nma_exec #(parameter LANES = 4) (
   reg [3:0] reserved;
 
   wire [1:0] granted_now;
+  // a request that may change its sector waits for a credit and entries even when poison will stop it, to keep the poison check off p3_ready
   wire float_wait = (p4_same & p4_float) | (p5_same & p5_float) | (p6_same & p6_float);
-  wire room = ({1'b0, reserved} + {3'd0, need}) <= (5'd8 + {3'd0, granted_now});
-  wire hold = float_wait | (modify & ~credit_available) | (modify & ~room);
+  wire [1:0] p4_held;
+  wire room = ({1'b0, reserved} + {3'd0, p4_held} + {3'd0, p3_need}) <= (5'd8 + {3'd0, granted_now});
+  wire hold = float_wait | (p3_changes & ~credit_available) | (p3_changes & ~room);
 
   assign leave = p3_valid & ~hold;
   assign p3_ready = ~p3_valid | leave;
@@ -587,24 +607,27 @@ module nma_exec #(parameter LANES = 4) (
     .tags(rf_tags)
   );
 
-  // entries held by the register file or by an entry reservation
-  wire [7:0] pending_next = (write0_select | write1_select) | (rf_pending & ~granted);
-  reg [3:0] pending_count;
+  // entries held by the register file or reserved by p5 and p6; p4 adds its own at p3
+  wire [7:0] pending_kept = rf_pending & ~granted;
+  wire operand_merges = write_operand & ((operand_match & pending_kept) != 8'd0);
+  wire sibling_merges = write_sibling & ((sibling_match & pending_kept) != 8'd0);
+  wire [1:0] p5_held = p5_valid ? p5_need : 2'd0;
+  wire [1:0] p6_held = p6_valid ? p6_need : 2'd0;
+  reg [3:0] kept_count;
+
+  assign p4_held = p4_moves ? p4_need : 2'd0;
 
   always @* begin
-    pending_count = 4'd0;
+    kept_count = 4'd0;
     for (e = 0; e < 8; e = e + 1)
-      pending_count = pending_count + {3'd0, pending_next[e]};
+      kept_count = kept_count + {3'd0, pending_kept[e]};
   end
 
-  wire [1:0] p4_held = p4_moves ? p4_need : 2'd0;
-  wire [1:0] p5_held = p5_valid ? p5_need : 2'd0;
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       reserved <= 4'd0;
-    end else begin
-      reserved <= pending_count + {2'd0, leave ? need : 2'd0} + {2'd0, p4_held} + {2'd0, p5_held};
-    end
+    else
+      reserved <= kept_count + {2'd0, p6_held} - {3'd0, operand_merges} - {3'd0, sibling_merges} + {2'd0, p4_held} + {2'd0, p5_held};
   end
 
   // busy entries

@@ -135,12 +135,16 @@ module nma_lane #(parameter HIGH = 0) (
 
   wire direct_valid = ~op_fadd | add_nan | add_infinite | both_zero;
 
-  // float add, operand swap so that the first is not smaller
+  // float add, operand swap so that the first is not smaller, and alignment
   wire [31:0] larger = magnitude_less ? argument : old_value;
   wire [31:0] smaller = magnitude_less ? old_value : argument;
   wire smaller_zero = magnitude_less ? a_zero : b_zero;
-  wire [7:0] exponent_difference = larger[30:23] - smaller[30:23];
+  wire [8:0] a_minus_b = {1'b0, old_value[30:23]} - {1'b0, argument[30:23]};
+  wire [7:0] b_minus_a = argument[30:23] - old_value[30:23];
+  wire [7:0] exponent_difference = a_minus_b[8] ? b_minus_a : a_minus_b[7:0];
   wire [4:0] shift_amount = (exponent_difference > 8'd31) ? 5'd31 : exponent_difference[4:0];
+  wire [23:0] smaller_mantissa = smaller_zero ? 24'd0 : {1'b1, smaller[22:0]};
+  wire [49:0] aligned = {smaller_mantissa, 26'd0} >> shift_amount;
 
   // stage one registers
   wire stage_one_clk;
@@ -165,8 +169,7 @@ module nma_lane #(parameter HIGH = 0) (
   reg one_sign;
   reg [7:0] one_exponent;
   reg [22:0] one_fraction;
-  reg [23:0] one_smaller;
-  reg [4:0] one_shift;
+  reg [49:0] one_aligned;
   reg one_subtract;
 
   always @(posedge stage_one_clk) begin
@@ -175,16 +178,23 @@ module nma_lane #(parameter HIGH = 0) (
     one_sign <= larger[31];
     one_exponent <= larger[30:23];
     one_fraction <= larger[22:0];
-    one_smaller <= smaller_zero ? 24'd0 : {1'b1, smaller[22:0]};
-    one_shift <= shift_amount;
+    one_aligned <= aligned;
     one_subtract <= a_sign ^ b_sign;
   end
 
-  // align and add
-  wire [49:0] aligned_wide = {one_smaller, 26'd0} >> one_shift;
-  wire [26:0] aligned = {aligned_wide[49:24], aligned_wide[23:0] != 24'd0};
+  // add and count leading zeros, the bits shifted out kept as one sticky bit
   wire [27:0] larger_extended = {2'b01, one_fraction, 3'd0};
-  wire [27:0] raw_sum = one_subtract ? larger_extended - {1'b0, aligned} : larger_extended + {1'b0, aligned};
+  wire [27:0] smaller_extended = {1'b0, one_aligned[49:24], one_aligned[23:0] != 24'd0};
+  wire [27:0] raw_sum = one_subtract ? larger_extended - smaller_extended : larger_extended + smaller_extended;
+  reg [4:0] leading_zeros;
+
+  always @* begin
+    leading_zeros = 5'd0;
+    for (i = 0; i < 27; i = i + 1) begin
+      if (raw_sum[i])
+        leading_zeros = 5'd26 - i[4:0];
+    end
+  end
 
   // stage two registers
   reg [31:0] two_direct;
@@ -192,6 +202,7 @@ module nma_lane #(parameter HIGH = 0) (
   reg two_sign;
   reg [7:0] two_exponent;
   reg [27:0] two_sum;
+  reg [4:0] two_zeros;
 
   always @(posedge stage_two_clk) begin
     two_direct <= one_direct;
@@ -199,25 +210,16 @@ module nma_lane #(parameter HIGH = 0) (
     two_sign <= one_sign;
     two_exponent <= one_exponent;
     two_sum <= raw_sum;
+    two_zeros <= leading_zeros;
   end
 
   // normalize
-  reg [4:0] leading_zeros;
-
-  always @* begin
-    leading_zeros = 5'd0;
-    for (i = 0; i < 27; i = i + 1) begin
-      if (two_sum[i])
-        leading_zeros = 5'd26 - i[4:0];
-    end
-  end
-
-  wire [26:0] normalized = two_sum[26:0] << leading_zeros;
+  wire [26:0] normalized = two_sum[26:0] << two_zeros;
   wire carried = two_sum[27];
   wire [23:0] mantissa = carried ? two_sum[27:4] : normalized[26:3];
   wire round_bit = carried ? two_sum[3] : normalized[2];
   wire sticky = carried ? (two_sum[2:0] != 3'd0) : (normalized[1:0] != 2'd0);
-  wire [9:0] exponent = carried ? {2'b00, two_exponent} + 10'd1 : {2'b00, two_exponent} - {5'd0, leading_zeros};
+  wire [9:0] exponent = carried ? {2'b00, two_exponent} + 10'd1 : {2'b00, two_exponent} - {5'd0, two_zeros};
 
   // round to nearest even
   wire round_up = round_bit & (sticky | mantissa[0]);

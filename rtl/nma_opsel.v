@@ -41,6 +41,7 @@ module nma_opsel (
   reg [127:0] sibling_q;
   reg [127:0] held_operand;
   reg [127:0] held_sibling;
+  reg waited;
 
   // sector match against the younger stages
   assign p4_same = p4_source & (p4_entry == p3_entry) & (p4_sector == p3_sector);
@@ -64,6 +65,8 @@ module nma_opsel (
       operand_early = p6_aligned ? p6_operand : p6_sibling;
     else if (rf_operand_hit)
       operand_early = rf_operand;
+    else if (waited)
+      operand_early = operand_q;
     else
       operand_early = held_operand;
   end
@@ -77,6 +80,8 @@ module nma_opsel (
       sibling_early = p6_aligned ? p6_sibling : p6_operand;
     else if (rf_sibling_hit)
       sibling_early = rf_sibling;
+    else if (waited)
+      sibling_early = sibling_q;
     else
       sibling_early = held_sibling;
   end
@@ -97,25 +102,24 @@ module nma_opsel (
 
   nma_icg u_held_gate (
     .clk(clk),
-    .enable(p3_valid | accept),
+    .enable(accept),
     .test_enable(scan_en),
     .gated_clk(held_clk)
   );
 
+  // a waiting request finds its newest row in the operand registers, which load every cycle at p3
   always @(posedge operand_clk) begin
     operand_q <= operand_next;
     sibling_q <= sibling_next;
   end
 
-  // the held row takes every bypass while its request waits
+  always @(posedge clk) begin
+    waited <= p3_valid & ~accept;
+  end
+
   always @(posedge held_clk) begin
-    if (accept) begin
-      held_operand <= p2_window ? sram_read_data[255:128] : sram_read_data[127:0];
-      held_sibling <= p2_window ? sram_read_data[127:0] : sram_read_data[255:128];
-    end else begin
-      held_operand <= operand_next;
-      held_sibling <= sibling_next;
-    end
+    held_operand <= p2_window ? sram_read_data[255:128] : sram_read_data[127:0];
+    held_sibling <= p2_window ? sram_read_data[127:0] : sram_read_data[255:128];
   end
 
   assign operand = operand_q;

@@ -679,6 +679,12 @@ module nma_exec_tb;
       wait_idle();
       if (stall_cycles != 0)
         fail($sformatf("full-sector writes held at p3 for %0d cycles", stall_cycles));
+      // rewrites of one sector share its two entries
+      for (i = 0; i < 100; i = i + 1)
+        send(5'h01, 6'd7, 1'b1, i % 2, 32'hffffffff, random_sector(), 0);
+      wait_idle();
+      if (stall_cycles != 0)
+        fail($sformatf("rewrites of one sector held at p3 for %0d cycles", stall_cycles));
       // again with fills holding the write port
       fill_percent = 70;
       for (i = 0; i < 300; i = i + 1)
