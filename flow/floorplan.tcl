@@ -68,8 +68,8 @@ source $platform/openRoad/make_tracks.tcl
 source [file dirname [info script]]/macros.tcl
 
 # register file beside the operand select
-# their flops share one region under the west end of the 128x64 row, so that every read port reaches the
-# operand registers within 60 um; the read muxes and the lanes are free to join them
+# their flops share one region that starts at 75/155 of the core width under the 128x64 row, so that every read
+# port reaches the operand registers within 60 um; the read muxes and the lanes are free to join them
 set operand_flops {}
 set operand_area 0.0
 foreach inst [$block getInsts] {
@@ -89,7 +89,7 @@ if {$region_width + $region_height > 60.0} {
         $region_width $region_height]
 }
 set region_left [expr {$margin + 75.0 * $core_width / 155.0}]
-set region_top [expr {$margin + $core_height - 33.6 - 2.0}]
+set region_top [expr {[[[lindex $data_macros 0] getBBox] yMin] / double($dbu) - 2.0}]
 set region [odb::dbRegion_create $block operands]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round(($region_top - $region_height) * $dbu)}] \

@@ -2,7 +2,7 @@ NMA_BUILD ?= build/nma
 NMA_NETLIST ?= $(NMA_BUILD)/synth/nma.v
 NMA_SDC ?= constraints/func.sdc
 NMA_THREADS ?= 8
-NMA_VT ?= RVT LVT
+NMA_VT ?= $(or $(SYNTH_VT),RVT LVT)
 FLOW_HOME ?= /opt/orfs/flow
 
 # the outline is derived from the netlist until it is frozen here

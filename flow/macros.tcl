@@ -62,8 +62,8 @@ if {[llength $metadata] != 1} {
     error "macros: no single 64x64 instance is named as the request metadata: [lmap m $slot_macros {$m getName}]"
 }
 
-# regions scale with the core from a 155 um wide plan
-# the 64x64 row starts at the west band's edge, 21 um of 155, and the 128x64 row is centred over x 88 to 140
+# row positions are fractions of the core width
+# the 64x64 row starts past the west band at 21/155, and the 128x64 row is centred at 114/155, over the lanes and the decoder
 set scale [expr {$core_span / 155.0}]
 set site 0.054
 set slot_row_x [expr {$core_left + $site * round(21.0 * $scale / $site)}]
