@@ -1,4 +1,4 @@
-set build $::env(NMA_BUILD)
+set build [expr {[info exists ::env(NMA_BUILD)] ? $::env(NMA_BUILD) : "build/nma"}]
 set database [expr {[info exists ::env(NMA_CHECK_DB)] ? $::env(NMA_CHECK_DB) : "$build/2_place.odb"}]
 set limit 60.0
 read_db $database
