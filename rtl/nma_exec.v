@@ -42,6 +42,9 @@ module nma_exec #(parameter LANES = 4) (
 
   localparam WIDTH = 32 * LANES;
 
+  // the window datapath is built for four lanes only
+  initial assert (LANES == 4);
+
   genvar w;
   genvar n;
   integer e;

@@ -407,6 +407,8 @@ module nma_exec_tb;
   response_t expected_response;
   sector_write_t expected_write;
   integer stall_cycles = 0;
+  integer full_cycles = 0;
+  integer most_entries = 0;
 
   always @(posedge clk) begin
     if (~rst & rsp_push) begin
@@ -441,10 +443,19 @@ module nma_exec_tb;
         fail("both windows written to one register file entry");
       if (dut.p3_valid & ~busy_entries[dut.p3_entry])
         fail("entry at p3 not marked busy");
+      for (int e = 0; e < 8; e = e + 1)
+        if (dut.rf_valid[e] & ~busy_entries[dut.rf_tags[8*e+2 +: 6]])
+          fail("entry with a window in the register file not marked busy");
     end
 
     if (~rst & dut.p3_valid & ~dut.leave)
       stall_cycles = stall_cycles + 1;
+
+    if (~rst & dut.p3_valid & dut.p3_changes & ~dut.room)
+      full_cycles = full_cycles + 1;
+
+    if ($countones(dut.rf_valid) > most_entries)
+      most_entries = $countones(dut.rf_valid);
 
     if (~rst & dut.leave) begin
       leave_count = leave_count + 1;
@@ -592,6 +603,18 @@ module nma_exec_tb;
         send(5'h01, 6'd3, 1'b0, 1'b1, 32'hff000001, random_sector(), 0);
         send(5'h00, 6'd3, 1'b0, 1'b0, 32'h0, 256'd0, 0);
       end
+      wait_idle();
+      // a dependent atomic 1 to 9 requests behind its source, the register file kept full by fills for the second half
+      for (i = 0; i < 18; i = i + 1) begin
+        fill_percent = (i >= 9) ? 95 : 0;
+        send(5'h02, 6'd10, 1'b1, 1'b0, word_enable(2), random_sector(), 0);
+        for (j = 0; j < i % 9; j = j + 1)
+          send(5'h01, 6'd11 + j, 1'b0, j % 2, 32'hffffffff, random_sector(), 0);
+        send(5'h02, 6'd10, 1'b1, 1'b0, word_enable(2), random_sector(), 0);
+        while (request_queue.size() != 0)
+          @(posedge clk);
+      end
+      fill_percent = 0;
       wait_idle();
     end else if (test_name == "wait") begin
       // the second atomic waits at p3 for a credit while its source leaves the pipeline
@@ -758,6 +781,7 @@ module nma_exec_tb;
 
     wait_idle();
     check_memory();
+    $display("register file: at most %0d entries valid, %0d cycles held at p3 for entries", most_entries, full_cycles);
     $display("nma_exec_tb %s: %0d checks, %0d failures", test_name, checks, failures);
     if (failures == 0)
       $display("%0d passed, 0 failed", checks);
