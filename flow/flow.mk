@@ -66,3 +66,67 @@ layout-image: $(NMA_BUILD)/2_place.odb
 	@mkdir -p $(NMA_BUILD)/images
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/image.tcl > $(NMA_BUILD)/logs/image.log 2>&1 \
 	    || { tail -n 20 $(NMA_BUILD)/logs/image.log; exit 1; }
+
+# clock tree, routing, ECO and finishing
+CTS_INPUTS = $(NMA_BUILD)/2_place.odb $(NMA_SDC) flow/cts.tcl flow/corners.tcl
+ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC) flow/route.tcl flow/corners.tcl
+ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC) flow/eco.tcl flow/corners.tcl
+FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC) flow/finish.tcl flow/corners.tcl
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_INPUTS = $(NMA_BUILD)/5_final.def flow/gds.py
+
+.PHONY: cts route eco final gds clock-report final-image
+
+cts: $(NMA_BUILD)/3_cts.odb
+route: $(NMA_BUILD)/4_route.odb
+eco: $(NMA_BUILD)/4_eco.odb
+final: $(NMA_BUILD)/5_final.odb
+gds: $(NMA_BUILD)/5_final.gds
+
+$(NMA_BUILD)/stamps/cts: $(CTS_INPUTS) FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(NMA_VT))
+
+$(NMA_BUILD)/stamps/route: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(NMA_VT))
+
+$(NMA_BUILD)/stamps/eco: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(ECO_INPUTS),$(NMA_VT))
+
+$(NMA_BUILD)/stamps/final: $(FINAL_INPUTS) FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(NMA_VT))
+
+$(NMA_BUILD)/stamps/gds: $(GDS_INPUTS) FORCE
+	$(call content_stamp,$(GDS_INPUTS),)
+
+$(NMA_BUILD)/3_cts.odb: $(NMA_BUILD)/stamps/cts
+	$(call stage,flow/cts.tcl,3_cts)
+	@grep -E '^cts:' $(NMA_BUILD)/logs/3_cts.log
+	$(PNR_RUN) scripts/clock_report.tcl > $(NMA_BUILD)/logs/3_cts_clock.log 2>&1; status=$$?; \
+	    grep '^clock_report:' $(NMA_BUILD)/logs/3_cts_clock.log; exit $$status
+
+$(NMA_BUILD)/4_route.odb: $(NMA_BUILD)/stamps/route
+	$(call stage,flow/route.tcl,4_route)
+	@grep -E '^route:' $(NMA_BUILD)/logs/4_route.log
+
+$(NMA_BUILD)/4_eco.odb: $(NMA_BUILD)/stamps/eco
+	$(call stage,flow/eco.tcl,4_eco)
+	@grep -E '^eco:' $(NMA_BUILD)/logs/4_eco.log
+
+$(NMA_BUILD)/5_final.odb $(NMA_BUILD)/5_final.def $(NMA_BUILD)/5_final.v: $(NMA_BUILD)/stamps/final
+	$(call stage,flow/finish.tcl,5_final)
+	@grep -E '^final:' $(NMA_BUILD)/logs/5_final.log
+
+# the merge of the cell layouts into the routed DEF runs in KLayout
+$(NMA_BUILD)/5_final.gds: $(NMA_BUILD)/stamps/gds
+	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd design=$(NMA_BUILD)/5_final.def \
+	    -rd gds=$@ > $(NMA_BUILD)/logs/5_gds.log 2>&1 || { tail -n 20 $(NMA_BUILD)/logs/5_gds.log; exit 1; }
+	@grep -E '^gds:' $(NMA_BUILD)/logs/5_gds.log
+
+# insertion and skew over every register and macro clock pin; NMA_CHECK_DB picks another stage
+clock-report: $(NMA_BUILD)/3_cts.odb
+	$(PNR_RUN) scripts/clock_report.tcl
+
+final-image: $(NMA_BUILD)/5_final.def
+	@mkdir -p $(NMA_BUILD)/images
+	QT_QPA_PLATFORM=offscreen NMA_IMAGE_STAGE=5_final openroad -exit -no_init -no_splash flow/image.tcl \
+	    > $(NMA_BUILD)/logs/image_final.log 2>&1 || { tail -n 20 $(NMA_BUILD)/logs/image_final.log; exit 1; }

@@ -1,0 +1,78 @@
+set build $::env(NMA_BUILD)
+set reports $build/reports
+set_thread_count $::env(NMA_THREADS)
+
+read_db $build/4_route.odb
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(NMA_SDC)
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# extracted wires at both corners
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/4_eco_before.spef
+read_spef -corner slow $build/4_eco_before.spef
+read_spef -corner fast $build/4_eco_before.spef
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# cells as they stand
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair on the routed wires
+# unchanged cells are locked through legalization, so that only new and resized cells move
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp
+# hold is repaired only where it fails, since a margin on routed wires only adds buffers
+if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        lassign [dict get $before [$inst getName]] master x y
+        if {$master eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins changed or moved are taken up and routed again
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    incr changed_cells
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $changed_nets] nets of $changed_cells new, moved or resized cells routed again"
+global_route -end_incremental
+global_connect
+
+# detailed route of what changed
+detailed_route -output_drc $reports/4_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+write_db $build/4_eco.odb

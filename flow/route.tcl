@@ -1,0 +1,57 @@
+set build $::env(NMA_BUILD)
+set reports $build/reports
+set_thread_count $::env(NMA_THREADS)
+
+read_db $build/3_cts.odb
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(NMA_SDC)
+
+# signals on M2 to M7, M1 holding cell pins only; M8 and M9 carry the grid
+# the trunk and upper levels of the clock tree keep to M6 and M7
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# global route
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/4_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# repair on the global routes
+# logic that the placer left beside its inputs can drive a far register file flop through a weak gate, which the
+# routes show as slews up to 560 ps; the routes are updated for the cells that this moves or adds
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/4_congestion_repaired.rpt
+global_connect
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $reports/4_global_route_paths.txt
+
+# antennas
+# the kit's LEF has no antenna rules and the library no diode, so the check stands where a repair would
+check_antennas -report_file $reports/4_antenna_global.txt
+
+# detailed route
+detailed_route -output_drc $reports/4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+check_antennas -report_file $reports/4_antenna.txt
+
+# summary
+set violations 0
+set drc [open $reports/4_route_drc.rpt]
+foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+}
+close $drc
+puts "route: $violations router violations left, see $reports/4_route_drc.rpt"
+
+write_db $build/4_route.odb
