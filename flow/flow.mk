@@ -126,7 +126,8 @@ $(NMA_BUILD)/5_final.gds: $(NMA_BUILD)/stamps/gds
 clock-report: $(NMA_BUILD)/3_cts.odb
 	$(PNR_RUN) scripts/clock_report.tcl
 
-final-image: $(NMA_BUILD)/5_final.def
+# a small picture of the routed signal metals, drawn from the GDS
+final-image: $(NMA_BUILD)/5_final.gds
 	@mkdir -p $(NMA_BUILD)/images
-	QT_QPA_PLATFORM=offscreen NMA_IMAGE_STAGE=5_final openroad -exit -no_init -no_splash flow/image.tcl \
+	klayout -zz -r flow/picture.py -rd gds=$(NMA_BUILD)/5_final.gds -rd image=$(NMA_BUILD)/images/5_final.png \
 	    > $(NMA_BUILD)/logs/image_final.log 2>&1 || { tail -n 20 $(NMA_BUILD)/logs/image_final.log; exit 1; }
