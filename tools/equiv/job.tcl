@@ -26,10 +26,16 @@ exec {*}$command {*}$sources 2>@ stderr
 if {$stitched} {
     regexp -indices "module\\s+$top\\M\[^;\]*;" $text header
     set ports [string range $text {*}$header]
-    regsub {,\s*scan_out\M} $ports {} ports
+    if {![regsub {,\s*scan_out\M} $ports {} ports]} {
+        regsub {\mscan_out\s*,} $ports {} ports
+    }
     set text [string replace $text {*}$header $ports]
     regsub {output\s+\[15:0\]\s+scan_out\s*;} $text {wire [15:0] scan_out;} text
 }
+
+# tap, fill and decap cells connect to nothing and have no timing view
+regsub -all {\n\s*[A-Za-z0-9_]+\s+[A-Za-z0-9_]+\s*\(\s*\)\s*;} $text "\n" text
+
 set channel [open $job/in/net.v w]
 puts -nonewline $channel $text
 close $channel
