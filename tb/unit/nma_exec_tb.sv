@@ -435,6 +435,8 @@ module nma_exec_tb;
 
     // the register file must always find entries for the windows at p6
     if (~rst) begin
+      if ($isunknown({p3_ready, rsp_push, credit_take, poison_clear, p7_valid, sram_write_enable, busy_entries}))
+        fail("unknown control output");
       if (dut.write_operand & (dut.write0_select == 8'd0))
         fail("no register file entry for the operand window");
       if (dut.write_sibling & (dut.write1_select == 8'd0))
