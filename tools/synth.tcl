@@ -24,6 +24,9 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# instantiated clock gates stay, even one whose enable is constant
+set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
+
 synthesize -stages $out/stages
 
 write_netlist $out/$top.v
