@@ -3,7 +3,8 @@ THREADS ?= 8
 # slow-corner cell libraries, with the register file macros last
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
-# every flavour, so that synthesis takes the leakiest only on late paths: about 8% of cells came out SLVT
+# slvt is offered because placement without it missed the clock by several times more, and it stays near a
+# tenth of the cells since synthesis takes the leakiest flavour only on late paths
 SYNTH_VT ?= RVT LVT SLVT
 SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),\
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
