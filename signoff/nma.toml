@@ -1,4 +1,4 @@
-include = "signoff/nma.limits.toml"
+include = ["signoff/nma.limits.toml", "signoff/power.toml"]
 design = "design.json"
 
 [files]
