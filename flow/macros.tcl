@@ -26,6 +26,10 @@ proc place_macro_row {instances orientations x top} {
         if {$orientation eq "MY" && $next eq "R0"} {
             set step [expr {$width + 6.0}]
         }
+        # backs of two macros closer than this break metal spacing on M1 to M3 at their edges
+        if {$orientation eq "R0" && $next eq "MY"} {
+            set step [expr {$width + 0.432}]
+        }
         set x [expr {$x + $site * ceil($step / $site - 1e-6)}]
     }
     return $x

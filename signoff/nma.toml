@@ -1,10 +1,13 @@
 include = ["signoff/nma.limits.toml", "signoff/power.toml"]
 design = "design.json"
 
+[vars]
+build = "build/nma"
+
 [files]
-synth = "build/nma/synth/nma.v"
-def = "build/nma/5_final.def"
-gds = "build/nma/5_final.gds"
+synth = "$build/synth/nma.v"
+def = "$build/5_final.def"
+gds = "$build/5_final.gds"
 
 [[mode]]
 name = "func"
