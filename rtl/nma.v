@@ -131,6 +131,7 @@ module nma #(parameter LANES = 4) (
   // request slots and replay
   wire slot_available;
   wire [5:0] free_slot;
+  wire park_write;
   wire park_valid;
   wire park_append;
   wire [5:0] park_tail;
@@ -152,6 +153,7 @@ module nma #(parameter LANES = 4) (
   nma_park u_park (
     .clk(clk),
     .rst(rst),
+    .park_write(park_write),
     .park_valid(park_valid),
     .park_append(park_append),
     .park_tail(park_tail),
@@ -238,6 +240,7 @@ module nma #(parameter LANES = 4) (
     .replay_start_slot(replay_start_slot),
     .slot_available(slot_available),
     .free_slot(free_slot),
+    .park_write(park_write),
     .park_valid(park_valid),
     .park_append(park_append),
     .park_tail(park_tail),

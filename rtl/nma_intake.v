@@ -46,6 +46,10 @@ module nma_intake (
   reg [1:0] skid_count;
   reg skid_read;
   reg skid_write;
+
+  // copies of the skid state that steer only the address, which feeds the tag compare of every entry
+  reg address_from_edge;
+  reg address_read;
   reg [WIDTH-1:0] skid_request0;
   reg [WIDTH-1:0] skid_request1;
 
@@ -84,11 +88,11 @@ module nma_intake (
   end
 
   // oldest request first
-  wire [WIDTH-1:0] skid_head = skid_read ? skid_request1 : skid_request0;
-  wire [WIDTH-1:0] head_request = skid_empty ? edge_request : skid_head;
+  wire [306:0] skid_head = skid_read ? skid_request1[306:0] : skid_request0[306:0];
+  wire [306:0] head_request = skid_empty ? edge_request[306:0] : skid_head;
 
   assign head_valid = edge_valid | ~skid_empty;
-  assign head_addr = head_request[336:307];
+  assign head_addr = address_from_edge ? edge_request[336:307] : (address_read ? skid_request1[336:307] : skid_request0[336:307]);
   assign head_sector = head_request[306];
   assign head_window = head_request[305];
   assign head_opcode = head_request[304:300];
@@ -107,12 +111,17 @@ module nma_intake (
       skid_count <= 2'd0;
       skid_read <= 1'b0;
       skid_write <= 1'b0;
+      address_from_edge <= 1'b1;
+      address_read <= 1'b0;
       req_ready <= 1'b0;
     end else begin
       edge_valid <= edge_valid_next;
       skid_count <= skid_count_next;
       if (skid_pop)
         skid_read <= ~skid_read;
+      if (skid_pop)
+        address_read <= ~address_read;
+      address_from_edge <= (skid_count_next == 2'd0);
       if (skid_push)
         skid_write <= ~skid_write;
       req_ready <= (waiting_next <= 3'd2);

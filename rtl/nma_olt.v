@@ -27,6 +27,7 @@ module nma_olt (
   output [5:0] replay_start_slot,
   input slot_available,
   input [5:0] free_slot,
+  output park_write,
   output park_valid,
   output park_append,
   output [5:0] park_tail,
@@ -70,8 +71,8 @@ module nma_olt (
   reg [63:0] filled1;
   reg [63:0] poison0;
   reg [63:0] poison1;
-  reg [29:0] tag [0:63];
-  reg [5:0] head [0:63];
+  wire [64*30-1:0] tags;
+  wire [64*6-1:0] heads;
   reg [5:0] tail [0:63];
 
   // age matrix, older[i][j] for i < j is set when entry i was used before entry j
@@ -79,13 +80,14 @@ module nma_olt (
 
   reg victim_valid;
   reg [63:0] victim;
+  wire victim_usable;
 
   // tag compare
   reg [63:0] hit;
 
   always @(*) begin
     for (i = 0; i < 64; i = i + 1)
-      hit[i] = head_valid & valid[i] & (tag[i] == head_addr);
+      hit[i] = head_valid & valid[i] & (tags[30*i +: 30] == head_addr);
   end
 
   // a filling entry always holds its miss request, so its list is never empty
@@ -110,18 +112,20 @@ module nma_olt (
 
   // P1 decision
   wire p2_hold = p2_valid & ~p3_ready;
-  wire p2_open = ~p2_hold & rsp_slot_available;
+  wire p2_free = ~p2_hold & rsp_slot_available;
   wire new_request = head_valid & ~replay_valid;
-  wire new_go = new_request & hit_go & p2_open;
+  wire new_go = new_request & hit_go & p2_free;
   wire new_park = new_request & hit_park & slot_available;
-  wire new_miss = new_request & ~hit_any & victim_valid & slot_available;
+  wire new_miss = new_request & ~hit_any & victim_usable & slot_available;
   wire new_allocate = new_miss & fetch_ready;
 
-  assign replay_take = replay_valid & p2_open;
+  assign replay_take = replay_valid & p2_free;
   assign replay_last = (tail[replay_entry] == replay_slot);
   assign head_take = new_go | new_park | new_allocate;
   assign rsp_slot_take = new_go | replay_take;
 
+  // the offered slot is free, so its rows are written whether or not the request parks
+  assign park_write = new_request & slot_available;
   assign park_valid = new_park | new_allocate;
   assign park_append = new_park;
   assign park_tail = hit_tail;
@@ -162,7 +166,7 @@ module nma_olt (
     p2_window <= replay_valid ? replay_window : head_window;
     p2_opcode <= replay_valid ? replay_opcode : head_opcode;
     p2_tag <= replay_valid ? replay_tag : head_tag;
-    p2_addr <= replay_valid ? tag[replay_entry] : head_addr;
+    p2_addr <= replay_valid ? tags[30*replay_entry +: 30] : head_addr;
     p2_be <= replay_valid ? replay_be : head_be;
     p2_data <= replay_valid ? replay_data : head_data;
   end
@@ -196,8 +200,6 @@ module nma_olt (
         filled1[i] <= 1'b0;
         poison0[i] <= 1'b0;
         poison1[i] <= 1'b0;
-        tag[i] <= head_addr;
-        head[i] <= free_slot;
       end else begin
         if (valid[i] & filled0[i] & filled1[i])
           open[i] <= 1'b1;
@@ -220,6 +222,32 @@ module nma_olt (
     end
   end
 
+  // line address and list head, loaded only at allocation
+  genvar k;
+  generate
+    for (k = 0; k < 64; k = k + 1) begin : entry
+      wire entry_clk;
+
+      nma_icg u_icg (
+        .clk(clk),
+        .enable(allocated[k]),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      reg [29:0] line;
+      reg [5:0] first;
+
+      always @(posedge entry_clk) begin
+        line <= head_addr;
+        first <= free_slot;
+      end
+
+      assign tags[30*k +: 30] = line;
+      assign heads[6*k +: 6] = first;
+    end
+  endgenerate
+
   // replay start, lowest entry first
   wire [63:0] replay_ready = valid & open & pending;
   reg [5:0] start_entry;
@@ -233,9 +261,9 @@ module nma_olt (
 
   assign replay_start_valid = |replay_ready;
   assign replay_start_entry = start_entry;
-  assign replay_start_slot = head[start_entry];
+  assign replay_start_slot = heads[6*start_entry +: 6];
 
-  // lru update at P2
+  // LRU update at P2
   always @(posedge clk) begin
     if (p2_valid) begin
       for (i = 0; i < 64; i = i + 1) begin
@@ -249,17 +277,19 @@ module nma_olt (
     end
   end
 
-  // victim for the next cycle
-  reg [63:0] excluded;
+  // victim for the next cycle, from registers only, so that the tag compare stays off this path
+  reg [63:0] p2_here;
   reg [63:0] candidate;
   reg [63:0] least_recent;
+  reg [63:0] invalid_other;
   reg [63:0] first_invalid;
-  reg [63:0] invalid_left;
+
+  wire [63:0] victim_held = victim & {64{victim_valid}};
 
   always @(*) begin
     for (i = 0; i < 64; i = i + 1)
-      excluded[i] = hit[i] | allocated[i] | (p2_valid & (p2_entry == i[5:0]));
-    candidate = valid & open & ~pending & ~busy_entries & ~excluded;
+      p2_here[i] = p2_valid & (p2_entry == i[5:0]);
+    candidate = valid & open & ~pending & ~busy_entries & ~p2_here;
     for (i = 0; i < 64; i = i + 1) begin
       least_recent[i] = candidate[i];
       for (j = 0; j < i; j = j + 1)
@@ -267,20 +297,30 @@ module nma_olt (
       for (j = i + 1; j < 64; j = j + 1)
         least_recent[i] = least_recent[i] & (older[i][j] | ~candidate[j]);
     end
-    invalid_left = ~valid & ~allocated;
+    // offer a different invalid entry, because the held one may be taken this cycle
+    invalid_other = ~valid & ~victim_held;
     for (i = 0; i < 64; i = i + 1) begin
-      first_invalid[i] = invalid_left[i];
+      first_invalid[i] = invalid_other[i];
       for (j = 0; j < i; j = j + 1)
-        first_invalid[i] = first_invalid[i] & ~invalid_left[j];
+        first_invalid[i] = first_invalid[i] & ~invalid_other[j];
     end
   end
+
+  wire invalid_other_any = |invalid_other;
+  wire invalid_held = |(victim_held & ~valid);
 
   always @(posedge clk) begin
     if (rst)
       victim_valid <= 1'b0;
     else
-      victim_valid <= (|invalid_left) | (|candidate);
-    victim <= (|invalid_left) ? first_invalid : least_recent;
+      victim_valid <= invalid_other_any | invalid_held | (|candidate);
+    if (invalid_other_any)
+      victim <= first_invalid;
+    else if (~invalid_held)
+      victim <= least_recent;
   end
+
+  // an entry allocated or moved to P2 since the choice is refused, so the miss waits a cycle
+  assign victim_usable = |(victim_held & (~valid | (~pending & ~p2_here)));
 
 endmodule

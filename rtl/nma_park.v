@@ -1,6 +1,7 @@
 module nma_park (
   input clk,
   input rst,
+  input park_write,
   input park_valid,
   input park_append,
   input [5:0] park_tail,
@@ -10,8 +11,8 @@ module nma_park (
   input [11:0] park_tag,
   input [255:0] park_data,
   input [31:0] park_be,
-  output slot_available,
-  output [5:0] free_slot,
+  output reg slot_available,
+  output reg [5:0] free_slot,
   input replay_start_valid,
   input [5:0] replay_start_entry,
   input [5:0] replay_start_slot,
@@ -33,18 +34,30 @@ module nma_park (
   reg [63:0] free;
   reg [5:0] link [0:63];
 
-  // free list, lowest slot first
+  // free list, with the next slot offered from a register
+  reg [63:0] other_free;
   reg [5:0] first_free;
 
   always @(*) begin
+    for (i = 0; i < 64; i = i + 1)
+      other_free[i] = free[i] & ~(slot_available & (free_slot == i[5:0]));
     first_free = 6'd0;
     for (i = 63; i >= 0; i = i - 1)
-      if (free[i])
+      if (other_free[i])
         first_free = i[5:0];
   end
 
-  assign slot_available = |free;
-  assign free_slot = first_free;
+  wire offer_kept = slot_available & ~park_valid;
+  wire other_free_any = |other_free;
+
+  always @(posedge clk) begin
+    if (rst)
+      slot_available <= 1'b0;
+    else
+      slot_available <= offer_kept | other_free_any | replay_take;
+    if (~offer_kept)
+      free_slot <= other_free_any ? first_free : replay_slot;
+  end
 
   always @(posedge clk) begin
     for (i = 0; i < 64; i = i + 1) begin
@@ -100,7 +113,7 @@ module nma_park (
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(meta_read),
-    .write_enable(park_valid),
+    .write_enable(park_write),
     .write_address(free_slot),
     .write_data(meta_write),
     .write_mask({64{1'b1}})
@@ -111,7 +124,7 @@ module nma_park (
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(replay_data[63:0]),
-    .write_enable(park_valid),
+    .write_enable(park_write),
     .write_address(free_slot),
     .write_data(park_data[63:0]),
     .write_mask({64{1'b1}})
@@ -122,7 +135,7 @@ module nma_park (
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(replay_data[127:64]),
-    .write_enable(park_valid),
+    .write_enable(park_write),
     .write_address(free_slot),
     .write_data(park_data[127:64]),
     .write_mask({64{1'b1}})
@@ -133,7 +146,7 @@ module nma_park (
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(replay_data[191:128]),
-    .write_enable(park_valid),
+    .write_enable(park_write),
     .write_address(free_slot),
     .write_data(park_data[191:128]),
     .write_mask({64{1'b1}})
@@ -144,7 +157,7 @@ module nma_park (
     .read_enable(read_enable),
     .read_address(read_address),
     .read_data(replay_data[255:192]),
-    .write_enable(park_valid),
+    .write_enable(park_write),
     .write_address(free_slot),
     .write_data(park_data[255:192]),
     .write_mask({64{1'b1}})

@@ -37,7 +37,10 @@ module nma_rsp (
   reg [2:0] queue_read;
   reg [2:0] queue_write;
   reg [2:0] queue_count;
-  wire [WIDTH*DEPTH-1:0] queue_entries;
+  // the pointers never reach the eighth index, which reads as zero
+  wire [WIDTH*8-1:0] queue_entries;
+
+  assign queue_entries[WIDTH*DEPTH +: WIDTH] = {WIDTH{1'b0}};
 
   wire queue_empty = (queue_count == 3'd0);
   wire [WIDTH-1:0] push_response = {push_tag, push_status, push_data};

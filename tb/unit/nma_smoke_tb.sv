@@ -314,7 +314,8 @@ module nma_smoke_tb;
     end
   end
 
-  // scheduler: fetch answers, sector writes and credits
+  // scheduler: fetch answers, sector writes and credits; a fetch credit returns with the answer,
+  // which bounds the fetches held to the sixteen credits
   localparam FETCH_DEPTH = 32;
   localparam FETCH_LATENCY = 12;
   reg [29:0] fetch_addr [0:FETCH_DEPTH-1];
@@ -390,10 +391,10 @@ module nma_smoke_tb;
         fetch_poison0[fetch_count] = memory_poison.exists({mrq_addr, 1'b0}) && memory_poison[{mrq_addr, 1'b0}];
         fetch_poison1[fetch_count] = memory_poison.exists({mrq_addr, 1'b1}) && memory_poison[{mrq_addr, 1'b1}];
         fetch_count = fetch_count + 1;
-        mrq_owed = mrq_owed + 1;
       end
       if (fetch_count > 0 && fetch_due[0] <= cycle) begin
         fill_beat(0);
+        fetch_due[0] = cycle + 3 * fetch_id[0][1:0];
         if (fetch_beats[0] == 2) begin
           for (i = 1; i < fetch_count; i = i + 1) begin
             fetch_addr[i-1] = fetch_addr[i];
@@ -406,6 +407,7 @@ module nma_smoke_tb;
             fetch_poison1[i-1] = fetch_poison1[i];
           end
           fetch_count = fetch_count - 1;
+          mrq_owed = mrq_owed + 1;
         end
       end
       if (mrq_owed > 0) begin
@@ -543,6 +545,11 @@ module nma_smoke_tb;
       send(30'h0010_0000 + i, i[0], 1'b0, READ, 256'd0, 32'd0);
     send(LINE_A, 1'b0, 1'b0, READ, 256'd0, 32'd0);
     send(LINE_D, 1'b1, 1'b0, READ, 256'd0, 32'd0);
+    drain();
+
+    // back-to-back misses once every entry holds a line
+    for (i = 0; i < 8; i = i + 1)
+      send(30'h0020_0000 + i, i[0], 1'b0, READ, 256'd0, 32'd0);
     drain();
 
     // core reset in mid-traffic, then a request in the first cycle after it
