@@ -215,9 +215,9 @@ Writes drained after a reset overrun the write credits
    already been sent. ``mrq_up`` rises with the end of the reset, the
    scheduler grants its credit again, and the block's counter reads one. The
    answered write then leaves on ``wrd_``, so the scheduler holds a write
-   and has granted a credit for its only buffer. The next write overruns it. If
-   a miss is sent before the drained write, the scheduler also answers the
-   fetch without that write.
+   and has granted a credit for its only buffer. The next write overruns it.
+   With the credit invariant removed, the scheduler's own count of free
+   credits overflows when it completes the drained write.
 
    Rule: ``mrq_up`` stays low until the core reset has ended and the writes
    that were in P6 to P8 have all left on ``wrd_``. The scheduler grants its
@@ -309,6 +309,19 @@ The copies are not kept in the repository.
    * - the list is never replayed
      - pipeline
      - deadlock
+   * - a write or atomic leaves P3 without a register file reservation, with a
+       register file of one entry
+     - pipeline
+     - range check of the reservation count
+
+Two rules were not seen to fail when broken at the committed size. Without the
+register file reservation the pipeline model explored 1,438,004 states and
+found no error, because two outstanding requests never need more than the two
+entries while the write port is taken. The reservation is therefore checked
+only at one entry, as listed above. With P8 left out of the victim rule the run
+was stopped after 160 seconds without an error, because a fetch for the evicted
+line cannot leave before the write in P8 has left on ``wrd_``. The rule keeps
+P8, since that margin is a single cycle.
 
 What the models leave out
 -------------------------
