@@ -184,7 +184,7 @@ Results
 Decisions
 ---------
 
-The models needed these decisions, which the RTL follows:
+The models needed these decisions, and the RTL must follow them:
 
 * ``mrq_up`` rises only after the core reset has ended and the last answered
   write has left on ``wrd_``. This is the rule change described under
@@ -211,8 +211,8 @@ Counterexamples
 
 Writes drained after a reset overrun the write credits
    A write or atomic passes P3 and takes the only ``wrd_`` credit. A core
-   reset asserts for one edge while the write is in P6, and its response has
-   already been sent. ``mrq_up`` rises with the end of the reset, the
+   reset asserts for one edge while the write is in P7, and its response has
+   already transferred. ``mrq_up`` rises with the end of the reset, the
    scheduler grants its credit again, and the block's counter reads one. The
    answered write then leaves on ``wrd_``, so the scheduler holds a write
    and has granted a credit for its only buffer. The next write overruns it.
@@ -224,12 +224,13 @@ Writes drained after a reset overrun the write credits
    credits only after that, so every write that the block sends afterwards
    holds a credit that was granted after the reset.
 
-   Bench test: ``reset_drain_credit``. Withhold ``wrd_credit`` so that one
-   credit is in use, issue an atomic, assert ``rst_n`` for a single cycle
-   while the atomic is in P6 after its response has transferred, and check
-   that ``mrq_up`` stays low until ``wrd_valid`` has fallen, that the write
-   arrives once, and that a read of the line in the first cycle after the
-   reset returns the atomic's result.
+   Bench test: ``reset_drain_credit``. Issue atomics to one open line on
+   consecutive cycles so that P6 to P8 all hold writes, and pulse ``rst_n``
+   low for a single cycle once the first response has transferred. Check that
+   ``mrq_up`` stays low until ``wrd_valid`` has fallen, that the scheduler
+   model never holds more writes than the credits it has granted, and that a
+   read of the line issued in the first cycle after the reset returns the
+   value left by the answered atomics.
 
 Broken rules
 ------------
