@@ -336,6 +336,12 @@ decoder is one register, so a fill sector is written in the cycle after it
 arrives. The intake is one register instead of the two-entry skid buffer, and
 ``req_ready`` is the emptiness of that register.
 
+With two lines and two entries a miss always finds an entry, because each line
+takes at most one. A miss that waits at P1 for a victim is therefore not
+covered. Such a miss would hold P1 against the replay of the very list that
+keeps the other entries from being victims, so the front end must not let a
+miss without a victim or a free slot hold P1 while a replay is waiting.
+
 The pipeline model is cut down to fit in five minutes. At most two requests
 are outstanding over both lines, a window counts modulo two, only atomics are
 issued, and the transaction layer takes every response at once. With reads,
