@@ -7,6 +7,7 @@ SIGNOFF_CONFIG = signoff/nma.toml
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include protocol/model.mk
 
 .PHONY: ci early signoff
 
