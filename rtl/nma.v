@@ -68,6 +68,10 @@ module nma #(parameter LANES = 4) (
     rst_late2 <= rst_late1;
   end
 
+  // the fetch queue leaves reset after the drain, so mrq_up rises only once the answered
+  // writes of P6 to P8 have left on wrd_ and the scheduler grants credits no drained write holds
+  wire fetch_rst = rst | rst_late1 | rst_late2;
+
   assign scan_out = 16'd0;
 
   // configuration
@@ -276,7 +280,7 @@ module nma #(parameter LANES = 4) (
   // line fetches
   nma_mrq u_mrq (
     .clk(clk),
-    .rst(rst),
+    .rst(fetch_rst),
     .fetch_valid(fetch_valid),
     .fetch_addr(fetch_addr),
     .fetch_id(fetch_id),

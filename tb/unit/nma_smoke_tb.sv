@@ -421,11 +421,18 @@ module nma_smoke_tb;
     end
   end
 
-  // ports held low while the core is in reset
+  // ports held low while the core is in reset, and no write drained from before a reset once
+  // mrq_up has risen again (a new request needs more than four cycles to reach wrd_)
   reg [2:0] rst_history = 3'b000;
+  reg [3:0] up_history = 4'b0000;
 
   always @(posedge clk) begin
     rst_history <= {rst_history[1:0], ~rst_n};
+    up_history <= {up_history[2:0], mrq_up};
+    if (wrd_valid && mrq_up && up_history != 4'b1111 && up_history != 4'b0000) begin
+      $display("FAIL a write drained after the core reset left with mrq_up high at cycle %0d", cycle);
+      errors = errors + 1;
+    end
     if (rst_history[2] && (req_ready !== 1'b0 || rsp_valid !== 1'b0 || mrq_valid !== 1'b0)) begin
       $display("FAIL a port is active in reset at cycle %0d", cycle);
       errors = errors + 1;
@@ -566,6 +573,20 @@ module nma_smoke_tb;
     send(LINE_E, 1'b0, 1'b0, ADD, words(32'h9), 32'h0000_000f);
     send(LINE_E, 1'b0, 1'b0, READ, 256'd0, 32'd0);
     stall_responses = 0;
+    drain();
+
+    // a core reset of one cycle that is first seen at the edge where an atomic's response
+    // transfers, so its write is still in the last stages and must still reach the scheduler
+    for (i = 0; i < 8; i = i + 1)
+      send(LINE_E, 1'b0, 1'b0, ADD, words(32'h10 * i), 32'h0000_ffff);
+    drain();
+    send(LINE_E, 1'b0, 1'b0, ADD, words(32'h7700), 32'h0000_ffff);
+    idle(latency - 3);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    drain();
+    send(LINE_E, 1'b0, 1'b0, READ, 256'd0, 32'd0);
     drain();
 
     // every written sector reached the scheduler
