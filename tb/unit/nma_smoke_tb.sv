@@ -433,6 +433,10 @@ module nma_smoke_tb;
       $display("FAIL a write drained after the core reset left with mrq_up high at cycle %0d", cycle);
       errors = errors + 1;
     end
+    if (cycle > 20 && $isunknown({req_ready, rsp_valid, mrq_valid, mrq_up, wrd_valid, ring_out_valid})) begin
+      $display("FAIL a control output is unknown at cycle %0d", cycle);
+      errors = errors + 1;
+    end
     if (rst_history[2] && (req_ready !== 1'b0 || rsp_valid !== 1'b0 || mrq_valid !== 1'b0)) begin
       $display("FAIL a port is active in reset at cycle %0d", cycle);
       errors = errors + 1;
