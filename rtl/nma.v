@@ -72,6 +72,7 @@ module nma #(parameter LANES = 4) (
   // writes of P6 to P8 have left on wrd_ and the scheduler grants credits no drained write holds
   wire fetch_rst = rst | rst_late1 | rst_late2;
 
+  // driven by the chains stitched after placement
   assign scan_out = 16'd0;
 
   // configuration

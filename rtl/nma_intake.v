@@ -46,12 +46,12 @@ module nma_intake (
   reg [1:0] skid_count;
   reg skid_read;
   reg skid_write;
+  reg [WIDTH-1:0] skid_request0;
+  reg [WIDTH-1:0] skid_request1;
 
   // copies of the skid state that steer only the address, which feeds the tag compare of every entry
   reg address_from_edge;
   reg address_read;
-  reg [WIDTH-1:0] skid_request0;
-  reg [WIDTH-1:0] skid_request1;
 
   wire skid_empty = (skid_count == 2'd0);
   wire skid_pop = head_take & ~skid_empty;

@@ -37,6 +37,7 @@ module nma_rsp (
   reg [2:0] queue_read;
   reg [2:0] queue_write;
   reg [2:0] queue_count;
+
   // the pointers never reach the eighth index, which reads as zero
   wire [WIDTH*8-1:0] queue_entries;
 
