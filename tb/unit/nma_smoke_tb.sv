@@ -317,7 +317,7 @@ module nma_smoke_tb;
   // scheduler: fetch answers, sector writes and credits; a fetch credit returns with the answer,
   // which bounds the fetches held to the sixteen credits
   localparam FETCH_DEPTH = 32;
-  localparam FETCH_LATENCY = 12;
+  integer fetch_latency = 12;
   reg [29:0] fetch_addr [0:FETCH_DEPTH-1];
   reg [5:0] fetch_id [0:FETCH_DEPTH-1];
   integer fetch_due [0:FETCH_DEPTH-1];
@@ -384,7 +384,7 @@ module nma_smoke_tb;
       if (mrq_valid) begin
         fetch_addr[fetch_count] = mrq_addr;
         fetch_id[fetch_count] = mrq_id;
-        fetch_due[fetch_count] = cycle + FETCH_LATENCY;
+        fetch_due[fetch_count] = cycle + fetch_latency;
         fetch_beats[fetch_count] = 0;
         fetch_data0[fetch_count] = memory_read({mrq_addr, 1'b0});
         fetch_data1[fetch_count] = memory_read({mrq_addr, 1'b1});
@@ -557,6 +557,13 @@ module nma_smoke_tb;
     send(LINE_A, 1'b0, 1'b0, READ, 256'd0, 32'd0);
     send(LINE_D, 1'b1, 1'b0, READ, 256'd0, 32'd0);
     drain();
+
+    // slow fills, so that parked requests use every request slot and the intake backs up
+    fetch_latency = 150;
+    for (i = 0; i < 72; i = i + 1)
+      send(30'h0030_0000 + i % 3, i[2], i[0], (i % 4 == 1) ? ADD : READ, words(i), 32'hffff_ffff);
+    drain();
+    fetch_latency = 12;
 
     // back-to-back misses once every entry holds a line
     for (i = 0; i < 8; i = i + 1)
