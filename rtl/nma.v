@@ -72,6 +72,10 @@ module nma #(parameter LANES = 4) (
   // writes of P6 to P8 have left on wrd_ and the scheduler grants credits no drained write holds
   wire fetch_rst = rst | rst_late1 | rst_late2;
 
+  // the fill input takes nothing while mrq_up is low, which refuses a sector that the scheduler
+  // sent before it saw mrq_up fall
+  wire fill_rst = rst | ~mrq_up;
+
   // driven by the chains stitched after placement
   assign scan_out = 16'd0;
 
@@ -296,7 +300,7 @@ module nma #(parameter LANES = 4) (
   // fill decode
   nma_dec u_dec (
     .clk(clk),
-    .rst(rst),
+    .rst(fill_rst),
     .rdd_valid(rdd_valid),
     .rdd_id(rdd_id),
     .rdd_sector(rdd_sector),
