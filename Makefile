@@ -1,5 +1,6 @@
 THREADS ?= 8
 NMA_THREADS ?= $(THREADS)
+export THREADS
 SIGNOFF_CONFIG = signoff/nma.toml
 
 .DEFAULT_GOAL := place
@@ -8,6 +9,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
 include protocol/model.mk
+include tools/check.mk
 
 .PHONY: ci early signoff
 
