@@ -8,6 +8,7 @@ SIGNOFF_CONFIG = signoff/nma.toml
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include flow/handoff.mk
 include protocol/model.mk
 include tools/check.mk
 
