@@ -1,0 +1,1595 @@
+`timescale 1ns/1ps
+
+module nma_tb;
+  import nma_ref::*;
+
+  // clocks and resets
+  real period_ns = 0.941;
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #2.5 ring_clk = ~ring_clk;
+
+  // block ports
+  logic req_valid = 0;
+  wire req_ready;
+  logic [29:0] req_addr = 0;
+  logic req_sector = 0;
+  logic req_window = 0;
+  logic [4:0] req_opcode = 0;
+  logic [11:0] req_tag = 0;
+  logic [255:0] req_data = 0;
+  logic [31:0] req_be = 0;
+  wire rsp_valid;
+  logic rsp_ready = 1;
+  wire [11:0] rsp_tag;
+  wire [1:0] rsp_status;
+  wire [255:0] rsp_data;
+  wire mrq_valid;
+  wire [29:0] mrq_addr;
+  wire [5:0] mrq_id;
+  wire mrq_up;
+  wire mrq_credit;
+  wire rdd_valid;
+  wire [5:0] rdd_id;
+  wire rdd_sector;
+  wire [287:0] rdd_data;
+  wire wrd_valid;
+  wire [29:0] wrd_addr;
+  wire wrd_sector;
+  wire [287:0] wrd_data;
+  wire wrd_credit;
+  logic ring_in_valid = 0;
+  logic [15:0] ring_in_data = 0;
+  wire ring_out_valid;
+  wire [15:0] ring_out_data;
+  logic scan_en = 0;
+  logic [15:0] scan_in = 0;
+  wire [15:0] scan_out;
+
+  nma dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_addr(req_addr),
+    .req_sector(req_sector),
+    .req_window(req_window),
+    .req_opcode(req_opcode),
+    .req_tag(req_tag),
+    .req_data(req_data),
+    .req_be(req_be),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_tag(rsp_tag),
+    .rsp_status(rsp_status),
+    .rsp_data(rsp_data),
+    .mrq_valid(mrq_valid),
+    .mrq_addr(mrq_addr),
+    .mrq_id(mrq_id),
+    .mrq_up(mrq_up),
+    .mrq_credit(mrq_credit),
+    .rdd_valid(rdd_valid),
+    .rdd_id(rdd_id),
+    .rdd_sector(rdd_sector),
+    .rdd_data(rdd_data),
+    .wrd_valid(wrd_valid),
+    .wrd_addr(wrd_addr),
+    .wrd_sector(wrd_sector),
+    .wrd_data(wrd_data),
+    .wrd_credit(wrd_credit),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  nma_sched sched (
+    .clk(clk),
+    .mrq_valid(mrq_valid),
+    .mrq_addr(mrq_addr),
+    .mrq_id(mrq_id),
+    .mrq_up(mrq_up),
+    .mrq_credit(mrq_credit),
+    .rdd_valid(rdd_valid),
+    .rdd_id(rdd_id),
+    .rdd_sector(rdd_sector),
+    .rdd_data(rdd_data),
+    .wrd_valid(wrd_valid),
+    .wrd_addr(wrd_addr),
+    .wrd_sector(wrd_sector),
+    .wrd_data(wrd_data),
+    .wrd_credit(wrd_credit)
+  );
+
+  typedef struct {
+    logic [29:0] addr;
+    logic sector;
+    logic window;
+    logic [4:0] opcode;
+    logic [255:0] data;
+    logic [31:0] be;
+    int gap;
+  } request_t;
+
+  typedef struct {
+    int serial;
+    logic [29:0] addr;
+    logic [4:0] opcode;
+    logic [1:0] status;
+    logic [255:0] response;
+    longint accepted;
+  } expect_t;
+
+  typedef struct {
+    int serial;
+    logic [287:0] coded;
+  } write_expect_t;
+
+  typedef struct {
+    int serial;
+    longint cycle;
+  } response_log_t;
+
+  string test_name = "workload";
+  bit trace;
+  int seed = 1;
+  longint cycle;
+  longint cycle_limit = 400000;
+  int errors;
+  logic [63:0] random_state;
+
+  // shadow of the configuration registers
+  bit atomic_enable = 1;
+  bit correct_enable = 1;
+  bit poison_data = 0;
+
+  // request driver
+  request_t request_queue [$];
+  request_t current;
+  logic [11:0] current_tag;
+  bit presenting;
+  logic [11:0] next_tag;
+  int max_outstanding = 256;
+
+  // expected responses and write data
+  expect_t outstanding [int];
+  int line_order [logic [29:0]][$];
+  write_expect_t write_expect [logic [30:0]][$];
+  int writes_expected;
+  logic [255:0] model_data [logic [30:0]];
+  bit model_poison [logic [30:0]];
+  bit answered [int];
+  int serial_count;
+
+  // counts and measurements
+  int accepted_count;
+  int response_count;
+  int wrd_count;
+  int rdd_count;
+  longint last_latency;
+  int max_hit_latency = -1;
+  int hit_probes;
+  bit log_responses;
+  response_log_t response_log [$];
+  bit measure_wrd;
+  longint wrd_first;
+  longint wrd_last;
+  int wrd_measured;
+  bit measure_rdd;
+  longint rdd_first;
+  longint rdd_last;
+  int rdd_measured;
+  real decode_figure = -1.0;
+  real encode_figure = -1.0;
+  real atomics_figure = -1.0;
+  int dependent_interval = -1;
+
+  // west port stalls
+  int rsp_ready_percent = 100;
+  bit rsp_ready_hold_low;
+
+  // core reset tracking
+  int reset_low_cycles;
+  int reset_release_cycles = 1000;
+  int wrd_in_reset;
+  longint ready_after_reset = -1;
+  longint first_accept_after_reset = -1;
+
+  // ring master
+  logic [31:0] ring_packets [$];
+  longint ring_cycle;
+  longint ring_sent_cycle;
+  longint ring_header_cycle [$];
+  bit ring_expect_data;
+  logic [15:0] ring_header;
+
+  // helpers
+
+  function automatic logic [63:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int n);
+    return n <= 1 ? 0 : int'(next_random() % 64'(n));
+  endfunction
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] data;
+    for (int i = 0; i < 4; i++)
+      data[64*i +: 64] = next_random();
+    return data;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("[cycle %0d] ERROR %s", cycle, message);
+  endfunction
+
+  function automatic logic [29:0] line(int index);
+    return 30'(index * 30'h0104_2081) ^ 30'h2A5_5A5A;
+  endfunction
+
+  function automatic request_t make(logic [29:0] addr, logic sector, logic window, logic [4:0] opcode,
+                                    logic [255:0] data, logic [31:0] be, int gap = 0);
+    request_t r;
+    r.addr = addr;
+    r.sector = sector;
+    r.window = window;
+    r.opcode = opcode;
+    r.data = data;
+    r.be = be;
+    r.gap = gap;
+    return r;
+  endfunction
+
+  function automatic void issue(logic [29:0] addr, logic sector, logic window, logic [4:0] opcode,
+                                logic [255:0] data, logic [31:0] be, int gap = 0);
+    request_queue.push_back(make(addr, sector, window, opcode, data, be, gap));
+  endfunction
+
+  function automatic void read(logic [29:0] addr, logic sector, int gap = 0);
+    issue(addr, sector, 0, OP_READ, '0, '0, gap);
+  endfunction
+
+  // mostly whole windows, sometimes single words, pairs or random bytes
+  function automatic logic [31:0] random_be();
+    case (random_below(8))
+      0: return 32'(next_random());
+      1: return 32'hF << (4 * random_below(8));
+      2: return 32'hFF << (8 * random_below(4));
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] random_atomic(bit with_fp = 1);
+    logic [4:0] opcode;
+    case (random_below(with_fp ? 4 : 3))
+      0: opcode = 5'(OP_ADD + random_below(9));
+      1: opcode = 5'(OP_ADD64 + random_below(10));
+      2: opcode = 5'(OP_ADD + random_below(9));
+      default: opcode = 5'(OP_FADD + random_below(3));
+    endcase
+    return opcode;
+  endfunction
+
+  function automatic logic [4:0] random_reserved();
+    logic [4:0] codes [8] = '{5'h0B, 5'h0F, 5'h10, 5'h11, 5'h1C, 5'h1D, 5'h1E, 5'h1F};
+    return codes[random_below(8)];
+  endfunction
+
+  // FP operands near each other so that sums cancel and round
+  function automatic logic [255:0] random_fp_data();
+    logic [255:0] data;
+    for (int w = 0; w < 8; w++)
+      data[32*w +: 32] = {next_random()[0], 8'(120 + random_below(16)), 23'(next_random())};
+    return data;
+  endfunction
+
+  function automatic void random_request(logic [29:0] addr, int gap = 0, bit with_reserved = 1);
+    logic [4:0] opcode;
+    logic sector;
+    logic window;
+    logic [255:0] data;
+    int choice;
+    choice = random_below(100);
+    sector = next_random()[0];
+    window = next_random()[0];
+    data = random_data();
+    if (choice < 15)
+      opcode = OP_READ;
+    else if (choice < 35)
+      opcode = OP_WRITE;
+    else if (choice < 96 || !with_reserved)
+      opcode = random_atomic();
+    else
+      opcode = random_reserved();
+    if (is_fp(opcode))
+      data = random_fp_data();
+    if (opcode == OP_CAS64 && random_below(2) == 0)
+      data[(window ? 0 : 128) +: 128] = model_peek(addr, sector)[(window ? 128 : 0) +: 128];
+    issue(addr, sector, window, opcode, data, opcode == OP_WRITE && random_below(3) == 0 ? 32'hFFFF_FFFF : random_be(), gap);
+  endfunction
+
+  // the sector as the model holds it now, to aim compare values at a hit
+  function automatic logic [255:0] model_peek(logic [29:0] addr, logic sector);
+    if (model_data.exists({addr, sector}))
+      return model_data[{addr, sector}];
+    return '0;
+  endfunction
+
+  function automatic logic [11:0] allocate_tag();
+    while (outstanding.exists(int'(next_tag)))
+      next_tag = next_tag + 12'(1 + random_below(7));
+    allocate_tag = next_tag;
+    next_tag = next_tag + 12'(1 + random_below(7));
+  endfunction
+
+  // model applied at the request port, in request order
+  function automatic void accept_request();
+    logic [30:0] key;
+    logic [255:0] decoded;
+    int outcome;
+    outcome_t r;
+    expect_t e;
+    key = {current.addr, current.sector};
+    if (!model_data.exists(key)) begin
+      outcome = rs_decode(sched.coded_read(current.addr, current.sector), correct_enable, decoded);
+      model_data[key] = decoded;
+      model_poison[key] = outcome == OUTCOME_UNCORRECTABLE;
+    end
+    r = execute(current.opcode, current.window, current.data, current.be, model_data[key], model_poison[key],
+                atomic_enable, poison_data);
+    e.serial = serial_count++;
+    e.addr = current.addr;
+    e.opcode = current.opcode;
+    e.status = r.status;
+    e.response = r.response;
+    e.accepted = cycle;
+    outstanding[int'(current_tag)] = e;
+    line_order[current.addr].push_back(e.serial);
+    if (r.sends) begin
+      write_expect[key].push_back('{e.serial, rs_encode(r.sector)});
+      writes_expected++;
+    end
+    model_data[key] = r.sector;
+    model_poison[key] = r.poison;
+    accepted_count++;
+  endfunction
+
+  function automatic void check_response();
+    expect_t e;
+    int tag;
+    logic [29:0] addr;
+    tag = int'(rsp_tag);
+    if (!outstanding.exists(tag)) begin
+      fail($sformatf("response with tag %03h, which is not outstanding", rsp_tag));
+      return;
+    end
+    e = outstanding[tag];
+    if (rsp_status !== e.status || rsp_data !== e.response)
+      fail($sformatf("tag %03h opcode %02h line %h: status %0d data %h, expected status %0d data %h",
+                     rsp_tag, e.opcode, e.addr, rsp_status, rsp_data, e.status, e.response));
+    if (line_order[e.addr].size() == 0 || line_order[e.addr][0] != e.serial) begin
+      fail($sformatf("tag %03h to line %h answered ahead of an older request to that line", rsp_tag, e.addr));
+      addr = e.addr;
+      for (int i = 0; i < line_order[addr].size(); i++)
+        if (line_order[addr][i] == e.serial) begin
+          line_order[addr].delete(i);
+          break;
+        end
+    end else begin
+      void'(line_order[e.addr].pop_front());
+    end
+    answered[e.serial] = 1;
+    last_latency = cycle - e.accepted;
+    if (log_responses)
+      response_log.push_back('{e.serial, cycle});
+    outstanding.delete(tag);
+    response_count++;
+  endfunction
+
+  function automatic void check_write();
+    logic [30:0] key;
+    write_expect_t w;
+    key = {wrd_addr, wrd_sector};
+    if (!write_expect.exists(key) || write_expect[key].size() == 0) begin
+      fail($sformatf("wrd_ sector to line %h sector %0d that no request changed", wrd_addr, wrd_sector));
+      return;
+    end
+    w = write_expect[key].pop_front();
+    writes_expected--;
+    if (wrd_data !== w.coded)
+      fail($sformatf("wrd_ line %h sector %0d: %h, expected %h", wrd_addr, wrd_sector, wrd_data, w.coded));
+  endfunction
+
+  // west and east monitors and the request driver
+  always @(posedge clk) begin
+    cycle++;
+
+    if (rst_n && reset_release_cycles > 8 && ($isunknown(req_ready) || $isunknown(rsp_valid) || $isunknown(mrq_valid)
+        || $isunknown(wrd_valid) || $isunknown(mrq_up) || $isunknown(ring_out_valid)))
+      fail("control output unknown after reset");
+
+    if (rsp_valid && rsp_ready)
+      check_response();
+    if (wrd_valid) begin
+      check_write();
+      wrd_count++;
+      if (measure_wrd) begin
+        if (wrd_measured == 0)
+          wrd_first = cycle;
+        wrd_last = cycle;
+        wrd_measured++;
+      end
+    end
+    if (rdd_valid) begin
+      rdd_count++;
+      if (measure_rdd) begin
+        if (rdd_measured == 0)
+          rdd_first = cycle;
+        rdd_last = cycle;
+        rdd_measured++;
+      end
+    end
+
+    // nothing moves while the core is in reset
+    if (!rst_n) begin
+      reset_low_cycles++;
+      reset_release_cycles = 0;
+      if (reset_low_cycles > 4 && (req_ready || rsp_valid || mrq_valid || mrq_up))
+        fail("req_ready, rsp_valid, mrq_valid or mrq_up high during a core reset");
+      if (wrd_valid && reset_low_cycles > 3)
+        wrd_in_reset++;
+      if (wrd_valid && reset_low_cycles > 8)
+        fail("wrd_valid more than three cycles into a core reset");
+    end else begin
+      reset_low_cycles = 0;
+      reset_release_cycles++;
+      if (req_ready && ready_after_reset < 0)
+        ready_after_reset = cycle;
+      if (reset_release_cycles == 6 && ready_after_reset < 0)
+        fail("req_ready still low five cycles after the core reset ended");
+    end
+
+    if (trace) begin
+      if (req_valid && req_ready)
+        $display("[%0d] request tag %03h line %h sector %0d window %0d opcode %02h be %08h", cycle, req_tag, req_addr,
+                 req_sector, req_window, req_opcode, req_be);
+      if (rsp_valid && rsp_ready)
+        $display("[%0d] response tag %03h status %0d", cycle, rsp_tag, rsp_status);
+      if (mrq_valid)
+        $display("[%0d] fetch line %h entry %0d", cycle, mrq_addr, mrq_id);
+      if (rdd_valid)
+        $display("[%0d] fill entry %0d sector %0d", cycle, rdd_id, rdd_sector);
+      if (wrd_valid)
+        $display("[%0d] write line %h sector %0d", cycle, wrd_addr, wrd_sector);
+    end
+
+    if (req_valid && req_ready) begin
+      accept_request();
+      if (first_accept_after_reset < 0)
+        first_accept_after_reset = cycle;
+      presenting = 0;
+    end
+    if (!presenting && request_queue.size() > 0) begin
+      if (request_queue[0].gap > 0) begin
+        request_queue[0].gap--;
+      end else if (outstanding.size() < max_outstanding) begin
+        current = request_queue.pop_front();
+        current_tag = allocate_tag();
+        presenting = 1;
+      end
+    end
+    req_valid <= presenting;
+    req_addr <= current.addr;
+    req_sector <= current.sector;
+    req_window <= current.window;
+    req_opcode <= current.opcode;
+    req_tag <= current_tag;
+    req_data <= current.data;
+    req_be <= current.be;
+
+    if (rsp_ready_hold_low)
+      rsp_ready <= 0;
+    else
+      rsp_ready <= random_below(100) < rsp_ready_percent;
+
+    if (cycle > cycle_limit) begin
+      fail("watchdog: the run took too many cycles");
+      finish_run();
+    end
+  end
+
+  // ring monitor, packets as {header, data}
+  always @(posedge ring_clk)
+    ring_cycle++;
+
+  always @(negedge ring_clk) begin
+    if (ring_expect_data) begin
+      if (!ring_out_valid)
+        fail("ring packet without its data beat");
+      ring_packets.push_back({ring_header, ring_out_data});
+      ring_expect_data = 0;
+    end else if (ring_out_valid) begin
+      ring_header = ring_out_data;
+      ring_header_cycle.push_back(ring_cycle);
+      ring_expect_data = 1;
+    end
+  end
+
+  // test steps
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic bit quiet();
+    return request_queue.size() == 0 && !presenting && outstanding.size() == 0 && writes_expected == 0 && sched.idle();
+  endfunction
+
+  task automatic wait_idle(int limit = 30000);
+    int settled;
+    int waited;
+    settled = 0;
+    waited = 0;
+    while (settled < 8) begin
+      @(negedge clk);
+      settled = quiet() ? settled + 1 : 0;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no progress: %0d requests queued, %0d outstanding, %0d wrd_ sectors due, %0d fill sectors due",
+                       request_queue.size(), outstanding.size(), writes_expected, sched.deliveries.size()));
+        foreach (outstanding[tag])
+          if (errors < 30)
+            $display("  outstanding tag %03h line %h opcode %02h accepted at %0d", tag, outstanding[tag].addr,
+                     outstanding[tag].opcode, outstanding[tag].accepted);
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_fetches(int count, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (sched.fetches < count) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("only %0d of %0d fetches arrived", sched.fetches, count));
+        finish_run();
+      end
+    end
+  endtask
+
+  // a lone request to an open line with an empty pipeline
+  task automatic probe_hit(logic [29:0] addr, logic sector, logic [4:0] opcode);
+    int fetches_before;
+    wait_idle();
+    fetches_before = sched.fetches;
+    issue(addr, sector, 0, opcode, random_data(), 32'hFFFF_FFFF);
+    wait_idle();
+    if (sched.fetches == fetches_before) begin
+      hit_probes++;
+      if (int'(last_latency) > max_hit_latency)
+        max_hit_latency = int'(last_latency);
+      if (last_latency > 7)
+        fail($sformatf("hit to line %h answered after %0d cycles", addr, last_latency));
+    end
+  endtask
+
+  task automatic probe_all(logic [29:0] addr);
+    probe_hit(addr, 0, OP_READ);
+    probe_hit(addr, 1, OP_ADD);
+    probe_hit(addr, 0, OP_WRITE);
+    probe_hit(addr, 1, OP_CAS64);
+  endtask
+
+  // ring master: one request on the ring at a time
+  // inputs change on the falling edge, so the node samples them half a cycle later
+  task automatic ring_send(logic [15:0] header, logic [15:0] value);
+    @(negedge ring_clk);
+    ring_sent_cycle = ring_cycle;
+    ring_in_valid = 1;
+    ring_in_data = header;
+    @(negedge ring_clk);
+    ring_in_data = value;
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = 0;
+  endtask
+
+  task automatic ring_wait_packet(output logic [31:0] packet, input int limit = 400);
+    int waited;
+    waited = 0;
+    while (ring_packets.size() == 0) begin
+      @(negedge ring_clk);
+      if (++waited > limit) begin
+        fail("no ring response");
+        finish_run();
+      end
+    end
+    packet = ring_packets.pop_front();
+  endtask
+
+  task automatic ring_access(bit write, logic [7:0] address, logic [15:0] value, output logic [15:0] result,
+                             output bit error_flag, input int limit = 400);
+    logic [31:0] packet;
+    ring_send({1'b0, 1'b0, write, 5'd0, address}, value);
+    ring_wait_packet(packet, limit);
+    if (packet[31] !== 1'b1 || packet[29] !== write || packet[28:24] !== 5'd0 || packet[23:16] !== address)
+      fail($sformatf("ring response header %04h to request %04h", packet[31:16], {1'b0, 1'b0, write, 5'd0, address}));
+    if (write && packet[15:0] !== value && !packet[30])
+      fail($sformatf("ring write response data %04h, expected %04h", packet[15:0], value));
+    error_flag = packet[30];
+    result = packet[15:0];
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] value);
+    bit error_flag;
+    ring_access(0, address, 0, value, error_flag);
+    if (error_flag)
+      fail($sformatf("ring read of register %02h returned an error", address));
+  endtask
+
+  task automatic ring_expect(logic [7:0] address, logic [15:0] expected);
+    logic [15:0] value;
+    ring_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %02h reads %04h, expected %04h", address, value, expected));
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] value);
+    logic [15:0] result;
+    bit error_flag;
+    ring_access(1, address, value, result, error_flag);
+    if (error_flag)
+      fail($sformatf("ring write of register %02h returned an error", address));
+    if (address == 8'h00) begin
+      atomic_enable = value[0];
+      correct_enable = value[1];
+      sched.correct_enable = value[1];
+    end
+    if (address == 8'h01)
+      poison_data = value[0];
+  endtask
+
+  // the requests queued here meet the first cycle of req_ready after the reset
+  task automatic core_reset(int low_cycles, logic [29:0] first_line, bit with_ring_access = 0);
+    logic [15:0] result;
+    bit error_flag;
+    longint start;
+    @(negedge clk);
+    rst_n = 0;
+    start = cycle;
+    cycles(30);
+    request_queue.delete();
+    issue(first_line, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+    read(first_line, 0);
+    issue(first_line, 1, 1, OP_OR, random_data(), 32'hFFFF_FFFF);
+    if (with_ring_access) begin
+      ring_access(1, 8'h00, 16'h0000, result, error_flag, 12);
+      if (!error_flag)
+        fail("ring write during a core reset completed without the error flag");
+      ring_access(0, 8'h01, 16'h0000, result, error_flag, 12);
+      if (!error_flag)
+        fail("ring read during a core reset completed without the error flag");
+    end
+    while (cycle - start < low_cycles)
+      @(negedge clk);
+    drop_after_core_reset();
+    ready_after_reset = -1;
+    first_accept_after_reset = -1;
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  // every write or atomic answered before the reset must have reached the scheduler
+  function automatic void drop_after_core_reset();
+    write_expect_t pending [$];
+    foreach (write_expect[key]) begin
+      pending = write_expect[key];
+      foreach (pending[i])
+        if (answered.exists(pending[i].serial))
+          fail($sformatf("answered write %0d to line %h sector %0d never reached wrd_", pending[i].serial, key[30:1], key[0]));
+    end
+    write_expect.delete();
+    writes_expected = 0;
+    outstanding.delete();
+    line_order.delete();
+    model_data.delete();
+    model_poison.delete();
+    answered.delete();
+    atomic_enable = 1;
+    correct_enable = 1;
+    poison_data = 0;
+    sched.correct_enable = 1;
+    sched.clear_counts();
+  endfunction
+
+  task automatic check_first_access();
+    wait_idle();
+    if (ready_after_reset < 0 || first_accept_after_reset != ready_after_reset)
+      fail($sformatf("first request after the core reset taken in cycle %0d, req_ready rose in cycle %0d",
+                     first_accept_after_reset, ready_after_reset));
+  endtask
+
+  function automatic real ratio(int count, longint first, longint last);
+    return last >= first ? real'(count) / real'(last - first + 1) : 0.0;
+  endfunction
+
+  function automatic void finish_run();
+    if (outstanding.size() != 0 && errors == 0)
+      fail($sformatf("%0d requests never answered", outstanding.size()));
+    if (writes_expected != 0 && errors == 0)
+      fail($sformatf("%0d wrd_ sectors never sent", writes_expected));
+    errors += sched.errors;
+    $display("requests %0d, responses %0d, wrd_ sectors %0d, fill sectors %0d, fetches %0d, cycles %0d",
+             accepted_count, response_count, wrd_count, rdd_count, sched.fetches, cycle);
+    if (decode_figure >= 0.0)
+      $display("FIGURE decode_sectors_per_cycle %0.3f", decode_figure);
+    if (encode_figure >= 0.0)
+      $display("FIGURE encode_sectors_per_cycle %0.3f", encode_figure);
+    if (atomics_figure >= 0.0)
+      $display("FIGURE atomics_per_cycle %0.3f", atomics_figure);
+    if (hit_probes > 0)
+      $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+    if (dependent_interval >= 0)
+      $display("FIGURE dependent_issue_interval_cycles %0d", dependent_interval);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endfunction
+
+  // sustained traffic for the throughput figures and for power
+
+  task automatic run_workload();
+    int count;
+    logic [29:0] addr;
+    longint first;
+    longint last;
+
+    // decode: 64 misses, then their fills back to back
+    sched.rdd_hold = 1;
+    for (int i = 0; i < 64; i++)
+      read(line(i), i % 2);
+    wait_fetches(64);
+    cycles(4);
+    measure_rdd = 1;
+    sched.rdd_hold = 0;
+    wait_idle();
+    measure_rdd = 0;
+    for (int i = 0; i < 64; i++)
+      read(line(i), 1 - i % 2);
+    wait_idle();
+    if (rdd_measured != 128)
+      fail($sformatf("%0d fill sectors in the decode window, expected 128", rdd_measured));
+    decode_figure = ratio(rdd_measured, rdd_first, rdd_last);
+
+    probe_all(line(5));
+
+    // dependent 32-bit atomics to one word, back to back
+    log_responses = 1;
+    response_log.delete();
+    for (int i = 0; i < 32; i++)
+      issue(line(7), 0, 1, i % 3 == 0 ? OP_XOR : (i % 3 == 1 ? OP_ADD : OP_UMAX), random_data(), 32'h0000_F000);
+    wait_idle();
+    dependent_interval = 0;
+    for (int i = 1; i < response_log.size(); i++)
+      if (int'(response_log[i].cycle - response_log[i-1].cycle) > dependent_interval)
+        dependent_interval = int'(response_log[i].cycle - response_log[i-1].cycle);
+    log_responses = 0;
+
+    // atomics on open lines, one a cycle
+    log_responses = 1;
+    response_log.delete();
+    for (int i = 0; i < 256; i++) begin
+      addr = line((i * 5) % 64);
+      issue(addr, (i / 64) % 2, i % 2, random_atomic(), random_data(), 32'hFFFF_FFFF);
+    end
+    wait_idle();
+    atomics_figure = ratio(response_log.size(), response_log[0].cycle, response_log[response_log.size()-1].cycle);
+    log_responses = 0;
+
+    // writes and atomics on open lines, counted on wrd_
+    measure_wrd = 1;
+    wrd_measured = 0;
+    for (int i = 0; i < 256; i++) begin
+      addr = line((i * 11) % 64);
+      if (i % 3 == 0)
+        issue(addr, i % 2, 0, OP_WRITE, random_data(), random_be());
+      else if (i % 3 == 1)
+        issue(addr, i % 2, 1, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+      else
+        issue(addr, i % 2, i % 4 == 0, random_atomic(0), random_data(), 32'hFFFF_FFFF);
+    end
+    wait_idle();
+    measure_wrd = 0;
+    encode_figure = ratio(wrd_measured, wrd_first, wrd_last);
+
+    // steady mix: mostly hits, some misses that evict, light back-pressure
+    sched.rdd_gap_percent = 20;
+    sched.rdd_shuffle = 1;
+    rsp_ready_percent = 95;
+    for (int i = 0; i < 4000; i++) begin
+      count = random_below(100);
+      addr = count < 90 ? line(random_below(64)) : line(64 + random_below(48));
+      random_request(addr, random_below(10) == 0 ? 1 : 0, 0);
+    end
+    wait_idle();
+    sched.rdd_gap_percent = 0;
+    sched.rdd_shuffle = 0;
+    rsp_ready_percent = 100;
+
+    probe_all(line(80));
+  endtask
+
+  // same-line order through fills and replays
+  task automatic run_ordering();
+    logic [29:0] addr;
+
+    // back-to-back requests to one FILLING line, then more while it replays
+    for (int round = 0; round < 4; round++) begin
+      addr = line(100 + round);
+      sched.rdd_hold = 1;
+      for (int i = 0; i < 24; i++)
+        random_request(addr, 0);
+      cycles(60);
+      sched.rdd_hold = 0;
+      for (int i = 0; i < 12; i++)
+        random_request(addr, 0);
+      wait_idle();
+    end
+
+    // several FILLING lines at once, fills out of order and apart
+    sched.rdd_shuffle = 1;
+    sched.rdd_gap_percent = 40;
+    for (int round = 0; round < 6; round++) begin
+      sched.rdd_hold = 1;
+      for (int i = 0; i < 40; i++)
+        random_request(line(110 + round * 8 + random_below(8)), random_below(4) == 0 ? 1 : 0);
+      cycles(30 + random_below(40));
+      sched.rdd_hold = 0;
+      for (int i = 0; i < 40; i++)
+        random_request(line(110 + round * 8 + random_below(8)), 0);
+      wait_idle();
+    end
+
+    // many lines, completions in any order
+    for (int i = 0; i < 1500; i++)
+      random_request(line(160 + random_below(40)), random_below(6) == 0 ? random_below(3) : 0);
+    wait_idle();
+    sched.rdd_shuffle = 0;
+    sched.rdd_gap_percent = 0;
+
+    probe_all(line(161));
+  endtask
+
+  // the bypass cases, all to one sector on consecutive cycles
+  task automatic run_bypass();
+    logic [29:0] a;
+    logic [29:0] b;
+
+    for (int i = 0; i < 16; i++)
+      read(line(200 + i), 0);
+    wait_idle();
+    for (int i = 0; i < 16; i++)
+      read(line(200 + i), 1);
+    wait_idle();
+
+    for (int round = 0; round < 8; round++) begin
+      a = line(200 + round);
+      b = line(208 + round);
+
+      // atomic then atomic to the other window
+      issue(a, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      issue(a, 0, 1, OP_XOR, random_data(), 32'hFFFF_FFFF);
+      issue(a, 0, 0, OP_ADD64, random_data(), 32'hFFFF_FFFF);
+
+      // sector write then atomic, atomic then partial write
+      issue(a, 1, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+      issue(a, 1, 1, OP_SMIN, random_data(), 32'hFFFF_FFFF);
+      issue(a, 1, 0, OP_UMAX, random_data(), 32'hFFFF_FFFF);
+      issue(a, 1, 0, OP_WRITE, random_data(), 32'h00F0_0F0F);
+      issue(a, 1, 1, OP_CAS64, {random_data()[255:128], model_peek(a, 1)[255:128]}, 32'hFFFF_FFFF);
+      issue(a, 1, 0, OP_READ, '0, '0);
+
+      // dependent atomic four cycles after its source
+      issue(a, 0, 1, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      issue(b, 0, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+      issue(b, 1, 1, OP_OR, random_data(), 32'hFFFF_FFFF);
+      issue(line(216 + round % 4), 0, 0, OP_READ, '0, '0);
+      issue(a, 0, 1, OP_SWAP64, random_data(), 32'hFFFF_FFFF);
+      issue(a, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF, 1);
+      issue(a, 0, 1, OP_AND, random_data(), 32'hFFFF_FFFF, 2);
+      issue(a, 0, 0, OP_SMAX, random_data(), 32'hFFFF_FFFF, 3);
+      issue(a, 0, 1, OP_XOR, random_data(), 32'hFFFF_FFFF, 4);
+      wait_idle();
+    end
+
+    // the same with the register file full: fills hold the data write port
+    for (int round = 0; round < 3; round++) begin
+      sched.rdd_hold = 1;
+      for (int i = 0; i < 24; i++)
+        read(line(240 + round * 24 + i), i % 2);
+      wait_fetches(sched.fetches + 24);
+      cycles(4);
+      sched.rdd_hold = 0;
+      for (int i = 0; i < 12; i++)
+        issue(line(200 + i), i % 2, i / 6, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      a = line(200 + round);
+      issue(a, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      issue(line(213), 0, 0, OP_XOR, random_data(), 32'hFFFF_FFFF);
+      issue(line(214), 1, 1, OP_OR, random_data(), 32'hFFFF_FFFF);
+      issue(line(215), 0, 1, OP_WRITE, random_data(), 32'h0FF0_FFFF);
+      issue(a, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      issue(a, 0, 1, OP_SWAP, random_data(), 32'hFFFF_FFFF);
+      issue(a, 0, 0, OP_WRITE, random_data(), 32'h0000_FF0F);
+      issue(a, 0, 0, OP_UMIN, random_data(), 32'hFFFF_FFFF);
+      wait_idle();
+    end
+
+    // an atomic waits at P3 for the last wrd_ credit while its source retires
+    for (int round = 0; round < 4; round++) begin
+      a = line(204 + round);
+      sched.wrd_credit_hold = 1;
+      for (int i = 0; i < 15; i++)
+        issue(line(216 + i % 8), i % 2, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+      cycles(40);
+      issue(a, round % 2, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      issue(a, round % 2, round < 2 ? 0 : 1, round % 2 ? OP_FADD : OP_ADD, random_fp_data(), 32'hFFFF_FFFF);
+      issue(a, round % 2, 0, OP_XOR, random_data(), 32'hFFFF_FFFF);
+      issue(a, round % 2, 1, OP_READ, '0, '0);
+      cycles(50);
+      sched.wrd_credit_hold = 0;
+      wait_idle();
+    end
+
+    // requests one cycle behind an FP operation to the same sector
+    for (int round = 0; round < 8; round++) begin
+      a = line(200 + round);
+      issue(a, 0, 0, OP_FADD, random_fp_data(), 32'hFFFF_FFFF);
+      issue(a, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      issue(a, 0, 1, OP_FMAX, random_fp_data(), 32'hFFFF_FFFF);
+      issue(a, 0, 0, OP_READ, '0, '0);
+      issue(a, 1, round % 2, OP_FADD, random_fp_data(), 32'hFFFF_FFFF);
+      issue(a, 1, round % 2, OP_FADD, random_fp_data(), 32'hFFFF_FFFF);
+      issue(a, 1, 1 - round % 2, OP_FMIN, random_fp_data(), 32'hFFFF_FFFF);
+      issue(a, 1, 0, OP_WRITE, random_data(), 32'h0000_FFFF);
+      issue(a, 1, 1, OP_FADD, random_fp_data(), 32'hFFFF_FFFF);
+      issue(a, 1, 1, OP_SWAP64, random_data(), 32'hFFFF_FFFF);
+    end
+    wait_idle();
+
+    // full-sector writes to different open sectors every cycle while fills arrive
+    for (int round = 0; round < 2; round++) begin
+      sched.rdd_hold = 1;
+      for (int i = 0; i < 30; i++)
+        read(line(320 + round * 30 + i), 0);
+      wait_fetches(sched.fetches + 30);
+      cycles(4);
+      sched.rdd_hold = 0;
+      for (int i = 0; i < 120; i++)
+        issue(line(200 + i % 16), (i / 16) % 2, 0, i % 4 == 3 ? OP_ADD : OP_WRITE, random_data(), 32'hFFFF_FFFF);
+      wait_idle();
+    end
+
+    probe_all(line(203));
+  endtask
+
+  // ECC outcomes of fills and the error counters
+
+  logic [15:0] ecc_patterns [0:511];
+  logic [31:0] fp_vectors [0:8191];
+
+  function automatic logic [287:0] ecc_pattern(int index);
+    logic [287:0] pattern;
+    logic [15:0] error;
+    pattern = '0;
+    for (int e = 0; e < 4; e++) begin
+      error = ecc_patterns[7 * index + 1 + e];
+      if (e < int'(ecc_patterns[7 * index]))
+        pattern[8 * int'(error[15:8]) +: 8] ^= error[7:0];
+    end
+    return pattern;
+  endfunction
+
+  function automatic int read_ecc_patterns();
+    int count;
+    $readmemh("tests/cases/ecc_patterns.hex", ecc_patterns);
+    count = 0;
+    while (count < 70 && ecc_patterns[7 * count] !== 16'hFFFF && !$isunknown(ecc_patterns[7 * count]))
+      count++;
+    if (count == 0 || count >= 70 || ecc_patterns[7 * count] !== 16'hFFFF)
+      fail("tests/cases/ecc_patterns.hex missing or unreadable");
+    return count;
+  endfunction
+
+  // the model's decoder against the written outcomes
+  function automatic void check_decoder_model(int count);
+    logic [255:0] data;
+    logic [255:0] decoded;
+    logic [287:0] received;
+    logic [15:0] correction;
+    int outcome;
+    for (int i = 0; i < count; i++) begin
+      data = random_data();
+      received = rs_encode(data) ^ ecc_pattern(i);
+      outcome = rs_decode(received, 1, decoded);
+      correction = ecc_patterns[7 * i + 6];
+      if (outcome != int'(ecc_patterns[7 * i + 5]))
+        fail($sformatf("model decodes pattern %0d as outcome %0d, the case says %0d", i, outcome, ecc_patterns[7 * i + 5]));
+      received[8 * int'(correction[15:8]) +: 8] ^= correction[7:0];
+      if (outcome == OUTCOME_CORRECTED && decoded !== received[287:32])
+        fail($sformatf("model corrects pattern %0d wrongly", i));
+      if (rs_decode(rs_encode(data), 1, decoded) != OUTCOME_CLEAN || decoded !== data)
+        fail("model encoder output does not decode clean");
+    end
+  endfunction
+
+  task automatic check_counters();
+    ring_expect(8'h02, 16'(sched.corrected_count > 16'hFFFF ? 16'hFFFF : sched.corrected_count));
+    ring_expect(8'h03, 16'(sched.uncorrectable_count > 16'hFFFF ? 16'hFFFF : sched.uncorrectable_count));
+  endtask
+
+  task automatic run_ecc();
+    int count;
+    logic [29:0] addr;
+    count = read_ecc_patterns();
+    check_decoder_model(count);
+
+    // one pattern for each sector of a fresh line
+    for (int i = 0; i < count; i++)
+      sched.inject(line(400 + i / 2), i % 2, ecc_pattern(i));
+    for (int i = 0; i < (count + 1) / 2; i++) begin
+      addr = line(400 + i);
+      read(addr, 0);
+      read(addr, 1);
+      issue(addr, 0, i % 2, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      issue(addr, 1, 0, OP_WRITE, random_data(), 32'h0000_0FF0);
+      read(addr, 0);
+      read(addr, 1);
+    end
+    wait_idle();
+    check_counters();
+    if (sched.corrected_count == 0 || sched.uncorrectable_count == 0)
+      fail("the ECC run produced no corrected or no uncorrectable fill");
+
+    // with correction off, a single bad symbol poisons
+    ring_write(8'h00, 16'h0001);
+    for (int i = 0; i < 8; i++) begin
+      sched.inject(line(440 + i), i % 2, ecc_pattern(i));
+      sched.inject(line(440 + i), 1 - i % 2, ecc_pattern(i + 1));
+      read(line(440 + i), 0);
+      read(line(440 + i), 1);
+      issue(line(440 + i), i % 2, 0, OP_UMIN, random_data(), 32'hFFFF_FFFF);
+    end
+    wait_idle();
+    check_counters();
+    ring_write(8'h00, 16'h0003);
+
+    // corrected sectors written back clean, refetched after eviction
+    for (int i = 0; i < 70; i++)
+      read(line(450 + i), i % 2);
+    wait_idle();
+    for (int i = 0; i < 8; i++) begin
+      read(line(400 + i), 0);
+      read(line(400 + i), 1);
+    end
+    wait_idle();
+    check_counters();
+
+    probe_all(line(401));
+  endtask
+
+  // poisoned sectors against every kind of request
+  function automatic logic [287:0] random_bad_symbols(int symbols);
+    logic [287:0] pattern;
+    int position;
+    pattern = '0;
+    for (int e = 0; e < symbols; e++) begin
+      do
+        position = random_below(36);
+      while (pattern[8 * position +: 8] != 0);
+      pattern[8 * position +: 8] = 8'(1 + random_below(255));
+    end
+    return pattern;
+  endfunction
+
+  task automatic run_poison();
+    logic [29:0] addr;
+    logic [29:0] kept;
+    logic s;
+    for (int policy = 0; policy < 2; policy++) begin
+      ring_write(8'h01, 16'(policy));
+      for (int k = 0; k < 4; k++)
+        sched.inject(line(500 + policy * 8 + k), k % 2, random_bad_symbols(2 + k % 2));
+      kept = line(520 + policy);
+      sched.inject(kept, 0, random_bad_symbols(3));
+      sched.inject(kept, 1, random_bad_symbols(2));
+
+      for (int k = 0; k < 4; k++) begin
+        addr = line(500 + policy * 8 + k);
+        s = k % 2;
+        read(addr, s);
+        issue(addr, s, 0, OP_WRITE, random_data(), 32'h0000_00FF);
+        issue(addr, s, 1, OP_ADD, random_data(), 32'hFFFF_FFFF);
+        issue(addr, s, 0, OP_CAS64, random_data(), 32'hFFFF_FFFF);
+        issue(addr, s, 1, OP_FADD, random_fp_data(), 32'hFFFF_FFFF);
+        read(addr, s);
+        read(addr, 1 - s);
+        issue(addr, 1 - s, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+        issue(addr, s, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+        issue(addr, s, 1, OP_WRITE, random_data(), 32'h00FF_0000);
+        issue(addr, s, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+        read(addr, s);
+      end
+      read(kept, 0);
+      read(kept, 1);
+      issue(kept, 0, 0, OP_SWAP, random_data(), 32'hFFFF_FFFF);
+      issue(kept, 1, 1, OP_WRITE, random_data(), 32'hFFFF_0000);
+      wait_idle();
+
+      // a poisoned sector that was never rewritten is poisoned again after a refetch
+      for (int i = 0; i < 68; i++)
+        read(line(530 + policy * 70 + i), i % 2);
+      wait_idle();
+      read(kept, 0);
+      issue(kept, 1, 0, OP_XOR, random_data(), 32'hFFFF_FFFF);
+      issue(kept, 0, 1, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+      read(kept, 0);
+      wait_idle();
+    end
+    ring_write(8'h01, 16'h0000);
+    check_counters();
+
+    probe_all(line(501));
+  endtask
+
+  // FP corner cases, each as a swap of the first operand then the operation
+  task automatic run_fp();
+    int count;
+    int slot;
+    int word;
+    logic [31:0] result;
+    logic [29:0] addr;
+    $readmemh("tests/cases/fp_corners.hex", fp_vectors);
+    count = 0;
+    while (count < 2040 && fp_vectors[4 * count] !== 32'hFFFF_FFFF && !$isunknown(fp_vectors[4 * count]))
+      count++;
+    if (count == 0 || fp_vectors[4 * count] !== 32'hFFFF_FFFF)
+      fail("tests/cases/fp_corners.hex missing or unreadable");
+
+    for (int i = 0; i < count; i++) begin
+      result = integer_op(fp_vectors[4 * i][3:0], {32'h0, fp_vectors[4 * i + 1]}, {32'h0, fp_vectors[4 * i + 2]}, 32)[31:0];
+      if (result !== fp_vectors[4 * i + 3])
+        fail($sformatf("model gives %08h for opcode %02h on %08h and %08h, the case says %08h", result,
+                       fp_vectors[4 * i][4:0], fp_vectors[4 * i + 1], fp_vectors[4 * i + 2], fp_vectors[4 * i + 3]));
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      read(line(600 + i), 0);
+      read(line(600 + i), 1);
+    end
+    wait_idle();
+    for (int i = 0; i < count; i++) begin
+      slot = i % 128;
+      word = slot % 8;
+      addr = line(600 + slot / 16);
+      issue(addr, (slot / 8) % 2, word / 4, OP_SWAP, 256'(fp_vectors[4 * i + 1]) << (32 * word), 32'hF << (4 * word));
+      issue(addr, (slot / 8) % 2, word / 4, fp_vectors[4 * i][4:0], 256'(fp_vectors[4 * i + 2]) << (32 * word),
+            32'hF << (4 * word));
+    end
+    wait_idle();
+
+    // accumulations into one word and one pair of windows
+    for (int i = 0; i < 48; i++)
+      issue(line(608), 0, i % 2, i % 5 == 4 ? OP_FMAX : OP_FADD, random_fp_data(), i % 3 == 0 ? 32'h0000_F0F0 : 32'hFFFF_FFFF);
+    for (int i = 0; i < 16; i++) begin
+      read(line(600 + i % 8), i / 8);
+      read(line(608), i % 2);
+    end
+    wait_idle();
+
+    probe_all(line(602));
+  endtask
+
+  // credit and response stalls
+  task automatic run_stalls();
+    for (int i = 0; i < 16; i++) begin
+      read(line(700 + i), 0);
+      read(line(700 + i), 1);
+    end
+    wait_idle();
+
+    // wrd_ credits withheld for long random periods under sustained atomics
+    sched.stall_min = 20;
+    sched.stall_max = 200;
+    sched.free_min = 5;
+    sched.free_max = 50;
+    sched.wrd_stall_mode = 1;
+    for (int i = 0; i < 800; i++) begin
+      if (i % 10 == 9)
+        issue(line(700 + random_below(16)), next_random()[0], next_random()[0], OP_WRITE, random_data(), random_be());
+      else
+        issue(line(700 + random_below(16)), next_random()[0], next_random()[0], random_atomic(), random_fp_data() ^ 256'(next_random()),
+              random_be());
+    end
+    wait_idle(60000);
+    sched.wrd_stall_mode = 0;
+    wait_idle();
+
+    // random rsp_ready, every response seen once
+    rsp_ready_percent = 50;
+    for (int i = 0; i < 800; i++)
+      random_request(line(700 + random_below(24)), random_below(5) == 0 ? 1 : 0);
+    wait_idle();
+
+    // rsp_ready held low while parked requests replay
+    for (int round = 0; round < 2; round++) begin
+      rsp_ready_percent = 100;
+      rsp_ready_hold_low = 1;
+      sched.rdd_hold = 1;
+      for (int i = 0; i < 48; i++)
+        random_request(line(730 + round * 8 + i % 8), 0);
+      cycles(60);
+      sched.rdd_hold = 0;
+      cycles(300);
+      if (round == 1)
+        rsp_ready_percent = 15;
+      rsp_ready_hold_low = 0;
+      for (int i = 0; i < 40; i++)
+        random_request(line(730 + round * 8 + i % 8), 0);
+      wait_idle();
+    end
+    rsp_ready_percent = 100;
+
+    // mrq_ credits withheld while misses pile up
+    sched.stall_min = 50;
+    sched.stall_max = 300;
+    sched.free_min = 5;
+    sched.free_max = 30;
+    sched.mrq_stall_mode = 1;
+    for (int i = 0; i < 400; i++)
+      random_request(random_below(3) == 0 ? line(700 + random_below(16)) : line(750 + random_below(90)), 0);
+    wait_idle(60000);
+    sched.mrq_stall_mode = 0;
+    wait_idle();
+
+    // everything at once
+    sched.stall_min = 10;
+    sched.stall_max = 80;
+    sched.wrd_stall_mode = 1;
+    sched.mrq_stall_mode = 1;
+    sched.credit_skip_percent = 30;
+    sched.rdd_gap_percent = 30;
+    sched.rdd_shuffle = 1;
+    rsp_ready_percent = 60;
+    for (int i = 0; i < 1000; i++)
+      random_request(line(700 + random_below(80)), random_below(8) == 0 ? 1 : 0);
+    wait_idle(60000);
+    sched.wrd_stall_mode = 0;
+    sched.mrq_stall_mode = 0;
+    sched.credit_skip_percent = 0;
+    sched.rdd_gap_percent = 0;
+    sched.rdd_shuffle = 0;
+    rsp_ready_percent = 100;
+    wait_idle();
+
+    probe_all(line(701));
+  endtask
+
+  // atomics to a line while fills hold the write port, then the line is evicted
+  task automatic run_evict();
+    logic [29:0] victim;
+    int base;
+    base = 800;
+    for (int i = 0; i < 64; i++)
+      read(line(base + i), i % 2);
+    wait_idle();
+
+    for (int round = 0; round < 4; round++) begin
+      sched.rdd_hold = 1;
+      for (int i = 0; i < 40; i++)
+        read(line(1000 + round * 100 + i), i % 2);
+      wait_fetches(sched.fetches + 40);
+      cycles(4);
+      sched.rdd_hold = 0;
+
+      // every other open line becomes newer than the victim
+      victim = line(base + 40 + round * 5);
+      issue(victim, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      issue(victim, 1, 1, OP_XOR, random_data(), 32'hFFFF_FFFF);
+      issue(victim, 0, 1, OP_SWAP64, random_data(), 32'hFFFF_FFFF);
+      for (int i = 0; i < 64; i++)
+        if (line(base + i) != victim)
+          read(line(base + i), i % 2);
+      for (int i = 0; i < 40; i++)
+        read(line(1000 + round * 100 + i), 1 - i % 2);
+      for (int i = 0; i < 8; i++)
+        read(line(1050 + round * 100 + i), 0);
+      wait_idle();
+      read(victim, 0);
+      read(victim, 1);
+      issue(victim, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      wait_idle();
+      base = 1000 + round * 100;
+    end
+
+    // sustained: misses keep rdd_ busy while atomics hit lines about to be evicted
+    sched.rdd_hold = 1;
+    for (int i = 0; i < 30; i++)
+      read(line(1500 + i), 0);
+    wait_fetches(sched.fetches + 30);
+    sched.rdd_hold = 0;
+    for (int i = 0; i < 600; i++) begin
+      if (i % 2 == 0)
+        read(line(1530 + i / 2), i % 4 == 0);
+      else
+        issue(line(1500 + (i / 2) % 40), i % 4 == 1, i % 8 < 4, random_atomic(0), random_data(), 32'hFFFF_FFFF);
+    end
+    wait_idle();
+    for (int i = 0; i < 40; i++) begin
+      read(line(1500 + i), 0);
+      read(line(1500 + i), 1);
+    end
+    wait_idle();
+
+    probe_all(line(1501));
+  endtask
+
+  // a core reset alone in mid-traffic
+  task automatic run_core_reset();
+    int answered_writes;
+
+    for (int i = 0; i < 20; i++)
+      issue(line(1700 + i), i % 2, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+    wait_idle();
+    ring_write(8'h01, 16'h0001);
+    ring_write(8'h02, 16'h1234);
+    ring_write(8'h03, 16'h0055);
+
+    for (int round = 0; round < 4; round++) begin
+      // fetches outstanding, writes waiting for credits, responses in flight
+      sched.rdd_gap_percent = 50;
+      sched.wrd_stall_mode = round % 2;
+      rsp_ready_percent = round < 2 ? 100 : 70;
+      for (int i = 0; i < 400; i++)
+        random_request(line(1700 + random_below(40 + 20 * round)), 0, 0);
+      while (request_queue.size() > 300 - round * 60)
+        @(negedge clk);
+      for (int i = 0; i < 300 && sched.deliveries.size() == 0; i++)
+        @(negedge clk);
+      if (sched.deliveries.size() == 0)
+        fail("no fetch outstanding when the core reset began");
+      answered_writes = answered.size();
+      core_reset(round == 0 ? 80 : 20 + random_below(30), line(1700 + round), round == 0);
+      sched.rdd_gap_percent = 0;
+      sched.wrd_stall_mode = 0;
+      rsp_ready_percent = 100;
+      check_first_access();
+      if (answered_writes == 0)
+        fail("no response transferred before the core reset");
+      ring_expect(8'h00, 16'h0003);
+      ring_expect(8'h01, 16'h0000);
+      ring_expect(8'h02, 16'h0000);
+      ring_expect(8'h03, 16'h0000);
+
+      // every line again, from the scheduler's memory
+      for (int i = 0; i < 40 + 20 * round; i++) begin
+        read(line(1700 + i), 0);
+        read(line(1700 + i), 1);
+      end
+      wait_idle();
+    end
+
+    // back-to-back writes and atomics answered right up to the reset
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 200; i++)
+        issue(line(1700 + i % 12), i % 2, i % 3 == 0, i % 2 ? OP_WRITE : OP_ADD, random_data(), 32'hFFFF_FFFF);
+      cycles(60 + random_below(60));
+      core_reset(10 + random_below(10), line(1705));
+      check_first_access();
+      for (int i = 0; i < 12; i++) begin
+        read(line(1700 + i), 0);
+        read(line(1700 + i), 1);
+      end
+      wait_idle();
+    end
+
+    probe_all(line(1701));
+  endtask
+
+  // registers, passing traffic, the ring reset alone
+  task automatic run_ring();
+    logic [31:0] packet;
+    logic [15:0] value;
+    bit error_flag;
+
+    ring_expect(8'h00, 16'h0003);
+    ring_expect(8'h01, 16'h0000);
+    ring_expect(8'h02, 16'h0000);
+    ring_expect(8'h03, 16'h0000);
+    ring_write(8'h00, 16'hFFFF);
+    ring_expect(8'h00, 16'h0003);
+    ring_write(8'h01, 16'hFFFE);
+    ring_expect(8'h01, 16'h0000);
+    ring_write(8'h01, 16'hFFFF);
+    ring_expect(8'h01, 16'h0001);
+    ring_write(8'h02, 16'hABCD);
+    ring_expect(8'h02, 16'hABCD);
+    ring_write(8'h03, 16'h1234);
+    ring_expect(8'h03, 16'h1234);
+    ring_write(8'h00, 16'h0000);
+    ring_expect(8'h00, 16'h0000);
+    ring_write(8'h00, 16'h0003);
+    ring_write(8'h01, 16'h0000);
+
+    // unknown registers
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] address;
+      address = i == 0 ? 8'h04 : (i == 1 ? 8'h10 : (i == 2 ? 8'h80 : 8'hFF));
+      ring_access(0, address, 16'h0000, value, error_flag);
+      if (!error_flag || value !== 16'h0000)
+        fail($sformatf("read of unknown register %02h: error %0d data %04h", address, error_flag, value));
+      ring_access(1, address, 16'h5A5A, value, error_flag);
+      if (!error_flag)
+        fail($sformatf("write of unknown register %02h without the error flag", address));
+    end
+
+    // packets for other nodes pass one cycle later, requests with one hop fewer
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] header;
+      logic [15:0] expected;
+      header = i == 3 ? 16'hC000 | 16'(i) : {1'b0, 1'b0, i[0], 5'(i + 1), 8'(i * 37)};
+      expected = header[15] ? header : {header[15:13], header[12:8] - 5'd1, header[7:0]};
+      ring_header_cycle.delete();
+      ring_send(header, 16'h1000 + 16'(i));
+      ring_wait_packet(packet, 20);
+      if (packet !== {expected, 16'h1000 + 16'(i)})
+        fail($sformatf("passing packet %04h %04h came out as %08h", header, 16'h1000 + 16'(i), packet));
+      if (ring_header_cycle.size() == 0 || ring_header_cycle.pop_front() != ring_sent_cycle + 1)
+        fail("passing packet did not come out one cycle later");
+    end
+    ring_header_cycle.delete();
+
+    // counters saturate
+    ring_write(8'h02, 16'hFFFD);
+    ring_write(8'h03, 16'hFFFE);
+    for (int i = 0; i < 4; i++) begin
+      sched.inject(line(1800 + i), 0, 288'h1 << (8 * (5 * i + 2)));
+      sched.inject(line(1800 + i), 1, (288'h3 << (8 * (3 * i + 1))) | (288'h7 << (8 * (3 * i + 20))));
+      read(line(1800 + i), 0);
+      read(line(1800 + i), 1);
+    end
+    wait_idle();
+    ring_expect(8'h02, 16'hFFFF);
+    ring_expect(8'h03, 16'hFFFF);
+
+    // atomics refused while atomic_enable is 0
+    for (int i = 0; i < 8; i++)
+      read(line(1810 + i), 0);
+    wait_idle();
+    ring_write(8'h00, 16'h0002);
+    for (int i = 0; i < 40; i++)
+      random_request(line(1810 + i % 8), 0);
+    wait_idle();
+    ring_write(8'h00, 16'h0003);
+
+    // ring reset alone while the core works
+    ring_write(8'h01, 16'h0001);
+    ring_write(8'h02, 16'h0042);
+    ring_write(8'h03, 16'h0007);
+    for (int i = 0; i < 600; i++)
+      random_request(line(1810 + random_below(8)), 0, 0);
+    cycles(50);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_packets.delete();
+    ring_header_cycle.delete();
+
+    // the node leaves reset two edges after ring_rst_n rises, and the header meets the third
+    @(negedge ring_clk);
+    ring_expect(8'h01, 16'h0001);
+    ring_expect(8'h02, 16'h0042);
+    ring_expect(8'h03, 16'h0007);
+    ring_expect(8'h00, 16'h0003);
+    wait_idle();
+    if (accepted_count < 600)
+      fail("core traffic stopped during the ring reset");
+
+    // access while the core is in reset, and in the first cycle after it
+    for (int i = 0; i < 100; i++)
+      random_request(line(1810 + random_below(8)), 0, 0);
+    cycles(30);
+    core_reset(80, line(1811), 1);
+    check_first_access();
+    ring_expect(8'h00, 16'h0003);
+    ring_expect(8'h01, 16'h0000);
+
+    probe_all(line(1812));
+  endtask
+
+  // seeded random mix with stalls
+  task automatic run_random();
+    int hot;
+    hot = 6 + random_below(10);
+    sched.rdd_gap_percent = random_below(40);
+    sched.rdd_shuffle = 1;
+    sched.credit_skip_percent = random_below(30);
+    sched.stall_min = 5;
+    sched.stall_max = 60;
+    sched.free_min = 10;
+    sched.free_max = 80;
+    sched.wrd_stall_mode = 1;
+    rsp_ready_percent = 50 + random_below(50);
+    for (int i = 0; i < 3000; i++) begin
+      if (random_below(100) < 8)
+        random_request(line(1900 + random_below(90)), random_below(3));
+      else
+        random_request(line(1900 + random_below(hot)), random_below(10) == 0 ? random_below(5) : 0);
+      if (i == 1500)
+        sched.mrq_stall_mode = 1;
+    end
+    wait_idle(80000);
+    sched.wrd_stall_mode = 0;
+    sched.mrq_stall_mode = 0;
+    sched.credit_skip_percent = 0;
+    sched.rdd_gap_percent = 0;
+    rsp_ready_percent = 100;
+    wait_idle();
+    probe_all(line(1900));
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
+    sched.random_state = next_random() | 64'h1;
+    $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+
+    repeat (10) @(negedge clk);
+    rst_n = 1;
+    ring_rst_n = 1;
+    repeat (3) @(negedge ring_clk);
+
+    case (test_name)
+      "workload": run_workload();
+      "ordering": run_ordering();
+      "bypass": run_bypass();
+      "ecc": run_ecc();
+      "poison": run_poison();
+      "fp": run_fp();
+      "stalls": run_stalls();
+      "evict": run_evict();
+      "core_reset": run_core_reset();
+      "ring": run_ring();
+      "random": run_random();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    wait_idle();
+    finish_run();
+  end
+
+endmodule
