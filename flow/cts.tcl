@@ -93,11 +93,11 @@ foreach inst [$block getInsts] {
             set x [expr {[$box xMin] + ($macro_count % 2) * [$macro_cell getWidth]}]
         }
         set y [expr {[$box yMin] - 2 * $dbu - [$macro_cell getHeight]}]
-        set buffer [odb::dbInst_create $block $macro_cell clock_macro_$macro_count]
+        set buffer [odb::dbInst_create $block $macro_cell clock_macro_buffer_$macro_count]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $tap_net
-        set net [odb::dbNet_create $block clock_macro_$macro_count]
+        set net [odb::dbNet_create $block clock_macro_net_$macro_count]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         set pin [$inst findITerm $name]
@@ -143,7 +143,7 @@ clock_tree_synthesis -clk_nets [list [$tap_net getName]] -root_buf BUFx16f_ASAP7
 foreach buffer $trunk {
     set_dont_touch [get_cells [$buffer getName]]
 }
-set_dont_touch [get_cells clock_macro_*]
+set_dont_touch [get_cells clock_macro_buffer_*]
 
 # timing with the tree
 set ::clock_tree_built 1
