@@ -1454,7 +1454,7 @@ module nma_tb;
         fail($sformatf("write of unknown register %02h without the error flag", address));
     end
 
-    // packets for other nodes pass one cycle later, requests with one hop fewer
+    // packets for other nodes leave one cycle after the south-edge input register, requests with one hop fewer
     for (int i = 0; i < 4; i++) begin
       logic [15:0] header;
       logic [15:0] expected;
@@ -1465,8 +1465,9 @@ module nma_tb;
       ring_wait_packet(packet, 20);
       if (packet !== {expected, 16'h1000 + 16'(i)})
         fail($sformatf("passing packet %04h %04h came out as %08h", header, 16'h1000 + 16'(i), packet));
-      if (ring_header_cycle.size() == 0 || ring_header_cycle.pop_front() != ring_sent_cycle + 1)
-        fail("passing packet did not come out one cycle later");
+      if (ring_header_cycle.size() == 0 || ring_header_cycle[0] != ring_sent_cycle + 2)
+        fail($sformatf("passing packet came out %0d ring cycles after it was driven, expected 2",
+                       ring_header_cycle.size() > 0 ? ring_header_cycle[0] - ring_sent_cycle : -1));
     end
     ring_header_cycle.delete();
 
