@@ -350,8 +350,9 @@ ring access that was under way is lost, and the ring master sends it again.
 Register ring
 -------------
 
-Each controller has four instances of the block on one ring. A node passes every beat on to
-``ring_out_`` one ``ring_clk`` cycle after it arrives on ``ring_in_``. A packet is two beats on
+Each controller has four instances of the block on one ring. A node takes every beat into its
+south-edge input register and passes it on to ``ring_out_`` from its output register one
+``ring_clk`` cycle later, so a beat that arrives at an edge leaves two edges later. A packet is two beats on
 consecutive cycles with ``ring_in_valid`` high on both, the header and then the data.
 
 .. list-table::

@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
 # repair on the routed wires
 # unchanged cells are locked through legalization, so that only new and resized cells move
 global_route -start_incremental
+# the extracted wires left a few slews just over the library limit where the global-route estimate had them under
+repair_design -slew_margin 10
 repair_timing -setup -skip_last_gasp
 # hold is repaired only where it fails, since a margin on routed wires only adds buffers
 if {[sta::worst_slack_cmd min] < 0} {
