@@ -1,0 +1,33 @@
+BENCH_BUILD = build/bench
+BENCH_FILES = tb/nma_ref.sv tb/nma_sched.sv tb/nma_tb.sv
+BENCH_RTL = $(wildcard rtl/*.v) $(wildcard sim/*.v)
+BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_PERIOD_NS = 0.941
+BENCH_RUNS = +test=workload +test=ordering +test=bypass +test=ecc +test=poison +test=fp +test=stalls +test=evict +test=core_reset +test=ring +test=random +test=random,+seed=2
+comma := ,
+empty :=
+space := $(empty) $(empty)
+RUN ?=
+BENCH_SELECTED = $(if $(RUN),$(subst $(space),$(comma),$(strip $(RUN))),$(BENCH_RUNS))
+SIM_RUN = poppy sim $(BENCH_FILES) $(BENCH_RTL) -v $(BENCH_CELLS) --top nma_tb --cache $(BENCH_BUILD)/poppy/cache
+
+.PHONY: bench bench-verilator bench-sim
+
+bench: bench-verilator bench-sim
+
+$(BENCH_BUILD)/verilator/Vnma_tb: $(BENCH_FILES) $(BENCH_RTL)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module nma_tb -Mdir $(BENCH_BUILD)/verilator $(BENCH_FILES) $(BENCH_RTL) -v $(BENCH_CELLS) -j $(THREADS) > $(BENCH_BUILD)/verilator.log 2>&1
+
+bench-verilator: $(BENCH_BUILD)/verilator/Vnma_tb
+	@fail=0; for run in $(BENCH_SELECTED); do \
+	  args=$$(echo $$run | tr ',' ' '); log=$(BENCH_BUILD)/verilator/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	  $< $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then echo "pass $$args"; else echo "FAIL $$args ($$log)"; fail=1; fi; \
+	done; exit $$fail
+
+bench-sim:
+	@mkdir -p $(BENCH_BUILD)/poppy; fail=0; for run in $(BENCH_SELECTED); do \
+	  args=$$(echo $$run | tr ',' ' '); log=$(BENCH_BUILD)/poppy/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	  timeout 600 $(SIM_RUN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$args"; else echo "FAIL $$args ($$log)"; fail=1; fi; \
+	done; exit $$fail
