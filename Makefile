@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include protocol/model.mk
 include tools/check.mk
+include tools/sim.mk
 
 .PHONY: ci early signoff
 

@@ -250,7 +250,9 @@ Every accepted request gets exactly one response unless a core reset intervenes.
      - (unused)
      - never sent
 
-A response transfers at a rising edge with ``rsp_valid`` and ``rsp_ready`` both high. Responses to
+A reserved opcode, or an atomic operation while CTRL.atomic_enable is 0, returns UNSUPPORTED even
+when the sector is poisoned. A response transfers at a rising edge with ``rsp_valid`` and
+``rsp_ready`` both high. Responses to
 one line leave in request order. Responses to different lines may leave in any order.
 
 Requests that meet
