@@ -54,11 +54,11 @@ set trunk {}
 for {set hop 1} {$hop <= $hops} {incr hop} {
     set x [expr {$pin_x + ($tap_x - $pin_x) * $hop / $hops}]
     set y [expr {$pin_y + ($tap_y - $pin_y) * $hop / $hops}]
-    set buffer [odb::dbInst_create $block $trunk_cell clock_trunk_$hop]
+    set buffer [odb::dbInst_create $block $trunk_cell clock_trunk_buffer_$hop]
     $buffer setLocation [expr {$x - [$trunk_cell getWidth] / 2}] [expr {$y - [$trunk_cell getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block clock_trunk_$hop]
+    set net [odb::dbNet_create $block clock_trunk_net_$hop]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     lappend trunk $buffer

@@ -14,6 +14,18 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
+# an instance and a net of one name make the netlist unreadable
+set block [ord::get_db_block]
+set clashes {}
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        lappend clashes [$inst getName]
+    }
+}
+if {[llength $clashes] > 0} {
+    error "final: [llength $clashes] instances share a name with a net: [lrange $clashes 0 9]"
+}
+
 # final database, written before extraction, which drops the router's patches
 write_db $build/5_final.odb
 write_def $build/5_final.def

@@ -10,7 +10,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 # scan inputs stay low until the chains are stitched after placement
-set scan_tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] scan_tie]
+set scan_tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] scan_tie_cell]
 set scan_tie_net [odb::dbNet_create $block scan_tie]
 [$scan_tie findITerm L] connect $scan_tie_net
 
