@@ -243,3 +243,136 @@ Timing budgets
 
 Port delays count from the mean clock arrival at the registers, because the neighbouring blocks
 balance to the same spine.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.2:1, wider than tall, sized so that the synthesized cells with their
+scan flops and the nine macros take 53% of the core. The first synthesis that the outline was
+derived from gave 9,357.5 um2 of cells with scan flops and 2,294.0 um2 of macros (4 x 280.9 plus
+5 x 234.1). At 53% that is a core of 21,983.9 um2, or 162.42 x 135.35 um. The height is rounded to
+whole groups of eight rows (2.16 um), which also puts the macro pins on M4 tracks, and the width to
+1.2 times that on the 0.432 um grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - core
+     - 163.296 x 136.080 um, at (2.16, 2.16)
+   * - die
+     - 167.616 x 140.400 um
+   * - utilization at sizing
+     - 52.4% (cells and macros, before taps)
+   * - rows
+     - 0.270 um high, 504 rows
+
+Every macro stands flush with the north core edge, because rows shorter than 14 um beside a macro
+get no taps, and the rows that would be cut that short are left out. The macros face their logic as
+facing pairs around 6 um pin channels. Two macros back to back stand 0.432 um apart, since a closer
+spacing broke the metal spacing rules on M1 to M3 at their edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 12 42
+
+   * - Macros
+     - Rows
+     - x (um)
+     - Arrangement
+   * - metadata 64x64
+     - north-west
+     - 24.3 to 32.7
+     - R0, pins west towards the request registers
+   * - pending-write 64x64
+     - north-west
+     - 33.1 to 79.0
+     - two pairs (MY, R0) around 6 um channels
+   * - data 128x64
+     - north-centre
+     - 99.5 to 145.4
+     - two pairs (MY, R0) around 6 um channels
+
+The plan's regions are kept by the placer from the pins and macros alone, except the register file.
+Its 1,651 storage and operand flops are held in one region under the data macros, 32.7 x 26.2 um at
+x 81.2 to 113.9 um and y 76.4 to 102.6 um. The width and height add up to less than 60 um, so no
+storage flop can stand more than 60 um from the operand register that it feeds. Without the region
+the first placement had flops 97.8 um away.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Edge
+     - Ports
+     - Pitch
+     - Order
+   * - west
+     - 611
+     - 0.192 um on M4
+     - north to south: ``req_``, then ``rsp_``, highest bit first
+   * - east
+     - 656
+     - 0.192 um on M4
+     - north to south: ``rdd_``, ``mrq_``, ``wrd_``
+   * - south
+     - 71
+     - 0.24 um on M5
+     - from 3 um east of the south-west corner: clocks and resets, ``ring_``, ``scan_``
+
+The order is committed in ``flow/pin_order.txt``, and ``make pin-order`` compares a database with it.
+
+Clock
+~~~~~
+
+``clk`` enters at the south-west corner. Two BUFx16f buffers on M6 and M7 carry it to the centre of
+the registers at about (80, 63) um, where the tree builder balances the gated and free branches
+below it. The 18 macro clock pins are taken off the clock net before the tree is built, and each gets
+a leaf buffer of its own below its macro on the trunk's net, so that the builder balances them with
+the registers instead of hanging them on far leaves. The 35 clock gates are sized to ICGx2 in LVT.
+``ring_clk`` has its own small tree of 87 registers. The targets at SS are 350 ps of insertion delay
+and 80 ps of skew over every register and macro clock pin, and ``scripts/clock_report.tcl`` fails
+above them.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Layer
+     - Width and pitch
+     - Use
+   * - M1, M2
+     - 0.018 um rails
+     - cell rows
+   * - M5
+     - 0.12 um at 4.32 um
+     - core straps, and 0.12 um at 2.16 um over the macros, crossing their M4 rails
+   * - M6
+     - 0.288 um at 4.32 um
+     - core straps
+   * - M7
+     - 0.544 um at 10.8 um
+     - core straps
+   * - M8, M9
+     - 1.6 um at 8.0 um
+     - the block's area of the chip grid
+
+The via arrays between M6, M7, M8 and M9 take cut pitches of 0.078, 0.078 and 0.114 um, which keep
+them within the via spacing rules. The analysis feeds each rail at the bump sites above the block,
+described in the integration notes, and the 2% limit of static drop applies to this level whole.
+
+Scan
+~~~~
+
+The flops are swapped for scan flops after the floorplan and stitched by location after global
+placement into 16 chains. Chains 0 to 14 hold the 15,302 flops on ``clk``, 1,020 or 1,021 each,
+and chain 15 holds the 87 flops on ``ring_clk``. No chain ends on the first stage of a synchronizer.
+A shift takes 1,020 cycles of the 10 ns shift clock at most.

@@ -1,0 +1,148 @@
+Runs
+====
+
+Each row is one layout run of ``nma`` that decided something. Slack is at the slow corner (SS) in
+``func`` and hold at the fast corner (FF), as the stage's own report or sign-off gave it. Overflow is
+global-route overflow after repair, and DRC is the router's count after detailed routing. Area is
+the standard-cell area without the macros (2,294 um2). Figures that rest on the register file macros
+are estimates, because the macros have typical timing only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 9 9 8 9 6 10 7
+
+   * - Run
+     - RTL at
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1
+     - 3fa9d1a
+     - placement
+     - -124.1
+     - -38,500
+     - 
+     - 
+     - 
+     - 9,638
+     - `place-1`_
+   * - vt-1
+     - 3fa9d1a
+     - placement
+     - -30.9
+     - -208
+     - 
+     - 
+     - 
+     - 
+     - `vt-1`_
+   * - route-1
+     - ca38dbe
+     - sign-off slack
+     - -1.9
+     - -1.9
+     - +8.5
+     - 0
+     - 9
+     - 
+     - `route-1`_
+   * - signoff-1
+     - 28910e9
+     - whole sign-off
+     - +49.2
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 10,974
+     - `signoff-1`_
+
+The records below give the cause and the fix of each.
+
+place-1
+-------
+
+The first placement of the whole design, with synthesis offered RVT and LVT cells only, gave 62,174
+synthesized cells and 15,380 registers. Placed timing at SS was -124.1 ps worst and -38.5 ns total.
+The worst paths were logic chains of weak cells in the front end, from ``u_intake.skid_count`` into
+``u_olt.victim``, from ``u_olt.valid`` into the data SRAM address pins, and from the P7 sector
+register through the encoder. ``u_park.link`` (384 endpoints) and ``u_olt.tag`` (217) had the most
+failing endpoints. The register file's storage flops lay up to 97.8 um from the operand registers
+that they feed.
+
+The front end was changed so that the victim comes from registers and is checked when it is used,
+and the next free slot is offered from a register (a4a7257). The back end moved the FP alignment and
+leading-zero count one stage each (ca38dbe). A placement region now holds the register file and
+operand flops, which brought the worst distance to 57.0 um against the limit of 60.
+
+vt-1
+----
+
+The same netlist and placement script were run with RVT and LVT against RVT, LVT and SLVT offered to
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells offered
+     - WNS (ps)
+     - TNS (ns)
+     - SLVT share
+   * - RVT, LVT
+     - -173.3
+     - -26.2
+     - 0%
+   * - RVT, LVT, SLVT
+     - -30.9
+     - -0.2
+     - 10.9%
+
+Synthesis takes SLVT cells only on late paths, so all three flavours are offered, and the share is
+held under 35% by ``scripts/vt_share.tcl``.
+
+route-1
+-------
+
+The first run through the clock tree, routing, ECO and GDS used the netlist of ca38dbe. The clock
+tree measured 324.6 ps of insertion and 39.4 ps of skew at SS. Detailed routing left 9 violations
+of metal spacing on M1 to M3, all where two macros stood back to back 0.01 um apart. A sign-off run
+of slack and electrical checks failed one endpoint::
+
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.001879 ns (at least 0), u_intake.skid_count[1]$_DFF_P_/QN to
+          u_olt.victim[58]$_DFF_P_/D; 1 of 31492 endpoints miss
+
+A gap of 0.432 um between macro backs cleared the violations in a trial (0 left, against 329 for
+exact abutment and 671 for one site), and went into ``flow/macros.tcl`` (3cb3256). The failing path
+was removed in the RTL by a4a7257.
+
+signoff-1
+---------
+
+The first whole sign-off run, on the RTL of 28910e9 with the flow of 38d9a7d's parent, took 26
+minutes. Setup passed in every mode and corner, with 49.2 ps of slack at SS and 5.4 ps of hold
+slack at FF. Clock latency was 254.6 ps and skew 44.3 ps by sign-off's own extraction. DRC found
+nothing beyond the 50,766 markers of the rules that stock blocks break, and LVS passed with the
+register file macros as black boxes. Routing left no violation.
+
+The run failed these checks::
+
+    ERROR rtl, structure, crossings, equiv, power, ir
+          yosys exited with 1: final.v:262439: ERROR: Cannot add cell `\clock_macro_0' because a
+          signal with the same name was already created
+    FAIL  parasitics   20 of 78090 loaded nets have no or partial parasitics: clock_macro_0, ...
+    FAIL  electrical   fail slew/func/SS: 6 pins over; worst rebuffer638/A 0.3321 ns (at most 0.32)
+    FAIL  coverage     lines 89.327 % (at least 90); branches 89 % (at least 90)
+    FAIL  gatesim      synth/test=workload: [cycle 1] ERROR response with tag ff5, which is not outstanding
+    FAIL  mutants      all: 73.333 % (at least 85), 22 of 30 caught
+
+The clock tree named each macro clock buffer and its output net alike, which the netlist reader
+refuses, so the buffers and nets now have different names (38d9a7d). The ECO stage repairs slew
+on the extracted wires with a margin (a4dea84). The testbench judged the response port in the first
+cycle, before the reset had reached the flops, which only a netlist from a random start shows.
+Coverage and mutants need further tests.
