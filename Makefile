@@ -13,7 +13,7 @@ include protocol/model.mk
 include tools/check.mk
 include tools/sim.mk
 
-.PHONY: ci early signoff
+.PHONY: ci early signoff own-checks
 
 # what every landing runs
 ci:
@@ -25,3 +25,15 @@ ci:
 
 early: $(NMA_BUILD)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(NMA_BUILD)/2_place.def --out build/ci/early
+
+# the project's own checks on the final layout and netlist
+own-checks: $(NMA_BUILD)/5_final.odb
+	$(MAKE) check-floorplan
+	$(MAKE) rf-distance vt-share clock-report pin-order NMA_CHECK_DB=$(NMA_BUILD)/5_final.odb PIN_ORDER_DB=$(NMA_BUILD)/5_final.odb
+	$(MAKE) scan-shift reset-xcheck
+
+# everything from a clean checkout to GDS and the hand-off views, then the whole sign-off
+signoff:
+	$(MAKE) gds handoff
+	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -40,6 +40,9 @@ rule "utilization: cells, taps and macros take 52 to 60% of the core, sized at 5
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set share [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
