@@ -146,3 +146,63 @@ refuses, so the buffers and nets now have different names (38d9a7d). The ECO sta
 on the extracted wires with a margin (a4dea84). The testbench judged the response port in the first
 cycle, before the reset had reached the flops, which only a netlist from a random start shows.
 Coverage and mutants need further tests.
+
+Cell count and lane count
+-------------------------
+
+The first synthesis of the whole design (3fa9d1a) gave 62,174 cells, of which 15,380 were
+registers. After the timing changes to the RTL the synthesized count is 59,256 with 15,389
+registers (signoff-1), and the placed design holds 76,762 cells with taps, port buffers, the clock
+tree and 7,347 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Plan
+   * - ``nma_olt``
+     - 21,494
+     - 5,562
+     - 10,000
+   * - back end (``nma_exec`` with ``nma_opsel``, four ``nma_lane``, ``nma_merge``, ``nma_rf``)
+     - 20,862
+     - 4,312
+     - 16,400
+   * - ``nma_dec``
+     - 5,271
+     - 1,165
+     - 9,000
+   * - ``nma_rsp``
+     - 4,431
+     - 2,174
+     - 4,000
+   * - ``nma_enc``
+     - 2,668
+     - 327
+     - 5,000
+   * - ``nma_park``
+     - 1,875
+     - 468
+     - 2,500
+   * - ``nma_intake``
+     - 1,722
+     - 1,017
+     - 1,500
+   * - ``nma_ring``
+     - 631
+     - 160
+     - 1,000
+   * - ``nma_mrq``
+     - 620
+     - 196
+     - 500
+
+The unit figures come from synthesis of each unit alone, so they do not add up exactly to the whole.
+The open-line table is twice the plan's estimate, because its tags and the age matrix of the true
+LRU alone are about 3,900 flops. A lane is about 1,900 cells, so the lane count moves the total
+little. ``LANES`` stays at 4. Two lanes would save about 3,800 cells but cover only half a window
+per pass, so a 16-byte atomic would take two cycles and the required one atomic per cycle could not
+be met. Eight lanes would add about 7,600 cells for no gain, because a request acts on one window.
+The count nearest to 50,000 that meets the throughput is therefore the one with four lanes.
