@@ -301,6 +301,7 @@ module nma #(parameter LANES = 4) (
   nma_dec u_dec (
     .clk(clk),
     .rst(fill_rst),
+    .scan_en(scan_en),
     .rdd_valid(rdd_valid),
     .rdd_id(rdd_id),
     .rdd_sector(rdd_sector),
@@ -423,6 +424,7 @@ module nma #(parameter LANES = 4) (
   nma_enc u_enc (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rst_late(rst_late2),
     .p7_valid(p7_valid),
     .p7_addr(p7_addr),

@@ -1,6 +1,7 @@
 module nma_dec (
   input clk,
   input rst,
+  input scan_en,
   input rdd_valid,
   input [5:0] rdd_id,
   input rdd_sector,
@@ -105,13 +106,20 @@ module nma_dec (
       d1_valid <= in_valid;
   end
 
-  always @(posedge clk) begin
-    if (in_valid) begin
-      d1_id <= in_id;
-      d1_sector <= in_sector;
-      d1_data <= in_data[287:32];
-      d1_syndrome <= syndrome;
-    end
+  wire d1_clk;
+
+  nma_icg u_d1_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(d1_clk)
+  );
+
+  always @(posedge d1_clk) begin
+    d1_id <= in_id;
+    d1_sector <= in_sector;
+    d1_data <= in_data[287:32];
+    d1_syndrome <= syndrome;
   end
 
   // d2 location and consistency
@@ -152,16 +160,23 @@ module nma_dec (
       d2_valid <= d1_valid;
   end
 
-  always @(posedge clk) begin
-    if (d1_valid) begin
-      d2_id <= d1_id;
-      d2_sector <= d1_sector;
-      d2_data <= d1_data;
-      d2_value <= s0;
-      d2_location <= location[35:4];
-      d2_clean <= d1_syndrome == 32'd0;
-      d2_single <= single;
-    end
+  wire d2_clk;
+
+  nma_icg u_d2_gate (
+    .clk(clk),
+    .enable(d1_valid),
+    .test_enable(scan_en),
+    .gated_clk(d2_clk)
+  );
+
+  always @(posedge d2_clk) begin
+    d2_id <= d1_id;
+    d2_sector <= d1_sector;
+    d2_data <= d1_data;
+    d2_value <= s0;
+    d2_location <= location[35:4];
+    d2_clean <= d1_syndrome == 32'd0;
+    d2_single <= single;
   end
 
   // d3 correction and events
@@ -189,12 +204,19 @@ module nma_dec (
     end
   end
 
-  always @(posedge clk) begin
-    if (d2_valid) begin
-      fill_entry <= d2_id;
-      fill_sector <= d2_sector;
-      fill_data <= d2_data ^ correction;
-    end
+  wire d3_clk;
+
+  nma_icg u_d3_gate (
+    .clk(clk),
+    .enable(d2_valid),
+    .test_enable(scan_en),
+    .gated_clk(d3_clk)
+  );
+
+  always @(posedge d3_clk) begin
+    fill_entry <= d2_id;
+    fill_sector <= d2_sector;
+    fill_data <= d2_data ^ correction;
   end
 
 endmodule

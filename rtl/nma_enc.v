@@ -1,6 +1,7 @@
 module nma_enc (
   input clk,
   input rst,
+  input scan_en,
   input rst_late,
   input p7_valid,
   input [29:0] p7_addr,
@@ -111,12 +112,19 @@ module nma_enc (
       wrd_valid <= p7_valid;
   end
 
-  always @(posedge clk) begin
-    if (p7_valid) begin
-      wrd_addr <= p7_addr;
-      wrd_sector <= p7_sector;
-      wrd_data <= {p7_data, check};
-    end
+  wire p8_clk;
+
+  nma_icg u_p8_gate (
+    .clk(clk),
+    .enable(p7_valid),
+    .test_enable(scan_en),
+    .gated_clk(p8_clk)
+  );
+
+  always @(posedge p8_clk) begin
+    wrd_addr <= p7_addr;
+    wrd_sector <= p7_sector;
+    wrd_data <= {p7_data, check};
   end
 
   // write credits

@@ -19,6 +19,7 @@ module nma_dec_tb;
   nma_dec dut (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .rdd_valid(rdd_valid),
     .rdd_id(rdd_id),
     .rdd_sector(rdd_sector),

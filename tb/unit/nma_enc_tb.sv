@@ -19,6 +19,7 @@ module nma_enc_tb;
   nma_enc dut (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .rst_late(rst_late),
     .p7_valid(p7_valid),
     .p7_addr(p7_addr),
