@@ -32,6 +32,7 @@ module nma_sched (
   bit rdd_hold = 0;
   int rdd_gap_percent = 0;
   bit rdd_shuffle = 0;
+  int rdd_limit = -1;
   int credit_skip_percent = 0;
   bit mrq_credit_hold = 0;
   bit wrd_credit_hold = 0;
@@ -43,10 +44,17 @@ module nma_sched (
   int free_max = 50;
   logic [63:0] random_state = 64'h2545F4914F6CDD1D;
 
+  // a netlist starts from any state, so the links are watched only once the core reset has acted
+  bit monitoring = 0;
+  wire wrd_seen = monitoring && wrd_valid;
+  wire mrq_seen = monitoring && mrq_valid;
+  wire link_up = monitoring && mrq_up;
+
   // coded sectors, keyed by {line, sector}
   logic [287:0] memory [logic [30:0]];
 
   delivery_t deliveries [$];
+  delivery_t fetch_log [$];
   bit fetch_open [64];
   int fetch_sectors_left [64];
   int mrq_owed;
@@ -133,7 +141,7 @@ module nma_sched (
     int outcome;
 
     // write data, applied even while the link is down
-    if (wrd_valid) begin
+    if (wrd_seen) begin
       if (up_seen) begin
         if (wrd_held == 0)
           fail($sformatf("wrd_ sector to line %h sent without a credit", wrd_addr));
@@ -148,7 +156,7 @@ module nma_sched (
     end
 
     // fetches, dropped while the link is down
-    if (mrq_valid && up_seen) begin
+    if (mrq_seen && up_seen) begin
       if (mrq_held == 0)
         fail($sformatf("fetch of line %h sent without a credit", mrq_addr));
       else
@@ -159,6 +167,7 @@ module nma_sched (
       fetch_open[mrq_id] = 1;
       fetch_sectors_left[mrq_id] = 2;
       fetches++;
+      fetch_log.push_back('{mrq_id, mrq_addr, 1'b0});
       if (rdd_shuffle && random_below(2) == 1) begin
         deliveries.push_back('{mrq_id, mrq_addr, 1'b1});
         deliveries.push_back('{mrq_id, mrq_addr, 1'b0});
@@ -169,12 +178,12 @@ module nma_sched (
     end
 
     // link state
-    if (mrq_up && !up_seen) begin
+    if (link_up && !up_seen) begin
       mrq_owed = CREDITS;
       wrd_owed = CREDITS;
       mrq_held = 0;
       wrd_held = 0;
-    end else if (!mrq_up && up_seen) begin
+    end else if (!link_up && up_seen) begin
       mrq_owed = 0;
       wrd_owed = 0;
       mrq_held = 0;
@@ -183,7 +192,7 @@ module nma_sched (
       for (int i = 0; i < 64; i++)
         fetch_open[i] = 0;
     end
-    up_seen = mrq_up;
+    up_seen = link_up;
 
     // long credit stalls
     if (mrq_stall_mode) begin
@@ -223,7 +232,7 @@ module nma_sched (
 
     // read data, one sector a cycle at most
     rdd_valid <= 0;
-    if (up_seen && !rdd_hold && deliveries.size() > 0 && random_below(100) >= rdd_gap_percent) begin
+    if (up_seen && !rdd_hold && rdd_limit != 0 && deliveries.size() > 0 && random_below(100) >= rdd_gap_percent) begin
       index = rdd_shuffle ? random_below(deliveries.size() < 4 ? deliveries.size() : 4) : 0;
       d = deliveries[index];
       deliveries.delete(index);
@@ -237,6 +246,8 @@ module nma_sched (
       if (outcome == OUTCOME_UNCORRECTABLE)
         uncorrectable_count++;
       sectors_delivered++;
+      if (rdd_limit > 0)
+        rdd_limit--;
       fetch_sectors_left[d.id]--;
       if (fetch_sectors_left[d.id] == 0)
         fetch_open[d.id] = 0;

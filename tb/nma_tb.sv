@@ -161,7 +161,8 @@ module nma_tb;
   request_t current;
   logic [11:0] current_tag;
   bit presenting;
-  logic [11:0] next_tag;
+  // a tag that starts unknown in a four-state simulator makes allocate_tag spin without end
+  logic [11:0] next_tag = 12'h000;
   int max_outstanding = 256;
 
   // expected responses and write data
@@ -202,6 +203,9 @@ module nma_tb;
   bit rsp_ready_hold_low;
 
   // core reset tracking
+  bit core_monitoring;
+  bit ring_monitoring;
+  int ring_low_edges;
   int reset_low_cycles;
   int reset_release_cycles = 1000;
   int wrd_in_reset;
@@ -427,9 +431,9 @@ module nma_tb;
         || $isunknown(wrd_valid) || $isunknown(mrq_up) || $isunknown(ring_out_valid)))
       fail("control output unknown after reset");
 
-    if (rsp_valid && rsp_ready)
+    if (core_monitoring && rsp_valid && rsp_ready)
       check_response();
-    if (wrd_valid) begin
+    if (core_monitoring && wrd_valid) begin
       check_write();
       wrd_count++;
       if (measure_wrd) begin
@@ -459,6 +463,12 @@ module nma_tb;
         wrd_in_reset++;
       if (wrd_valid && reset_low_cycles > 8)
         fail("wrd_valid more than three cycles into a core reset");
+
+      // a netlist starts from any state, so the ports are judged once this reset has acted and P6 to P8 have drained
+      if (reset_low_cycles > 8) begin
+        core_monitoring = 1;
+        sched.monitoring = 1;
+      end
     end else begin
       reset_low_cycles = 0;
       reset_release_cycles++;
@@ -518,11 +528,20 @@ module nma_tb;
   end
 
   // ring monitor, packets as {header, data}
-  always @(posedge ring_clk)
+  always @(posedge ring_clk) begin
     ring_cycle++;
 
+    // the node is cleared at the third edge of ring_rst_n low, one edge behind its synchronizer
+    if (!ring_rst_n)
+      ring_low_edges++;
+    if (ring_low_edges >= 3)
+      ring_monitoring = 1;
+  end
+
   always @(negedge ring_clk) begin
-    if (ring_expect_data) begin
+    if (!ring_monitoring) begin
+      ring_expect_data = 0;
+    end else if (ring_expect_data) begin
       if (!ring_out_valid)
         fail("ring packet without its data beat");
       ring_packets.push_back({ring_header, ring_out_data});
@@ -591,6 +610,33 @@ module nma_tb;
       if (last_latency > 7)
         fail($sformatf("hit to line %h answered after %0d cycles", addr, last_latency));
     end
+  endtask
+
+  // a read or a refused request needs no write credit, so it is answered in time with none left
+  task automatic probe_without_credits(logic [29:0] addr, bit refused_atomic = 0);
+    logic [4:0] opcodes [3];
+    int waited;
+    wait_idle();
+    opcodes = '{OP_READ, random_reserved(), refused_atomic ? random_atomic() : OP_READ};
+    sched.wrd_credit_hold = 1;
+    for (int i = 0; i < 16; i++)
+      issue(addr, i % 2, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+    cycles(60);
+    if (writes_expected != 0)
+      fail("writes within the block's credits did not leave on wrd_");
+    foreach (opcodes[i]) begin
+      issue(addr, i % 2, 0, opcodes[i], random_data(), 32'hFFFF_FFFF);
+      waited = 0;
+      while ((request_queue.size() > 0 || presenting || outstanding.size() > 0) && waited < 30) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (outstanding.size() > 0 || last_latency > 7)
+        fail($sformatf("opcode %02h to an open line with no write credit left answered after %0d cycles", opcodes[i],
+                       outstanding.size() > 0 ? waited : int'(last_latency)));
+    end
+    sched.wrd_credit_hold = 0;
+    wait_idle();
   endtask
 
   task automatic probe_all(logic [29:0] addr);
@@ -751,6 +797,16 @@ module nma_tb;
       $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
     if (dependent_interval >= 0)
       $display("FIGURE dependent_issue_interval_cycles %0d", dependent_interval);
+
+    // the rates that the interface states
+    if (decode_figure >= 0.0 && decode_figure < 1.0)
+      fail("fill sectors decoded at less than one per cycle");
+    if (encode_figure >= 0.0 && encode_figure < 1.0)
+      fail("sectors encoded at less than one per cycle");
+    if (atomics_figure >= 0.0 && atomics_figure < 1.0)
+      fail("atomic operations on open lines completed at less than one per cycle");
+    if (dependent_interval > 1)
+      fail("dependent integer atomics not executed on consecutive cycles");
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1133,6 +1189,7 @@ module nma_tb;
         issue(addr, s, 1, OP_ADD, random_data(), 32'hFFFF_FFFF);
         issue(addr, s, 0, OP_CAS64, random_data(), 32'hFFFF_FFFF);
         issue(addr, s, 1, OP_FADD, random_fp_data(), 32'hFFFF_FFFF);
+        issue(addr, s, k % 2, random_reserved(), random_data(), 32'hFFFF_FFFF);
         read(addr, s);
         read(addr, 1 - s);
         issue(addr, 1 - s, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
@@ -1158,6 +1215,30 @@ module nma_tb;
       wait_idle();
     end
     ring_write(8'h01, 16'h0000);
+    check_counters();
+
+    // with atomics disabled a poisoned sector still answers them UNSUPPORTED
+    for (int k = 0; k < 4; k++)
+      sched.inject(line(680 + k), k % 2, random_bad_symbols(2 + k % 2));
+    for (int k = 0; k < 4; k++)
+      read(line(680 + k), k % 2);
+    wait_idle();
+    ring_write(8'h00, 16'h0002);
+    for (int k = 0; k < 4; k++) begin
+      addr = line(680 + k);
+      s = k % 2;
+      issue(addr, s, 0, random_atomic(), random_fp_data(), 32'hFFFF_FFFF);
+      issue(addr, s, 1, OP_CAS64, random_data(), 32'hFFFF_FFFF);
+      issue(addr, s, 0, random_reserved(), random_data(), 32'hFFFF_FFFF);
+      issue(addr, s, 1, OP_WRITE, random_data(), 32'h0F0F_0000);
+      read(addr, s);
+      issue(addr, 1 - s, 1, random_atomic(), random_data(), 32'hFFFF_FFFF);
+      issue(addr, s, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+      issue(addr, s, 1, random_atomic(), random_data(), 32'hFFFF_FFFF);
+      read(addr, s);
+    end
+    wait_idle();
+    ring_write(8'h00, 16'h0003);
     check_counters();
 
     probe_all(line(501));
@@ -1293,6 +1374,7 @@ module nma_tb;
     rsp_ready_percent = 100;
     wait_idle();
 
+    probe_without_credits(line(702));
     probe_all(line(701));
   endtask
 
@@ -1352,7 +1434,84 @@ module nma_tb;
     end
     wait_idle();
 
+    check_victims();
+
     probe_all(line(1501));
+  endtask
+
+  // the victim is the least recently used idle line, seen through the entry that each fetch names
+  task automatic check_victims();
+    logic [5:0] entry [logic [29:0]];
+    logic [29:0] order [$];
+    logic [29:0] fresh [2];
+    logic [29:0] chosen;
+    logic [29:0] last_filled;
+    int focus;
+    int fetches_before;
+    int position;
+
+    // every entry holds one of 64 new lines
+    wait_idle();
+    sched.fetch_log.delete();
+    for (int i = 0; i < 64; i++)
+      read(line(2000 + i), i % 2);
+    wait_idle();
+    foreach (sched.fetch_log[i])
+      entry[sched.fetch_log[i].addr] = sched.fetch_log[i].id;
+    if (sched.fetch_log.size() != 64 || entry.size() != 64)
+      fail($sformatf("%0d fetches for 64 new lines", sched.fetch_log.size()));
+    last_filled = line(2063);
+
+    for (int round = 0; round < 12; round++) begin
+      order.delete();
+      foreach (entry[addr])
+        order.push_back(addr);
+      order.shuffle();
+
+      // entries 0 and 31 in turn, and the entry of the last fill, go first
+      for (int k = 1; k >= 0; k--) begin
+        focus = k == 0 && round % 2 == 1 ? -1 : ((round / 2 + k) % 2 == 0 ? 0 : 31);
+        position = 0;
+        foreach (order[i])
+          if (focus < 0 ? order[i] == last_filled : int'(entry[order[i]]) == focus)
+            position = i;
+        chosen = order[position];
+        order.delete(position);
+        order.push_front(chosen);
+      end
+
+      fetches_before = sched.fetches;
+      foreach (order[i])
+        read(order[i], next_random()[0]);
+      wait_idle();
+      if (sched.fetches != fetches_before)
+        fail("a read of an open line fetched it again");
+
+      // two misses; the first reads the sector that its fill sends last
+      sched.rdd_hold = 1;
+      sched.fetch_log.delete();
+      fresh[0] = line(2100 + 2 * round);
+      fresh[1] = line(2101 + 2 * round);
+      read(fresh[0], 1);
+      read(fresh[1], 0, 3);
+      wait_fetches(fetches_before + 2);
+      for (int i = 0; i < 2; i++)
+        if (sched.fetch_log[i].id != entry[order[i]])
+          fail($sformatf("miss %0d of round %0d took entry %0d, the least recently used idle line is in entry %0d",
+                         i, round, sched.fetch_log[i].id, entry[order[i]]));
+
+      // one fill sector alone, so the replayed read must wait for the other
+      sched.rdd_limit = 1;
+      sched.rdd_hold = 0;
+      cycles(30);
+      sched.rdd_limit = -1;
+      wait_idle();
+      for (int i = 0; i < 2; i++) begin
+        entry.delete(order[i]);
+        entry[fresh[i]] = sched.fetch_log[i].id;
+      end
+      last_filled = fresh[1];
+    end
   endtask
 
   // a core reset alone in mid-traffic
@@ -1484,6 +1643,27 @@ module nma_tb;
     ring_expect(8'h02, 16'hFFFF);
     ring_expect(8'h03, 16'hFFFF);
 
+    // a counter written while a fill sector counts in every cycle keeps the written value and the later counts
+    for (int counter = 0; counter < 2; counter++) begin
+      int fetches_before;
+      fetches_before = sched.fetches;
+      sched.rdd_hold = 1;
+      for (int i = 0; i < 60; i++) begin
+        sched.inject(line(1830 + 60 * counter + i), 0, random_bad_symbols(1 + counter));
+        sched.inject(line(1830 + 60 * counter + i), 1, random_bad_symbols(1 + counter));
+        read(line(1830 + 60 * counter + i), i % 2);
+      end
+      wait_fetches(fetches_before + 60);
+      cycles(4);
+      sched.rdd_hold = 0;
+      cycles(10);
+      ring_write(8'h02 + 8'(counter), 16'h4000);
+      wait_idle();
+      ring_read(8'h02 + 8'(counter), value);
+      if (value <= 16'h4000 || value >= 16'h4000 + 16'd120)
+        fail($sformatf("register %02h reads %04h after a write of 4000 amid 120 counted fills", 8'h02 + 8'(counter), value));
+    end
+
     // atomics refused while atomic_enable is 0
     for (int i = 0; i < 8; i++)
       read(line(1810 + i), 0);
@@ -1492,7 +1672,19 @@ module nma_tb;
     for (int i = 0; i < 40; i++)
       random_request(line(1810 + i % 8), 0);
     wait_idle();
+    probe_without_credits(line(1811), 1);
     ring_write(8'h00, 16'h0003);
+
+    // a read under way at a ring reset is lost, and the master sends it again
+    ring_send({1'b0, 1'b0, 1'b0, 5'd0, 8'h01}, 16'h0000);
+    ring_rst_n = 0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (16) @(negedge ring_clk);
+    if (ring_packets.size() != 0 || ring_expect_data)
+      fail("a ring read under way at a ring reset was answered");
+    ring_packets.delete();
+    ring_expect(8'h00, 16'h0003);
 
     // ring reset alone while the core works
     ring_write(8'h01, 16'h0001);
@@ -1569,10 +1761,19 @@ module nma_tb;
     sched.random_state = next_random() | 64'h1;
     $display("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
 
-    repeat (10) @(negedge clk);
-    rst_n = 1;
-    ring_rst_n = 1;
+    fork
+      begin
+        repeat (10) @(negedge clk);
+        rst_n = 1;
+      end
+      begin
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1;
+      end
+    join
     repeat (3) @(negedge ring_clk);
+    if (!core_monitoring || !ring_monitoring)
+      fail("the first resets did not last long enough to act");
 
     case (test_name)
       "workload": run_workload();
