@@ -354,16 +354,25 @@ Power grid
      - cell rows
    * - M5
      - 0.12 um at 4.32 um
-     - core straps, and 0.12 um at 2.16 um over the macros, crossing their M4 rails
+     - core straps, and 0.408 um at 2.16 um over the macros, crossing their M4 rails
    * - M6
      - 0.288 um at 4.32 um
-     - core straps
+     - core straps, and 0.288 um at 2.16 um over the macros
    * - M7
      - 0.544 um at 10.8 um
-     - core straps
+     - core straps, and 0.544 um at 2.16 um over the macros, above their M5 straps
    * - M8, M9
-     - 1.6 um at 8.0 um
+     - 2.0 um at 8.0 um
      - the block's area of the chip grid
+
+The register files draw about two thirds of the block's current through their M4 rails, so each macro
+has a grid of its own on M5, M6 and M7 that replaces the core straps of those layers over the macro
+and a 1 um halo. Its M7 straps take the current from every M8 strap that crosses the macro, and lie
+over the M5 straps, so that the current reaches M5 through stacked vias and hardly runs along M6.
+The core M7 straps stop at the halo. M6 belongs to the macro grid as well, because a core M6 strap
+under the cut end of a core M7 strap got via arrays from both grids, which broke the V6 spacing.
+M8 and M9 carry no signals and take the largest width that the layers allow, with the strap centres
+unchanged under the bump pads.
 
 The via arrays between M6, M7, M8 and M9 take cut pitches of 0.078, 0.078 and 0.114 um, which keep
 them within the via spacing rules. The analysis feeds each rail at the bump sites above the block,

@@ -12,8 +12,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -extend_to_boundary
+# M8 and M9 carry no signals, so their straps take the largest width the layers allow, centred where the bump pads expect them
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.8 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 1.8 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -23,11 +24,17 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
-# the register files have their supply on M4 rails across their width, so M5 straps cross every rail
+# the register files draw two thirds of the current through their M4 rails, so each gets its own M5, M6 and M7 straps
+# at 2.16 um, M7 over M5, fed from the core M8; the core M5 to M7 stop at the halo, and M6 is included so that no cut
+# core M7 ends on a core M6 strap, where the two grids' via arrays overlapped and broke the V6 spacing
 define_pdn_grid -name macro -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0 MY} \
     -voltage_domains CORE -starts_with POWER -halo 1.0
-add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macro -layer M5 -width 0.408 -spacing 0.672 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macro -layer M6 -width 0.288 -spacing 0.792 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macro -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.472
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
+add_pdn_connect -grid macro -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macro -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
