@@ -928,6 +928,25 @@ module nma_tb;
       wait_idle();
     end
 
+    // a hit to an open line whose list has drained must leave the links of another list alone, whichever
+    // request slot its old tail names
+    for (int k = 1; k <= 30; k++) begin
+      sched.rdd_hold = 1;
+      for (int i = 0; i < k; i++)
+        random_request(line(250 + k), 0);
+      cycles(k + 20);
+      sched.rdd_hold = 0;
+      wait_idle();
+    end
+    sched.rdd_hold = 1;
+    for (int i = 0; i < 40; i++)
+      random_request(line(290), 0);
+    for (int k = 1; k <= 30; k++)
+      random_request(line(250 + k), 0);
+    cycles(120);
+    sched.rdd_hold = 0;
+    wait_idle();
+
     // many lines, completions in any order
     for (int i = 0; i < 1500; i++)
       random_request(line(160 + random_below(40)), random_below(6) == 0 ? random_below(3) : 0);
@@ -1460,7 +1479,7 @@ module nma_tb;
       entry[sched.fetch_log[i].addr] = sched.fetch_log[i].id;
     if (sched.fetch_log.size() != 64 || entry.size() != 64)
       fail($sformatf("%0d fetches for 64 new lines", sched.fetch_log.size()));
-    last_filled = line(2063);
+    last_filled = sched.fetch_log[63].addr;
 
     for (int round = 0; round < 12; round++) begin
       order.delete();
@@ -1468,9 +1487,9 @@ module nma_tb;
         order.push_back(addr);
       order.shuffle();
 
-      // entries 0 and 31 in turn, and the entry of the last fill, go first
+      // the line of the last fill goes first, and entries 31, 18 and 0 in turn second
       for (int k = 1; k >= 0; k--) begin
-        focus = k == 0 && round % 2 == 1 ? -1 : ((round / 2 + k) % 2 == 0 ? 0 : 31);
+        focus = k == 0 ? -1 : (round % 3 == 0 ? 31 : (round % 3 == 1 ? 18 : 0));
         position = 0;
         foreach (order[i])
           if (focus < 0 ? order[i] == last_filled : int'(entry[order[i]]) == focus)
@@ -1714,6 +1733,20 @@ module nma_tb;
     for (int i = 0; i < 100; i++)
       random_request(line(1810 + random_below(8)), 0, 0);
     cycles(30);
+
+    // the core enters reset after the node has seen it running and before the request crosses
+    // rst_n falls 14 ns after the header goes out, which puts the synchronized reset between the node's
+    // last look at it and the request's arrival on clk
+    fork
+      ring_access(0, 8'h01, 16'h0000, value, error_flag);
+      begin
+        @(negedge ring_clk);
+        #14;
+        rst_n = 0;
+      end
+    join
+    if (error_flag ? value !== 16'h0000 : value !== 16'(poison_data))
+      fail($sformatf("ring read as the core entered reset: error %0d data %04h", error_flag, value));
     core_reset(80, line(1811), 1);
     check_first_access();
     ring_expect(8'h00, 16'h0003);
