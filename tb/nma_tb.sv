@@ -1694,6 +1694,17 @@ module nma_tb;
     probe_without_credits(line(1811), 1);
     ring_write(8'h00, 16'h0003);
 
+    // a write header whose data beat never comes, as a reset of the node upstream leaves it, changes nothing
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = {1'b0, 1'b0, 1'b1, 5'd0, 8'h00};
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = 16'h0000;
+    repeat (16) @(negedge ring_clk);
+    ring_packets.delete();
+    ring_expect(8'h00, 16'h0003);
+
     // a read under way at a ring reset is lost, and the master sends it again
     ring_send({1'b0, 1'b0, 1'b0, 5'd0, 8'h01}, 16'h0000);
     ring_rst_n = 0;
