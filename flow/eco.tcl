@@ -27,8 +27,10 @@ foreach inst [$block getInsts] {
 # repair on the routed wires
 # unchanged cells are locked through legalization, so that only new and resized cells move
 global_route -start_incremental
-# the extracted wires left a few slews just over the library limit where the global-route estimate had them under
+# slews on the extracted wires, the scan enable tree included
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 # hold is repaired only where it fails, since a margin on routed wires only adds buffers
 if {[sta::worst_slack_cmd min] < 0} {

@@ -68,21 +68,25 @@ source $platform/openRoad/make_tracks.tcl
 source [file dirname [info script]]/macros.tcl
 
 # register file beside the operand select
-# their flops share one region that starts at 75/155 of the core width under the 128x64 row, so that every read
-# port reaches the operand registers within 60 um; the read muxes and the lanes are free to join them
+# the storage flops and the operand and sibling registers share one region that starts at 75/155 of the core width
+# under the 128x64 row, so that every read port reaches the operand registers within 60 um; the read muxes, the
+# lanes and the other flops of both units are free to join them
 set operand_flops {}
 set operand_area 0.0
 foreach inst [$block getInsts] {
-    if {[string match {u_exec.u_rf.*} [$inst getName]] || [string match {u_exec.u_opsel.*} [$inst getName]]} {
+    set name [$inst getName]
+    if {[string match {u_exec.u_rf.entry*.data*} $name] || [string match {u_exec.u_opsel.operand_q*} $name]
+        || [string match {u_exec.u_opsel.sibling_q*} $name]} {
         if {[[$inst getMaster] isSequential]} {
             lappend operand_flops $inst
             set operand_area [expr {$operand_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
         }
     }
 }
-# the flops fill 70% of the region, which is 1.25 times as wide as it is tall; its width and height add up to
-# no more than 60 um, so no two flops inside it can be farther apart than that
-set region_height [expr {sqrt($operand_area / 0.7 / 1.25)}]
+# the flops fill 55% of the region, which is 1.25 times as wide as it is tall; its width and height add up to
+# no more than 60 um, so no two flops inside it can be farther apart than that; at 70% the routes along its edges
+# overflowed, since the select logic had no room beside its flops
+set region_height [expr {sqrt($operand_area / 0.55 / 1.25)}]
 set region_width [expr {1.25 * $region_height}]
 if {$region_width + $region_height > 60.0} {
     error [format "region: %.1f x %.1f um would let register file flops stand over 60 um from the operand registers" \

@@ -5,9 +5,9 @@ NMA_THREADS ?= 8
 NMA_VT ?= $(or $(SYNTH_VT),RVT LVT)
 FLOW_HOME ?= /opt/orfs/flow
 
-# the outline is derived from the netlist until it is frozen here
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+# the outline was derived from the first synthesis at 53% and is fixed from RTL freeze on
+CORE_WIDTH ?= 163.296
+CORE_HEIGHT ?= 136.080
 
 export NMA_BUILD NMA_NETLIST NMA_SDC NMA_THREADS NMA_VT FLOW_HOME CORE_WIDTH CORE_HEIGHT
 

@@ -20,7 +20,11 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 estimate_parasitics -placement
 buffer_ports
+# the functional constraints hold scan_en at 0, which hides the slews of its buffer tree from repair, while sign-off
+# checks them; the constant is lifted for the repair alone
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # legal placement
 detailed_placement

@@ -22,7 +22,9 @@ report_tns -digits 1
 # logic that the placer left beside its inputs can drive a far register file flop through a weak gate, which the
 # routes show as slews up to 560 ps; the routes are updated for the cells that this moves or adds
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -43,7 +43,9 @@ foreach {module variable} {nma_rf rf_pattern nma_opsel operand_pattern} {
 
 set storage {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [string match $rf_pattern [$inst getName]]} {
+    # storage flops are the entries' data bits; tags and state flops feed no operand register
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [string match $rf_pattern [$inst getName]]
+        && [regexp {\.entry\\?\[\d+\\?\]\.data\\?\[} [$inst getName]]} {
         lappend storage $inst
     }
 }
@@ -89,7 +91,9 @@ foreach flop $storage {
                 continue
             }
             if {[$master isSequential]} {
-                if {[[$pin getMTerm] getName] eq "D" && [string match $operand_pattern [$inst getName]]} {
+                # the operand registers are the operand and sibling windows that the lanes read
+                if {[[$pin getMTerm] getName] eq "D" && [string match $operand_pattern [$inst getName]]
+                    && [regexp {\.(operand|sibling)_q\\?\[} [$inst getName]]} {
                     dict set ends $inst 1
                 }
                 continue
