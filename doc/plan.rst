@@ -248,11 +248,12 @@ Floorplan
 ---------
 
 The outline is a rectangle of 1.2:1, wider than tall, sized so that the synthesized cells with their
-scan flops and the nine macros take 53% of the core. The first synthesis that the outline was
-derived from gave 9,357.5 um2 of cells with scan flops and 2,294.0 um2 of macros (4 x 280.9 plus
-5 x 234.1). At 53% that is a core of 21,983.9 um2, or 162.42 x 135.35 um. The height is rounded to
-whole groups of eight rows (2.16 um), which also puts the macro pins on M4 tracks, and the width to
-1.2 times that on the 0.432 um grid.
+scan flops and the nine macros take 53% of the core. The synthesis that the outline was derived from
+gave 9,357.5 um2 of cells with scan flops and 2,294.0 um2 of macros (4 x 280.9 plus 5 x 234.1). At
+53% that is a core of 21,983.9 um2, or 162.42 x 135.35 um. The height is rounded to whole groups of
+eight rows (2.16 um), which also puts the macro pins on M4 tracks, and the width to 1.2 times that on
+the 0.432 um grid. The outline is fixed from RTL freeze on (``CORE_WIDTH`` and ``CORE_HEIGHT`` in
+``flow/flow.mk``). The frozen RTL synthesizes to 9,230.9 um2, which takes 51.9% of that core.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +266,7 @@ whole groups of eight rows (2.16 um), which also puts the macro pins on M4 track
    * - die
      - 167.616 x 140.400 um
    * - utilization at sizing
-     - 52.4% (cells and macros, before taps)
+     - 52.4% when derived, 51.9% with the frozen RTL (cells and macros, before taps)
    * - rows
      - 0.270 um high, 504 rows
 
@@ -296,10 +297,12 @@ spacing broke the metal spacing rules on M1 to M3 at their edges.
      - two pairs (MY, R0) around 6 um channels
 
 The plan's regions are kept by the placer from the pins and macros alone, except the register file.
-Its 1,651 storage and operand flops are held in one region under the data macros, 32.7 x 26.2 um at
-x 81.2 to 113.9 um and y 76.4 to 102.6 um. The width and height add up to less than 60 um, so no
-storage flop can stand more than 60 um from the operand register that it feeds. Without the region
-the first placement had flops 97.8 um away.
+Its 1,024 storage flops and the 256 operand and sibling registers are held in one region under the
+data macros, 32.5 x 26.0 um at x 81.2 to 113.7 um and y 76.6 to 102.6 um, filled to 55%. The width
+and height add up to less than 60 um, so no storage flop can stand more than 60 um from the operand
+register that it feeds. Without the region the first placement had flops 97.8 um away. With every
+flop of both units in it at 70%, the routes along its edges overflowed and the router left several
+hundred violations there.
 
 Pins
 ~~~~
@@ -362,7 +365,7 @@ Power grid
      - 0.544 um at 10.8 um
      - core straps, and 0.544 um at 2.16 um over the macros, above their M5 straps
    * - M8, M9
-     - 2.0 um at 8.0 um
+     - 2.0 um at 6.0 um
      - the block's area of the chip grid
 
 The register files draw about two thirds of the block's current through their M4 rails, so each macro
@@ -371,8 +374,8 @@ and a 1 um halo. Its M7 straps take the current from every M8 strap that crosses
 over the M5 straps, so that the current reaches M5 through stacked vias and hardly runs along M6.
 The core M7 straps stop at the halo. M6 belongs to the macro grid as well, because a core M6 strap
 under the cut end of a core M7 strap got via arrays from both grids, which broke the V6 spacing.
-M8 and M9 carry no signals and take the largest width that the layers allow, with the strap centres
-unchanged under the bump pads.
+M8 and M9 carry no signals and take the largest width that the layers allow at the least spacing
+for that width, 1 um, so that each rail has a strap every 6 um.
 
 The via arrays between M6, M7, M8 and M9 take cut pitches of 0.078, 0.078 and 0.114 um, which keep
 them within the via spacing rules. The analysis feeds each rail at the bump sites above the block,
