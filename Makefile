@@ -12,12 +12,13 @@ include flow/handoff.mk
 include protocol/model.mk
 include tools/check.mk
 include tools/sim.mk
+include tools/units.mk
 
 .PHONY: ci early signoff own-checks
 
 # what every landing runs
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
 	$(MAKE) place
 	$(MAKE) check-floorplan rf-distance vt-share
 	$(MAKE) equiv NETLIST=$(NMA_BUILD)/2_place.v
