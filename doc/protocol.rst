@@ -16,6 +16,11 @@ credit of each kind, with the exceptions given below.
 a verifier error or a run past the limit fails the target. The target is not
 part of CI.
 
+The models were written alongside the first RTL of the open-line table and the
+request slots, not before it. The two rules that they changed, ``mrq_up``
+held low until the drained writes have left and fill sectors refused while
+``mrq_up`` is low, were applied to that RTL afterwards.
+
 Checked properties
 ------------------
 
@@ -224,7 +229,12 @@ Writes drained after a reset overrun the write credits
    credits only after that, so every write that the block sends afterwards
    holds a credit that was granted after the reset.
 
-   Bench test: ``reset_drain_credit``. Issue atomics to one open line on
+   Test: the top-level smoke bench ``tb/unit/nma_smoke_tb.sv`` (``make
+   units``) pulses the core reset for one cycle at the edge where an atomic's
+   response transfers and fails if a drained write leaves with ``mrq_up``
+   high. The top-level testbench's ``+test=core_reset`` run holds the reset
+   for ten cycles or more and does not reach this case. The intended
+   top-level case, ``reset_drain_credit``, is to issue atomics to one open line on
    consecutive cycles so that P6 to P8 all hold writes, and pulse ``rst_n``
    low for a single cycle once the first response has transferred. Check that
    ``mrq_up`` stays low until ``wrd_valid`` has fallen, that the scheduler
