@@ -388,3 +388,12 @@ The flops are swapped for scan flops after the floorplan and stitched by locatio
 placement into 16 chains. Chains 0 to 14 hold the 15,302 flops on ``clk``, 1,020 or 1,021 each,
 and chain 15 holds the 87 flops on ``ring_clk``. No chain ends on the first stage of a synchronizer.
 A shift takes 1,020 cycles of the 10 ns shift clock at most.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 36ad9ad on, the last change to ``rtl/``. From then on the outline is
+fixed at a die of 167.616 x 140.400 um with the core of 163.296 x 136.080 um at (2.16, 2.16), and the
+pin order is fixed by ``flow/pin_order.txt``, which ``make pin-order`` holds every layout to. A later
+change to the RTL needs a reason from a report, a review finding or a failing test, written in its
+commit. Coverage and the mutant checks run in CI from freeze on.
