@@ -44,7 +44,7 @@ and the protocol models are described in the protocol document.
      - serious
      - An entry with a window in the register file, a request in P1 to P8 or a parked request is
        never a victim.
-     - ``+test=evict``, pipeline protocol model
+     - ``+test=evict`` (with the victim order checked), pipeline protocol model
    * - DR-05
      - Two requests parking on one filling line in consecutive cycles needed two metadata writes in
        one cycle.
@@ -57,7 +57,7 @@ and the protocol models are described in the protocol document.
      - serious
      - A write or atomic takes its write credit when it leaves P3 and waits there without one, so no
        stage after P3 stalls.
-     - ``+test=stalls``, pipeline protocol model
+     - ``+test=stalls`` (including a read with no write credit left), pipeline protocol model
    * - DR-07
      - A registered ``rsp_ready`` let the output register show a taken response again, or lose one.
      - serious
@@ -76,7 +76,7 @@ and the protocol models are described in the protocol document.
      - serious
      - ``mrq_up`` is low in reset. The scheduler then sends nothing, drops its fetches and grants its
        credits again after ``mrq_up`` rises, and the block's counters restart at zero.
-     - ``+test=core_reset``, message protocol model
+     - ``+test=core_reset``, message protocol model, the one-cycle reset of ``tb/unit/nma_smoke_tb.sv``
    * - DR-10
      - A response slot reserved at intake for each of 64 request slots needed 17,280 flops.
      - serious
@@ -87,7 +87,7 @@ and the protocol models are described in the protocol document.
      - A ring reset cleared a ring-side copy of the configuration while the core kept the old one.
      - minor
      - The configuration lives only on ``clk`` and is read back across the handshake.
-     - ``+test=ring``
+     - ``+test=ring`` (including a ring read lost to a ring reset)
    * - DR-12
      - The plan said that three symbol errors could be miscorrected, which distance 5 rules out.
      - minor

@@ -318,7 +318,9 @@ DRAM scheduler links
 --------------------
 
 The block sends a line fetch on ``mrq_`` for a request that misses. ``mrq_id`` names the open-line
-entry (0 to 63) that the fill must carry back on ``rdd_id``. The scheduler answers every fetch with
+entry (0 to 63) that the fill must carry back on ``rdd_id``. A miss takes a free entry if there is
+one, and otherwise the least recently used open line that has no request waiting, parked or in the
+pipeline. A line that is evicted is simply dropped, since every change was already sent on ``wrd_``. The scheduler answers every fetch with
 both sectors of the line, in either order and not necessarily on consecutive cycles, and with the data
 of every ``wrd_`` sector of that line that the block sent before the fetch.
 
