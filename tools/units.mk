@@ -11,6 +11,6 @@ units:
 	  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 -j $(THREADS) --top-module $$bench \
 	      -Mdir $(UNIT_BUILD)/$$bench tb/unit/$$bench.sv $(wildcard rtl/*.v) $(wildcard sim/*.v) -v $(UNIT_CELLS) \
 	      > $$log 2>&1 && $(UNIT_BUILD)/$$bench/V$$bench >> $$log 2>&1 \
-	      && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+	      && grep -qE '^BENCH PASS|^[0-9]+ passed, 0 failed' $$log && ! grep -qE 'BENCH FAIL|^[0-9]+ passed, [1-9]' $$log; \
 	  then echo "pass $$bench"; else echo "FAIL $$bench ($$log)"; fail=1; fi; \
 	done; exit $$fail
