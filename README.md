@@ -10,7 +10,7 @@ changes. The controller places four copies, one per subchannel.
 
 ## Targets and results
 
-The figures come from the sign-off run of commit 36a4087's flow on the RTL frozen at 36ad9ad
+The figures come from the sign-off run of the layout built at commit c977e33, on the RTL frozen at 36ad9ad
 (`signoff run signoff/nma.toml --record`, recorded in `runs/signoff.csv`), which ended in
 **SIGNOFF PASS** with 28 checks passed and none open. Figures that rest on the register file macros
 are estimates, because the kit gives them typical timing and no layout.
