@@ -3,7 +3,8 @@ Runs
 
 Each row is one layout run of ``nma`` that decided something. Slack is at the slow corner (SS) in
 ``func`` and hold at the fast corner (FF), as the stage's own report or sign-off gave it. Overflow is
-global-route overflow after repair, and DRC is the router's count after detailed routing. Area is
+the global router's overflow after repair, counted against the capacity less the 25% that the flow
+holds back on M2 to M7, and DRC is the router's count after detailed routing. Area is
 the standard-cell area without the macros (2,294 um2). Figures that rest on the register file macros
 are estimates, because the macros have typical timing only.
 
@@ -61,6 +62,36 @@ are estimates, because the macros have typical timing only.
      - 0
      - 10,974
      - `signoff-1`_
+   * - route-2
+     - 36ad9ad
+     - detailed route
+     - 
+     - 
+     - 
+     - 1,822
+     - 340 to 494
+     - 
+     - `route-2`_
+   * - signoff-2
+     - 36ad9ad
+     - sign-off of layout, power and drop
+     - +46.9
+     - 0
+     - +6.8
+     - 1,621
+     - 0
+     - 10,943
+     - `signoff-2`_
+   * - signoff-3
+     - 36ad9ad
+     - whole sign-off, PASS
+     - +46.9
+     - 0
+     - +6.8
+     - 1,621
+     - 0
+     - 10,943
+     - `signoff-3`_
 
 The records below give the cause and the fix of each.
 
@@ -206,3 +237,76 @@ little. ``LANES`` stays at 4. Two lanes would save about 3,800 cells but cover o
 per pass, so a 16-byte atomic would take two cycles and the required one atomic per cycle could not
 be met. Eight lanes would add about 7,600 cells for no gain, because a request acts on one window.
 The count nearest to 50,000 that meets the throughput is therefore the one with four lanes.
+
+route-2
+-------
+
+Gating the clocks of the decoder's stage registers and the write-data register (36ad9ad) moved the
+placement a little, and detailed routing then left several hundred violations in the centre, at x 80
+to 115 um and y 70 to 102 um, whatever was changed in the repair before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change at the routing stage
+     - Router violations
+   * - none
+     - 476
+   * - nets over 40 um split by repair (2,019 buffers added, 1,602 setup misses)
+     - 494
+   * - every slew kept 25% under its limit
+     - 403
+   * - placement density 0.62 in place of 0.70
+     - 340
+
+The congestion report put the overflow along the edges of the register file region, with 20 tracks
+wanted where 15 were left. The region held all 1,651 flops of ``nma_opsel`` and ``nma_rf`` at 70%,
+so the select logic that joins them had no room beside its flops. The region now holds only the
+1,024 storage flops and the 256 operand and sibling registers at 55%, which keeps its width and
+height within 60 um, and the router leaves no violation (5774d54). The worst storage flop stands
+38.7 um from its operand register.
+
+signoff-2
+---------
+
+The sign-off checks of placement, grid, electrical, slack, routing, power and drop were run on the
+layout of 5774d54 with the grid of d093387. Two faults of signoff-1 were gone::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+          drop/VDD: 1.3664 % (at most 2), 9.56 mV at u_park.u_write_sram0.u_macro
+          drop/VSS: 1.2651 % (at most 2), 8.86 mV at u_park.u_write_sram2.u_macro
+
+The slew misses of signoff-1 were on the scan enable's buffer tree (an INVx1 driving 23 fF over
+60 um, 0.332 to 0.350 ns against 0.32 ns). The functional constraints hold ``scan_en`` at 0, so the
+flow's repair saw no slew on that tree while sign-off did. The constant is now lifted for each
+electrical repair.
+
+The drop went from 3.82% on VDD and 2.76% on VSS (signoff-1's grid) to 2.34% and 1.56% with a grid of
+its own over each macro (M5 at 0.408 um, M6 and M7 at 2.16 um, fed from M8) and M8 and M9 at their
+largest width, then to 1.37% and 1.27% with M8 and M9 at a 6 um pitch in place of 8 um. The 2.34%
+figure came from a layout before its ECO stage, so it is an estimate. The macros draw 3 mW and
+1.5 mW each by the limits, and the block 103.5 mW in all on the workload.
+
+signoff-3
+---------
+
+The whole sign-off on the layout built at c977e33 passed every check, in 34 minutes::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS nma: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup slack was 46.9 ps at SS in ``func`` and hold slack 6.8 ps at FF. Clock latency was 266.6 ps
+and skew 27.8 ps. Coverage was 100% of lines and 99.7% of branches, and the benches caught 29 of 30
+mutants over all modules and 19 of 20 in control logic. DRC was judged on 51 of the die's windows,
+as the command samples them. The register file macros have no layout and stand as black boxes in
+DRC and LVS. The project's own checks (floorplan rules, register file distance, SLVT share, clock
+insertion and skew, pin order, scan shift and the four-state reset check) passed on the same
+layout.
