@@ -195,7 +195,11 @@ The register file holds the current value of every changed window from the end o
 SRAM write has completed and no request can still hold an older copy of the row. A row that is read
 at the edge where it is written returns the old data, and that request reaches P3 two cycles later,
 so an entry stays readable for two cycles after its write edge. Read ports 0 and 1 give the operand
-and sibling windows, and read port 2 drains windows whose P7 write lost the port to a fill. The file
+and sibling windows, and read port 2 drains windows whose P7 write lost the port to a fill. Port 2
+feeds only the data SRAM's write port. The requirement that every read port reach the operand
+registers in one cycle is therefore met by ports 0 and 1 alone. Port 2 would give the operand select
+a window that ports 0 and 1 already give, so it was not connected there, and this stays an open
+departure from the requirement. The file
 keeps at most one entry per window, and a later write to the same window reuses it.
 
 A request that changes windows reserves their entries when it leaves P3. An entry counts as free

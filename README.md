@@ -40,7 +40,8 @@ are estimates, because the kit gives them typical timing and no layout.
 Open points: only `LANES` = 4 is built (other values elaborate but are not a working design); the
 top-level testbench holds every core reset for ten cycles or more, so the one-cycle reset case of
 the protocol model is tested only by the smoke bench in `tb/unit/`; the decode leg of the bypass was
-left out by design (see the plan).
+left out by design, and read port 2 of the register file feeds the SRAM write port rather than the
+operand registers (both in the plan).
 
 ## Contents
 
