@@ -54,7 +54,7 @@ operand registers (both in the plan).
 | `constraints/` | the constraints of the `func` and `shift` modes |
 | `flow/` | the layout stages, from floorplan to GDS and the hand-off views |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configuration, the locked limits and the bump feed points |
 | `doc/` | the plan, the interface specification, the design review, the protocol models and the integration notes |
 | `runs/` | the table and records of the layout runs |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs, with their versions |
