@@ -18,7 +18,7 @@ are estimates, because the kit gives them typical timing and no layout.
 | Target | Limit | Result |
 |---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 941 ps | setup slack +46.9 ps in `func`, +740.1 ps in `shift`, no failing endpoint |
-| hold at FF, 10 ps uncertainty | 0 ps | +6.8 ps in both modes (+20 ps or more at SS) |
+| hold at FF, 10 ps uncertainty | 0 ps | +6.8 ps in both modes (+26.5 ps at SS) |
 | clock insertion delay at SS | 350 ps | 266.6 ps by sign-off's extraction, 305.9 ps by `scripts/clock_report.tcl` (late, derated) |
 | clock skew at SS | 80 ps | 27.8 ps by sign-off, 31.5 ps by `scripts/clock_report.tcl` |
 | west ports `req_`, `rsp_` | 380 ps outside | met, from the mean clock arrival |
