@@ -346,6 +346,9 @@ transfers, so ``wrd_valid`` can be high for up to three cycles after the core en
 WRITE or atomic operation whose response has transferred is therefore sent on ``wrd_``. Other
 requests accepted before the reset get no response and may or may not have been sent. ``req_ready``
 rises at the first edge after the core leaves reset, and a request can transfer in that cycle.
+``mrq_up`` rises two edges later than that, so that it never rises while a drained write is still
+leaving on ``wrd_``, even after a reset of a single cycle. The ``rdd_`` input takes no sector while
+``mrq_up`` is low.
 
 ``ring_rst_n`` is synchronized to ``ring_clk`` the same way. A ring reset clears the ring node and
 its half of the register access. The core goes on running, and the registers keep their values. A
