@@ -96,9 +96,15 @@ figure = "bench_atomics_per_cycle"
 min = 1.0
 
 [[goal]]
-figure = "bench_max_hit_latency_cycles"
+figure = "bench_hit_latency_cycles"
 max = 7
 
 [[goal]]
-figure = "bench_max_dependent_issue_interval_cycles"
+figure = "bench_dependent_issue_interval_cycles"
 max = 1
+
+# outline fixed at RTL freeze: die 167.616 x 140.400 um, 1.2:1 at 53%
+[[goal]]
+figure = "die_area_um2"
+min = 23533
+max = 23534
