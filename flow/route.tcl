@@ -11,9 +11,26 @@ read_sdc $::env(NMA_SDC)
 # the trunk and upper levels of the clock tree keep to M6 and M7
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# overflow in tracks, and the gcells that hold it, over the adjusted capacity, as the router's congestion report lists them
+proc overflow_of {report} {
+    set tracks 0
+    set gcells 0
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {congestion:(\d+)} $line -> excess]} {
+            incr tracks $excess
+            incr gcells
+        }
+    }
+    close $channel
+    return [list $tracks $gcells]
+}
+
 # global route
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/4_congestion.rpt -verbose
+puts [format "route: first global route over the adjusted capacity by %d tracks in %d gcells" \
+    {*}[overflow_of $reports/4_congestion.rpt]]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -29,6 +46,8 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repaired.rpt
+lassign [overflow_of $reports/4_congestion_repaired.rpt] tracks gcells
+puts "route: repaired global route over the adjusted capacity by $tracks tracks in $gcells gcells"
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -42,6 +61,10 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 check_antennas -report_file $reports/4_antenna_global.txt
 
 # detailed route
+# the router detours overflow into long wires and spacing trouble, so it starts only from a clean global route
+if {$tracks > 0} {
+    error "route: global routing left $tracks tracks of overflow in $gcells gcells, see $reports/4_congestion_repaired.rpt"
+}
 detailed_route -output_drc $reports/4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_antennas -report_file $reports/4_antenna.txt
 
