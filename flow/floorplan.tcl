@@ -67,44 +67,136 @@ source $platform/openRoad/make_tracks.tcl
 # macros
 source [file dirname [info script]]/macros.tcl
 
+# logic under the macro pin edges
+# the read data loads of a macro gathered just under its pin edge, so their wires all turned down the one gcell
+# column beside the macro, which overflowed at the corner of the pending-write macros; a soft blockage 6 um deep
+# under each pin edge and 2 um clear of the macro keeps them off it in global placement, and their wires fan out
+# over it; taps and the cells that legalization puts there stay
+foreach inst [concat $slot_macros $data_macros] {
+    set box [$inst getBBox]
+    set edge [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / double($dbu)}]
+    set bottom [expr {[$box yMin] / double($dbu) - 2.0}]
+    create_blockage -region [list [expr {$edge - 3.0}] [expr {$bottom - 6.0}] [expr {$edge + 3.0}] $bottom] -soft
+}
+
 # register file beside the operand select
-# the storage flops and the operand and sibling registers share one region that starts at 75/155 of the core width
-# under the 128x64 row, so that every read port reaches the operand registers within 60 um; the read muxes, the
-# lanes and the other flops of both units are free to join them
-set operand_flops {}
-set operand_area 0.0
+# each 32-bit slice of the register file's storage flops shares a region with the operand and sibling registers of
+# the same bits, which are the only ones that those flops feed; one region for all 1,280 flops overflowed the
+# routes along its edges
+set slice_width 32
+set slice_cells {}
+set slice_of {}
 foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
     set name [$inst getName]
-    if {[string match {u_exec.u_rf.entry*.data*} $name] || [string match {u_exec.u_opsel.operand_q*} $name]
-        || [string match {u_exec.u_opsel.sibling_q*} $name]} {
-        if {[[$inst getMaster] isSequential]} {
-            lappend operand_flops $inst
-            set operand_area [expr {$operand_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+    if {![regexp {^u_exec\.u_rf\.entry\\?\[\d+\\?\]\.data\\?\[(\d+)} $name -> bit]
+        && ![regexp {^u_exec\.u_opsel\.(?:operand|sibling)_q\\?\[(\d+)} $name -> bit]} {
+        continue
+    }
+    dict lappend slice_cells [expr {$bit / $slice_width}] $inst
+    dict set slice_of $name [expr {$bit / $slice_width}]
+}
+set slices [lsort -integer [dict keys $slice_cells]]
+if {[llength $slices] != 4} {
+    error "region: expected four slices of the register file and operand registers, found [llength $slices]"
+}
+
+# logic of each slice
+# the placer keeps every other cell out of a region, so the read terms, write muxes and operand select of a slice
+# stood around its edge and every wire between them and the flops crossed it; the cells within two levels of logic
+# of a slice that reach no other slice join its region, and only the slice's inputs and outputs cross the edge
+# nets of more than 32 pins are broadcast selects, matches and the scan enable, which tie a cell to no slice
+proc slice_neighbours {inst} {
+    set neighbours {}
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 32} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend neighbours [$other getInst]
+            }
         }
     }
+    return $neighbours
 }
-# the flops fill 55% of the region, which is 1.25 times as wide as it is tall; its width and height add up to
-# no more than 60 um, so no two flops inside it can be farther apart than that; at 70% the routes along its edges
-# overflowed, since the select logic had no room beside its flops
-set region_height [expr {sqrt($operand_area / 0.55 / 1.25)}]
+for {set level 1} {$level <= 2} {incr level} {
+    set joined {}
+    dict for {name slice} $slice_of {
+        foreach cell [slice_neighbours [$block findInst $name]] {
+            set master [$cell getMaster]
+            if {[dict exists $slice_of [$cell getName]] || [dict exists $joined [$cell getName]] || [$master isSequential]
+                || [$master isBlock] || [regexp {^(TIE|TAP)} [$master getName]]} {
+                continue
+            }
+            set reached {}
+            foreach other [slice_neighbours $cell] {
+                if {[dict exists $slice_of [$other getName]]} {
+                    dict set reached [dict get $slice_of [$other getName]] 1
+                }
+            }
+            if {[dict size $reached] == 1} {
+                dict set joined [$cell getName] [dict keys $reached]
+            }
+        }
+    }
+    dict for {name slice} $joined {
+        dict lappend slice_cells $slice [$block findInst $name]
+    }
+    set slice_of [dict merge $slice_of $joined]
+}
+
+# region sizes
+# the cells fill 55% of each region, which is 1.25 times as wide as it is tall; a storage flop and the operand
+# register that it feeds share one region whose width and height add up to less than 60 um
+set slice_area {}
+set largest 0.0
+foreach slice $slices {
+    set area 0.0
+    foreach inst [dict get $slice_cells $slice] {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    dict set slice_area $slice $area
+    set largest [expr {max($largest, $area)}]
+}
+set fill 0.55
+set region_height [expr {sqrt($largest / $fill / 1.25)}]
 set region_width [expr {1.25 * $region_height}]
 if {$region_width + $region_height > 60.0} {
     error [format "region: %.1f x %.1f um would let register file flops stand over 60 um from the operand registers" \
         $region_width $region_height]
 }
-set region_left [expr {$margin + 75.0 * $core_width / 155.0}]
-set region_top [expr {[[[lindex $data_macros 0] getBBox] yMin] / double($dbu) - 2.0}]
-set region [odb::dbRegion_create $block operands]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round(($region_top - $region_height) * $dbu)}] \
-    [expr {round(($region_left + $region_width) * $dbu)}] [expr {round($region_top * $dbu)}]
-set group [odb::dbGroup_create $region operands]
-foreach inst $operand_flops {
-    $group addInst $inst
+
+# the slices stand two by two under the 128x64 row and centred on it, with 8 um channels between them for the
+# slices' shared selects; every slice takes its held row from one macro of each facing pair, so the read data come
+# down both pin channels, and with the slices under the west pair alone the data for the west slices crossed the
+# east slices' edge and overflowed there
+set channel 8.0
+set data_row_left [[[lindex $data_macros 0] getBBox] xMin]
+set data_row_right [[[lindex $data_macros end] getBBox] xMax]
+set block_centre [expr {($data_row_left + $data_row_right) / 2.0 / $dbu}]
+set block_top [expr {[[[lindex $data_macros 0] getBBox] yMin] / double($dbu) - 2.0}]
+foreach slice $slices {
+    set column [expr {$slice % 2}]
+    set row [expr {1 - $slice / 2}]
+    set left [expr {$block_centre - $region_width - $channel / 2 + $column * ($region_width + $channel)}]
+    set top [expr {$block_top - $row * ($region_height + $channel)}]
+    set region [odb::dbRegion_create $block operands_$slice]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round(($top - $region_height) * $dbu)}] \
+        [expr {round(($left + $region_width) * $dbu)}] [expr {round($top * $dbu)}]
+    set group [odb::dbGroup_create $region operands_$slice]
+    foreach inst [dict get $slice_cells $slice] {
+        $group addInst $inst
+    }
+    puts [format "region: slice %d, %d flops and cells, %.1f um2, in x %.1f to %.1f, y %.1f to %.1f" \
+        $slice [llength [dict get $slice_cells $slice]] [dict get $slice_area $slice] $left [expr {$left + $region_width}] \
+        [expr {$top - $region_height}] $top]
 }
-puts [format "region: %d register file and operand flops, %.1f um2, in x %.1f to %.1f, y %.1f to %.1f" \
-    [llength $operand_flops] $operand_area $region_left [expr {$region_left + $region_width}] \
-    [expr {$region_top - $region_height}] $region_top]
 
 # taps
 # row pieces under 14 um beside a macro would get no tap, so they are dropped with the pin channels

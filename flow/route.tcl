@@ -37,15 +37,18 @@ report_tns -digits 1
 
 # repair on the global routes
 # logic that the placer left beside its inputs can drive a far register file flop through a weak gate, which the
-# routes show as slews up to 560 ps; the routes are updated for the cells that this moves or adds
-global_route -start_incremental
+# routes show as slews up to 560 ps
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/4_congestion_repaired.rpt
+
+# global route again, in full
+# the setup repair resizes some 8,000 cells and moves cells along late paths; an incremental update of their routes
+# left 8 to 27 tracks of overflow where the first route had 1 to 3, and a new route left 1 or 2
+global_route -congestion_report_file $reports/4_congestion_repaired.rpt
 lassign [overflow_of $reports/4_congestion_repaired.rpt] tracks gcells
 puts "route: repaired global route over the adjusted capacity by $tracks tracks in $gcells gcells"
 global_connect
