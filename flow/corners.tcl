@@ -19,6 +19,16 @@ foreach {corner process} {slow SS fast FF} {
 # cells kept out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# hold repair with the kit's delay cells
+# the pattern *xp* bars the weakest drives from setup repair and with them the HB delay cells, so hold repair built
+# every delay from BUFx2 chains; it alone takes them, since an HB4xp67 gives the delay of three BUFx2 at the fast
+# corner in 1.4 times the area of one
+proc repair_hold {args} {
+    unset_dont_use {HB*xp67_ASAP7*}
+    repair_timing -hold {*}$args
+    set_dont_use {HB*xp67_ASAP7*}
+}
+
 # layer values
 source $platform/setRC.tcl
 # the platform leaves M8 and M9 without resistance, which stops the grid analysis

@@ -152,10 +152,11 @@ estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/3_cts_latency_before_repair.txt
 
 # setup, then hold at both corners
-# the register file inputs ask for 50 ps of hold at every corner, which their Liberty states, so the margin only
-# covers the change from estimated to routed wires
+# hold is repaired where it misses the constraints' 10 ps of uncertainty and nowhere else; at a margin of 0 or more
+# the repair also pads the ends that meet hold narrowly, and margins of 15 ps here and 10 ps on the global routes
+# put about 4,800 buffers on paths that met hold on the routed wires; the routed stages repair what the wires change
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 15
+repair_hold -hold_margin -0.1
 
 # legal placement
 detailed_placement

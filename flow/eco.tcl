@@ -34,7 +34,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 # hold is repaired only where it fails, since a margin on routed wires only adds buffers
 if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold
+    repair_hold
 }
 set locked {}
 foreach inst [$block getInsts] {
