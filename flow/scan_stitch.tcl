@@ -97,6 +97,31 @@ proc loop_order {flops} {
     return [lmap entry [concat $north $south] {lindex $entry 0}]
 }
 
+# along that loop, the next flop is the first of the next sixteen that shares a clock net with the flop before it,
+# else the first of them; a shift from one clock gate's tree into another's meets the skew between the two, which
+# needed a hold buffer at most such steps, while flops of one tree stand a few ps apart
+set gate_window 16
+proc gate_order {flops} {
+    global gate_window
+    set pending [lmap inst $flops {list $inst [[[$inst findITerm CLK] getNet] getName]}]
+    set ordered {}
+    set clock ""
+    while {[llength $pending] > 0} {
+        set pick 0
+        set last [expr {min($gate_window, [llength $pending]) - 1}]
+        for {set index 0} {$index <= $last} {incr index} {
+            if {[lindex $pending $index 1] eq $clock} {
+                set pick $index
+                break
+            }
+        }
+        lassign [lindex $pending $pick] inst clock
+        lappend ordered $inst
+        set pending [lreplace $pending $pick $pick]
+    }
+    return $ordered
+}
+
 # the flop that ends a chain must not be a synchronizer's first stage, so such an end trades places with the
 # nearest flop before it that is not one
 proc safe_end {flops} {
@@ -121,7 +146,7 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * [llength $by_x] / $core_chains}]
     set next [expr {($chain + 1) * [llength $by_x] / $core_chains}]
-    lappend chains [safe_end [loop_order [lrange $by_x $first [expr {$next - 1}]]]]
+    lappend chains [safe_end [gate_order [loop_order [lrange $by_x $first [expr {$next - 1}]]]]]
 }
 lappend chains [safe_end [loop_order $ring_flops]]
 
@@ -136,7 +161,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $net
     }
+    set crossings 0
+    set clock_net ""
     foreach inst $flops {
+        set flop_clock [[$inst findITerm CLK] getNet]
+        if {$clock_net ne "" && $flop_clock ne $clock_net} {
+            incr crossings
+        }
+        set clock_net $flop_clock
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $net
@@ -154,7 +186,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     remove_unloaded $constant
     set clock [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
     puts $report "chain $chain $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
-    puts "scan: chain $chain on $clock, [llength $flops] flops"
+    puts "scan: chain $chain on $clock, [llength $flops] flops, $crossings steps from one clock net to another"
 }
 close $report
 remove_unloaded $tie_net
