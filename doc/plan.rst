@@ -161,11 +161,44 @@ no window in the register file. The entry becomes FILLING, the request is parked
 queued. When no entry, request slot, response slot or fetch queue place is free, P1 holds its
 request and ``req_ready`` falls.
 
-Both fill sectors pass the decoder and are written to the data SRAM, and the fill always has the
-write port. The entry becomes OPEN at the edge after its second sector is written, and its list is
-replayed one request per cycle, ahead of new requests. The list count includes replayed requests
-that have not yet left P1, so a new request to the line parks behind them. Writes are written
-through, so an eviction only invalidates the entry.
+The entry becomes OPEN at the edge where the second of its two fill sectors transfers on ``rdd_``,
+four cycles before that sector leaves the decoder, and its list is replayed one request per cycle,
+ahead of new requests. The fill always has the data SRAM's write port, and each sector is written in
+the cycle in which it leaves the decoder. The list count includes replayed requests that have not yet
+left P1, so a new request to the line parks behind them. Writes are written through, so an eviction
+only invalidates the entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Cycle
+     - Second fill sector
+     - First parked request
+   * - r
+     - transfers on ``rdd_``, the entry becomes OPEN at the end of the cycle
+     -
+   * - r+1
+     - east register
+     - slot read from the metadata and pending-write SRAMs
+   * - r+2
+     - syndromes
+     - P1
+   * - r+3
+     - error location
+     - P2, data SRAM read, which misses both fill sectors
+   * - r+4
+     - leaves the decoder and is written to the data SRAM
+     - P3, takes the sector from the decoder's output
+   * - r+7
+     -
+     - response at the west port
+
+The first request waiting on a fill is therefore answered seven cycles after the later sector
+transfers, and the requests behind it follow one per cycle. Each sector's poison bit is written when
+the sector leaves the decoder. A request that reads the poison bits at P1, or again at P2 while it
+waits there, in the cycle in which its sector leaves the decoder takes the bit from the decoder's
+output instead.
 
 Bypass
 ~~~~~~
@@ -177,13 +210,18 @@ are each taken from the newest of these sources:
 #. the sector registers of P5, P6, P7 and P8, which carry the whole new sector of a request that
    changed it,
 #. the register file, through read ports 0 and 1,
+#. the decoder's output and its two copies, which carry the corrected sector and its poison bit in
+   the cycle in which it is written to the data SRAM and in the two cycles after,
 #. the held row, which is the SRAM row read for the request.
 
 While a request waits at P3, whatever the sources give is written over its held row in every cycle,
-so the held row never goes stale once a source retires. The decoder output is not a source. An entry
-becomes OPEN only after both fill sectors are in the data SRAM, and a request to it reaches P1 only
-after that, so no request at P3 can need a sector that is still in the decoder. Leaving that leg out
-keeps a 256-bit input off the critical loop.
+so the held row never goes stale once a source retires. The data SRAM reads at the end of P1, so the
+row that a request holds at P3 has every write made up to three cycles before, and each source
+covers the writes after that. The decoder leg is the oldest source, because a line opens only when
+both its sectors have transferred, and no request of the line reaches P4 before the later sector
+has left the decoder. It joins the select before the register file and far from the lane result, so
+the single-cycle loop from the lanes back into the operand registers keeps one input. The two copies
+are registers beside the operand select, loaded from the decoder's output in the two cycles after it.
 
 Every request waits at P3 while an FP operation to the same sector is in P4, P5 or P6, because the FP
 result is not final before the end of P6.
@@ -196,10 +234,11 @@ SRAM write has completed and no request can still hold an older copy of the row.
 at the edge where it is written returns the old data, and that request reaches P3 two cycles later,
 so an entry stays readable for two cycles after its write edge. Read ports 0 and 1 give the operand
 and sibling windows, and read port 2 drains windows whose P7 write lost the port to a fill. Port 2
-feeds only the data SRAM's write port. The requirement that every read port reach the operand
-registers in one cycle is therefore met by ports 0 and 1 alone. Port 2 would give the operand select
-a window that ports 0 and 1 already give, so it was not connected there, and this stays an open
-departure from the requirement. The file
+feeds only the data SRAM's write port. A request needs at most two windows, its own and its sibling,
+and ports 0 and 1 look both up by tag. The fill sectors reach the operand registers through the
+decoder leg, not through the file, so port 2 would carry nothing that a request needs, and it is not
+connected to the operand select. The requirement that every read port reach the operand registers in
+one cycle is therefore met by ports 0 and 1 alone, and this stays an open departure from it. The file
 keeps at most one entry per window, and a later write to the same window reuses it.
 
 A request that changes windows reserves their entries when it leaves P3. An entry counts as free
@@ -221,7 +260,8 @@ The synchronized core reset clears every unit at its first edge, except the vali
 which are cleared one and two cycles later from delayed copies of the reset. The requests that were
 in P6, P7 and P8 therefore finish their ``wrd_`` transfers. A response leaves from the west output
 register no earlier than P6, so every write whose response has transferred reaches the scheduler,
-which completes every write that it receives.
+which completes every write that it receives. The decoder and its two copies take no sector while
+``mrq_up`` is low, and a sector that is refused then opens no entry.
 
 Timing budgets
 --------------
