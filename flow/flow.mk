@@ -15,7 +15,7 @@ FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC) flow/floorplan.tcl flow/libraries.t
     flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
 PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image
+.PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image loop-paths
 .PHONY: FORCE
 
 floorplan: $(NMA_BUILD)/1_floorplan.odb
@@ -57,6 +57,15 @@ rf-distance: $(NMA_BUILD)/2_place.odb
 
 vt-share: $(NMA_BUILD)/2_place.odb
 	$(PNR_RUN) scripts/vt_share.tcl
+
+# worst paths of the single-cycle loop through the lanes, placed or routed
+LOOP_DB ?= $(NMA_BUILD)/5_final.odb
+LOOP_SPEF ?= $(if $(findstring 5_final,$(LOOP_DB)),$(NMA_BUILD)/5_final.spef)
+
+loop-paths: $(LOOP_DB)
+	NMA_CHECK_DB=$(LOOP_DB) NMA_LOOP_SPEF=$(LOOP_SPEF) $(PNR_RUN) scripts/loop_paths.tcl > $(NMA_BUILD)/logs/loop_paths.log 2>&1 \
+	    || { tail -n 20 $(NMA_BUILD)/logs/loop_paths.log; exit 1; }
+	@grep -A 3 -E '^loop:' $(NMA_BUILD)/logs/loop_paths.log | grep -E 'loop:|slack|^u_' | head -n 8
 
 # bump feed points for the grid analysis, from the floorplan's M9 straps
 power-sources: $(NMA_BUILD)/1_floorplan.odb
