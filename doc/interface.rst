@@ -275,9 +275,9 @@ one word are accepted and executed on consecutive cycles. Fill sectors are decod
 and changed sectors are encoded and sent at one per cycle.
 
 A request that misses, or that parks behind a fill, takes effect only after both sectors of its line
-have transferred on ``rdd_``. The first request waiting on the line is answered seven cycles after
-the later of the two sectors transfers, and with nothing else in its way the requests behind it
-follow one per cycle.
+have transferred on ``rdd_``. With nothing else in its way, the first request waiting on the line is
+answered seven cycles after the later of the two sectors transfers, and the requests behind it follow
+one per cycle.
 
 Error-correcting code
 ---------------------

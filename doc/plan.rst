@@ -180,13 +180,13 @@ only invalidates the entry.
      -
    * - r+1
      - east register
-     - slot read from the metadata and pending-write SRAMs
+     - the walk gives the head slot's address to the metadata and pending-write SRAMs
    * - r+2
      - syndromes
      - P1
    * - r+3
      - error location
-     - P2, data SRAM read, which misses both fill sectors
+     - P2, with the data SRAM row read at the end of P1, which may miss either fill sector
    * - r+4
      - leaves the decoder and is written to the data SRAM
      - P3, takes the sector from the decoder's output
@@ -194,8 +194,10 @@ only invalidates the entry.
      -
      - response at the west port
 
-The first request waiting on a fill is therefore answered seven cycles after the later sector
-transfers, and the requests behind it follow one per cycle. Each sector's poison bit is written when
+The entry's state is a flop that the ``rdd_`` inputs set through a decode of ``rdd_id``, and the
+replay walk starts from it in the next cycle. With nothing else in its way, the first request
+waiting on a fill is therefore answered seven cycles after the later sector transfers, and the
+requests behind it follow one per cycle. Each sector's poison bit is written when
 the sector leaves the decoder. A request that reads the poison bits at P1, or again at P2 while it
 waits there, in the cycle in which its sector leaves the decoder takes the bit from the decoder's
 output instead.
@@ -215,13 +217,24 @@ are each taken from the newest of these sources:
 #. the held row, which is the SRAM row read for the request.
 
 While a request waits at P3, whatever the sources give is written over its held row in every cycle,
-so the held row never goes stale once a source retires. The data SRAM reads at the end of P1, so the
-row that a request holds at P3 has every write made up to three cycles before, and each source
-covers the writes after that. The decoder leg is the oldest source, because a line opens only when
+so the held row never goes stale once a source retires. The data SRAM reads at the end of P1, and a
+request that waits at P2 reads its row again at every edge while it waits, so the read that it takes
+into P3 is always the one made at the edge before it leaves P2. A request that waits at P1 reads at
+the edge where it leaves. The row that a request holds at P3 therefore has every write made up to
+three cycles before, and each source covers the writes after that. The decoder leg is the oldest source, because a line opens only when
 both its sectors have transferred, and no request of the line reaches P4 before the later sector
 has left the decoder. It joins the select before the register file and far from the lane result, so
 the single-cycle loop from the lanes back into the operand registers keeps one input. The two copies
 are registers beside the operand select, loaded from the decoder's output in the two cycles after it.
+They hold a copy of a sector that the data SRAM also holds, so they are not part of the register
+file region, but the register file distance check holds them to the same 60 um from the operand
+registers.
+
+The poison bit at P3 comes with the data. A source in P4 to P8 or in the register file was
+written by a request, so it gives a clean sector. The decoder leg gives its fill's poison bit, and
+the held row gives the bit that the request read at P1 or P2. A full-sector WRITE clears the bit of
+its sector at the edge where it leaves P3. When the fill of that sector sets the bit at the same
+edge, the clear wins, because the WRITE is the later of the two.
 
 Every request waits at P3 while an FP operation to the same sector is in P4, P5 or P6, because the FP
 result is not final before the end of P6.
@@ -237,8 +250,8 @@ and sibling windows, and read port 2 drains windows whose P7 write lost the port
 feeds only the data SRAM's write port. A request needs at most two windows, its own and its sibling,
 and ports 0 and 1 look both up by tag. The fill sectors reach the operand registers through the
 decoder leg, not through the file, so port 2 would carry nothing that a request needs, and it is not
-connected to the operand select. The requirement that every read port reach the operand registers in
-one cycle is therefore met by ports 0 and 1 alone, and this stays an open departure from it. The file
+connected to the operand select. Ports 0 and 1 reach the operand registers in one cycle and port 2
+does not, which is an open departure from the requirement that every read port do so. The file
 keeps at most one entry per window, and a later write to the same window reuses it.
 
 A request that changes windows reserves their entries when it leaves P3. An entry counts as free
@@ -250,8 +263,11 @@ after P3 ever stalls.
 Write credits
 ~~~~~~~~~~~~~
 
-A write or atomic takes its ``wrd_`` credit when it leaves P3 and waits there without one. The
-sector then goes out from P8 without any further wait.
+A request that will send a sector takes its ``wrd_`` credit when it leaves P3. A WRITE or an
+atomic operation waits at P3 until a credit is available, but one that turns out to be poisoned or
+unsupported at P3 leaves without taking it and sends nothing. The decision uses the poison bit
+selected at P3, including the one from the decoder leg. The sector then goes out from P8 without any
+further wait.
 
 Core reset
 ~~~~~~~~~~
@@ -284,6 +300,10 @@ Timing budgets
      - bounded at 941 ps by ``set_max_delay``
    * - SRAM read to held row
      - 218 ps access, 240 ps derated, registered at the end of P2
+   * - ``rdd_valid``, ``rdd_id`` and ``rdd_sector`` to the entry states
+     - 441 ps inside, for the wire from the east edge and a 6-bit decode into 64 flops
+   * - decoder output to the operand registers
+     - one cycle, off the lane loop, through the select below the register file
 
 Port delays count from the mean clock arrival at the registers, because the neighbouring blocks
 balance to the same spine.

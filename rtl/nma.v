@@ -76,6 +76,9 @@ module nma #(parameter LANES = 4) (
   // sent before it saw mrq_up fall
   wire fill_rst = rst | ~mrq_up;
 
+  // a line opens as its second sector transfers, four cycles before the sector leaves the decoder
+  wire arrive_valid = rdd_valid & ~fill_rst;
+
   // driven by the chains stitched after placement
   assign scan_out = 16'd0;
 
@@ -257,6 +260,9 @@ module nma #(parameter LANES = 4) (
     .fetch_addr(fetch_addr),
     .fetch_id(fetch_id),
     .fetch_ready(fetch_ready),
+    .arrive_valid(arrive_valid),
+    .arrive_entry(rdd_id),
+    .arrive_sector(rdd_sector),
     .fill_valid(fill_valid),
     .fill_entry(fill_entry),
     .fill_sector(fill_sector),
@@ -415,6 +421,7 @@ module nma #(parameter LANES = 4) (
     .fill_entry(fill_entry),
     .fill_sector(fill_sector),
     .fill_data(fill_data),
+    .fill_poison(fill_poison),
     .sram_write_enable(data_write_enable),
     .sram_write_address(data_write_address),
     .sram_write_data(data_write_data)

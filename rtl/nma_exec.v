@@ -35,6 +35,7 @@ module nma_exec #(parameter LANES = 4) (
   input [5:0] fill_entry,
   input fill_sector,
   input [255:0] fill_data,
+  input fill_poison,
   output [3:0] sram_write_enable,
   output [6:0] sram_write_address,
   output [255:0] sram_write_data
@@ -128,9 +129,12 @@ module nma_exec #(parameter LANES = 4) (
   wire p6_same;
   wire rf_operand_hit;
   wire rf_sibling_hit;
+  wire fill_same;
+  wire fill_same_poison;
 
-  // a matched source was written, so it is never poisoned
-  wire poisoned = p3_poison & ~(p4_same | p5_same | p6_same | rf_operand_hit | rf_sibling_hit);
+  // a source that a request wrote is clean, and a fill source brings its own poison bit
+  wire written = p4_same | p5_same | p6_same | rf_operand_hit | rf_sibling_hit;
+  wire poisoned = ~written & (fill_same ? fill_same_poison : p3_poison);
   wire modify = ~unsupported & ((is_write & (~poisoned | full_write)) | (atomic & ~poisoned));
 
   wire [1:0] status;
@@ -285,6 +289,7 @@ module nma_exec #(parameter LANES = 4) (
 
   nma_opsel u_opsel (
     .clk(clk),
+    .rst(rst),
     .scan_en(scan_en),
     .accept(accept),
     .p2_window(p2_window),
@@ -315,6 +320,13 @@ module nma_exec #(parameter LANES = 4) (
     .rf_operand(rf_operand),
     .rf_sibling_hit(rf_sibling_hit),
     .rf_sibling(rf_sibling),
+    .fill_valid(fill_valid),
+    .fill_entry(fill_entry),
+    .fill_sector(fill_sector),
+    .fill_data(fill_data),
+    .fill_poison(fill_poison),
+    .fill_same(fill_same),
+    .fill_same_poison(fill_same_poison),
     .p4_same(p4_same),
     .p5_same(p5_same),
     .p6_same(p6_same),

@@ -35,6 +35,9 @@ module nma_olt (
   output [29:0] fetch_addr,
   output [5:0] fetch_id,
   input fetch_ready,
+  input arrive_valid,
+  input [5:0] arrive_entry,
+  input arrive_sector,
   input fill_valid,
   input [5:0] fill_entry,
   input fill_sector,
@@ -145,10 +148,14 @@ module nma_olt (
   assign data_read_enable = p1_valid | p2_hold;
   assign data_read_address = p2_hold ? {p2_entry, p2_sector} : {p1_entry, p1_sector};
 
+  // a sector leaving the decoder gives its poison bit in the cycle before the bit is written
   wire hit_poison = |(hit & (head_sector ? poison1 : poison0));
   wire replay_poison = replay_sector ? poison1[replay_entry] : poison0[replay_entry];
-  wire held_poison = p2_sector ? poison1[p2_entry] : poison0[p2_entry];
-  wire p1_poison = replay_valid ? replay_poison : hit_poison;
+  wire stored_poison = replay_valid ? replay_poison : hit_poison;
+  wire p1_filling = fill_valid & (fill_entry == p1_entry) & (fill_sector == p1_sector);
+  wire p1_poison = p1_filling ? fill_poison : stored_poison;
+  wire p2_filling = fill_valid & (fill_entry == p2_entry) & (fill_sector == p2_sector);
+  wire held_poison = p2_filling ? fill_poison : (p2_sector ? poison1[p2_entry] : poison0[p2_entry]);
 
   // P2 register
   wire p2_clk;
@@ -201,16 +208,16 @@ module nma_olt (
         poison0[i] <= 1'b0;
         poison1[i] <= 1'b0;
       end else begin
-        if (valid[i] & filled0[i] & filled1[i])
+        if (arrive_valid & (arrive_entry == i[5:0]) & (arrive_sector ? filled0[i] : filled1[i]))
           open[i] <= 1'b1;
-        if (fill_valid & (fill_entry == i[5:0]) & ~fill_sector) begin
+        if (arrive_valid & (arrive_entry == i[5:0]) & ~arrive_sector)
           filled0[i] <= 1'b1;
-          poison0[i] <= fill_poison;
-        end
-        if (fill_valid & (fill_entry == i[5:0]) & fill_sector) begin
+        if (arrive_valid & (arrive_entry == i[5:0]) & arrive_sector)
           filled1[i] <= 1'b1;
+        if (fill_valid & (fill_entry == i[5:0]) & ~fill_sector)
+          poison0[i] <= fill_poison;
+        if (fill_valid & (fill_entry == i[5:0]) & fill_sector)
           poison1[i] <= fill_poison;
-        end
         if (poison_clear & (poison_clear_entry == i[5:0]) & ~poison_clear_sector)
           poison0[i] <= 1'b0;
         if (poison_clear & (poison_clear_entry == i[5:0]) & poison_clear_sector)

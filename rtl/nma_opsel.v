@@ -1,5 +1,6 @@
 module nma_opsel (
   input clk,
+  input rst,
   input scan_en,
   input accept,
   input p2_window,
@@ -30,6 +31,13 @@ module nma_opsel (
   input [127:0] rf_operand,
   input rf_sibling_hit,
   input [127:0] rf_sibling,
+  input fill_valid,
+  input [5:0] fill_entry,
+  input fill_sector,
+  input [255:0] fill_data,
+  input fill_poison,
+  output fill_same,
+  output fill_same_poison,
   output p4_same,
   output p5_same,
   output p6_same,
@@ -48,6 +56,71 @@ module nma_opsel (
   assign p5_same = p5_source & (p5_entry == p3_entry) & (p5_sector == p3_sector);
   assign p6_same = p6_source & (p6_entry == p3_entry) & (p6_sector == p3_sector);
 
+  // the decoder's output and two copies of it cover the fill writes that the held row's read missed
+  reg copy1_valid;
+  reg [5:0] copy1_entry;
+  reg copy1_sector;
+  reg copy1_poison;
+  reg [255:0] copy1_data;
+  reg copy2_valid;
+  reg [5:0] copy2_entry;
+  reg copy2_sector;
+  reg copy2_poison;
+  reg [255:0] copy2_data;
+
+  wire copy1_clk;
+  wire copy2_clk;
+
+  nma_icg u_copy1_gate (
+    .clk(clk),
+    .enable(fill_valid),
+    .test_enable(scan_en),
+    .gated_clk(copy1_clk)
+  );
+
+  nma_icg u_copy2_gate (
+    .clk(clk),
+    .enable(copy1_valid),
+    .test_enable(scan_en),
+    .gated_clk(copy2_clk)
+  );
+
+  always @(posedge clk) begin
+    if (rst) begin
+      copy1_valid <= 1'b0;
+      copy2_valid <= 1'b0;
+    end else begin
+      copy1_valid <= fill_valid;
+      copy2_valid <= copy1_valid;
+    end
+  end
+
+  always @(posedge copy1_clk) begin
+    copy1_entry <= fill_entry;
+    copy1_sector <= fill_sector;
+    copy1_poison <= fill_poison;
+    copy1_data <= fill_data;
+  end
+
+  always @(posedge copy2_clk) begin
+    copy2_entry <= copy1_entry;
+    copy2_sector <= copy1_sector;
+    copy2_poison <= copy1_poison;
+    copy2_data <= copy1_data;
+  end
+
+  wire fill0_same = fill_valid & (fill_entry == p3_entry) & (fill_sector == p3_sector);
+  wire fill1_same = copy1_valid & (copy1_entry == p3_entry) & (copy1_sector == p3_sector);
+  wire fill2_same = copy2_valid & (copy2_entry == p3_entry) & (copy2_sector == p3_sector);
+
+  // one fill per sector of an open line, so at most one of the three matches
+  wire [255:0] fill_row = ({256{fill0_same}} & fill_data) | ({256{fill1_same}} & copy1_data) | ({256{fill2_same}} & copy2_data);
+  wire [127:0] fill_operand = p3_window ? fill_row[255:128] : fill_row[127:0];
+  wire [127:0] fill_sibling = p3_window ? fill_row[127:0] : fill_row[255:128];
+
+  assign fill_same = fill0_same | fill1_same | fill2_same;
+  assign fill_same_poison = (fill0_same & fill_poison) | (fill1_same & copy1_poison) | (fill2_same & copy2_poison);
+
   wire p5_aligned = p5_window == p3_window;
   wire p6_aligned = p6_window == p3_window;
   wire p4_aligned = p4_window == p3_window;
@@ -65,6 +138,8 @@ module nma_opsel (
       operand_early = p6_aligned ? p6_operand : p6_sibling;
     else if (rf_operand_hit)
       operand_early = rf_operand;
+    else if (fill_same)
+      operand_early = fill_operand;
     else if (waited)
       operand_early = operand_q;
     else
@@ -80,6 +155,8 @@ module nma_opsel (
       sibling_early = p6_aligned ? p6_sibling : p6_operand;
     else if (rf_sibling_hit)
       sibling_early = rf_sibling;
+    else if (fill_same)
+      sibling_early = fill_sibling;
     else if (waited)
       sibling_early = sibling_q;
     else

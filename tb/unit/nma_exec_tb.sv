@@ -94,6 +94,7 @@ module nma_exec_tb;
     .fill_entry(fill_entry),
     .fill_sector(fill_sector),
     .fill_data(fill_data),
+    .fill_poison(1'b0),
     .sram_write_enable(sram_write_enable),
     .sram_write_address(sram_write_address),
     .sram_write_data(sram_write_data)
