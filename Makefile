@@ -33,6 +33,7 @@ own-checks: $(NMA_BUILD)/5_final.odb
 	$(MAKE) check-floorplan
 	$(MAKE) rf-distance vt-share clock-report pin-order NMA_CHECK_DB=$(NMA_BUILD)/5_final.odb PIN_ORDER_DB=$(NMA_BUILD)/5_final.odb
 	$(MAKE) scan-shift reset-xcheck
+	$(MAKE) check-views
 
 # everything from a clean checkout to GDS and the hand-off views, then the whole sign-off
 signoff:

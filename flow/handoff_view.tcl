@@ -1,23 +1,9 @@
-set build $::env(NMA_BUILD)
-set handoff $build/handoff
+set handoff $::env(NMA_HANDOFF)
 set view $::env(NMA_VIEW)
-set process [string toupper $view]
 set_thread_count $::env(NMA_THREADS)
+source flow/handoff_corner.tcl
 
-# one corner in the session, because with both loaded the fast model takes the slow clock-to-output
-set liberty_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt $::env(NMA_VT) {
-    read_liberty $liberty_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    read_liberty $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    read_liberty $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $liberty_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-    read_liberty $liberty_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-}
-read_liberty $liberty_dir/fakeregfile_128x64.lib
-read_liberty $liberty_dir/fakeregfile_64x64.lib
-
-read_db $build/5_final.odb
-set ::clock_tree_built 1
+# the model's constraints have no driving cells, because the clock port's driver would be counted into every arc
 read_sdc $handoff/model.sdc
 
 # parasitics
@@ -26,5 +12,13 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $handoff/nma_$view.spef
 read_spef $handoff/nma_$view.spef
 
-write_timing_model -library_name nma_$view $handoff/nma_$view.lib
-puts "handoff: $handoff/nma_$view.spef and nma_$view.lib written at the $process corner"
+# timing model
+write_timing_model -library_name nma_$view $handoff/nma_$view.lib.new
+
+# insertion delay from the clock pins, to which the model's arcs refer
+write_arrivals $handoff/insertion_$view.txt "insertion from the pin at $process"
+
+# leakage at this corner
+file mkdir $::env(NMA_BUILD)/reports
+report_power -digits 3 > $::env(NMA_BUILD)/reports/handoff_power_$view.txt
+puts "handoff: nma_$view.spef and nma_$view.lib written at the $process corner"

@@ -1,0 +1,12 @@
+set handoff $::env(NMA_HANDOFF)
+set view $::env(NMA_VIEW)
+set mode $::env(NMA_MODE)
+set_thread_count $::env(NMA_THREADS)
+source flow/handoff_corner.tcl
+
+# the parasitics go in ahead of the constraints, which set the port loads
+read_spef $handoff/nma_$view.spef
+read_sdc constraints/$mode.sdc
+
+# arrivals behind the driving cells of the constraints, which the port delays count from
+write_arrivals $handoff/arrival_${mode}_$view.txt "arrival in $mode at $process"
