@@ -1,71 +1,398 @@
 Integration notes
 =================
 
-The controller's top level places four copies of ``nma``, one per DDR5 subchannel. Each copy is the
-same hardened block with the same views. This document gives what the top level needs beyond the
-interface document.
+The controller's top level places four copies of ``nma``, one per DDR5 subchannel. Every copy is the
+same hardened block with the same views, and is clocked from the chip's spine at its south-west
+corner. This document gives what the top level needs beyond the interface specification
+(Clementine-NMA interface).
+
+Figures name the run that gave them. Those marked *signoff-3* come from that sign-off run and from
+``runs/signoff.csv``. Those marked *hand-off* come from ``make handoff`` on the same layout, whose
+DEF is the one that signoff-3 read.
 
 Views
 -----
 
-``make handoff`` builds the views of the block into ``build/nma/handoff/``.
+``make handoff`` builds every view from the final layout database (``5_final.odb``) of whatever
+layout is current, into ``build/nma/handoff/``. ``make views`` rebuilds the abstract and the two
+timing models and copies them into ``views/``, where they are committed. The sign-off command
+compares the committed copies with the ones just built in every run ([[rebuilt]] in
+``signoff/nma.toml``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 46 30
 
    * - File
      - Contents
+     - Made by
    * - ``nma.gds``
      - layout, with the kit's cells as instances and the register file macros as empty cells
+     - copy of the final GDS, merged from the routed DEF
    * - ``nma.lef``
-     - abstract with the signal pins on M4 (west and east) and M5 (south), obstructions on every layer
-       up to M9, and the block's own M8 and M9 straps as the VDD and VSS pins
+     - abstract of the frozen die, signal pins on M4 (west and east) and M5 (south), obstructions
+       up to M9, and VDD and VSS as pins on the block's M8 and M9 straps (committed)
+     - ``flow/handoff.tcl``
    * - ``nma_ss.lib``, ``nma_ff.lib``
-     - timing models at the slow and fast corners, each written in a session of its own
+     - timing models of the ``func`` mode at SS and at FF (committed)
+     - ``flow/handoff_view.tcl``, one session for each corner
    * - ``nma.v``
-     - final netlist with scan stitched
+     - final netlist, scan stitched
+     - copy of the final netlist
    * - ``nma_ss.spef``, ``nma_ff.spef``
      - parasitics of the final layout
-   * - ``nma.sdc``
-     - the functional constraints
+     - ``flow/handoff_view.tcl``, with the kit's one set of extraction rules
+   * - ``nma_func_ss.sdc``, ``nma_func_ff.sdc``
+     - constraints of the ``func`` mode, with the clock arrivals of one corner written in
+     - ``flow/handoff_sdc.tcl`` from ``constraints/func.sdc``
+   * - ``nma_shift_ss.sdc``, ``nma_shift_ff.sdc``
+     - the same for the ``shift`` mode
+     - ``flow/handoff_sdc.tcl`` from ``constraints/shift.sdc``
    * - ``pin_order.txt``
-     - edge and order of every pin, as fixed at RTL freeze
+     - edge, place and layer of every pin, checked against the order fixed at RTL freeze
+     - ``flow/pin_order.tcl``
 
-Each timing model is written in a session with only its own corner loaded, from the functional
-constraints without their driving cells, because a driving cell on the clock port would be counted
-into every arc. The models keep the 5% derates of the block's constraints, so the top level must not
-derate the ``nma`` instance again. They leave out the bounded paths between ``clk`` and ``ring_clk``,
-which stay inside the block. Both parasitic files come from the kit's one set of extraction rules.
-``nma.sdc`` sources the sign-off helper ``/opt/signoff/sdc.tcl`` for the mean clock arrival.
+Each timing model is written in a session that has only its own corner loaded, because with both
+corners loaded the fast model takes the slow clock-to-output delays. The session reads the
+functional constraints without their ``set_driving_cell`` lines, so that no driver on the clock port
+is counted into the arcs. The generated files carry no date, path or tool version. Their first line
+names the make target that writes them, and the writer's own first line, which holds its version,
+is dropped. Two builds from one database, with one and with three threads, gave identical files.
+
+The sign-off constraints count the port delays from the mean clock arrival at the registers, through
+a helper of the sign-off command that the top level does not have. The hand-off constraints have
+the arrivals of the final layout written in as numbers, for one corner each, so they stand alone. An
+input's latest arrival and an output's hold count from the late arrival, and the others from the
+early one, as the derates give them. Each file names the commit and the database that it was
+resolved from.
 
 Pins and clocks
 ---------------
 
-Requests and responses leave from the west edge, the DRAM scheduler's ports are on the east edge, and
-the clocks, resets, ring and scan ports are on the south edge, starting 3 um from the south-west
-corner. The chip's clock spine must reach ``clk`` at that corner. The block's clock tree balances its
-registers and the SRAM clock pins to a mean insertion delay that the run records give, and the
-neighbouring blocks balance to the same spine. Port budgets are counted from that mean arrival.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
 
-``ring_in_`` of the first copy comes from the ring master, and ``ring_out_`` of each copy feeds
-``ring_in_`` of the next. The hop count of a request addresses the copy by its place on the ring.
+   * - Edge
+     - Pins
+     - Pitch, layer
+     - Order
+   * - west
+     - 611
+     - 0.192 um, M4
+     - north to south: ``req_``, then ``rsp_``, highest bit first
+   * - east
+     - 656
+     - 0.192 um, M4
+     - north to south: ``rdd_``, ``mrq_``, ``wrd_``
+   * - south
+     - 71
+     - 0.24 um, M5
+     - from the south-west corner: ``clk`` at x = 2.988 um, ``rst_n``, ``ring_clk``,
+       ``ring_rst_n``, then ``ring_``, then ``scan_``
+
+The spine must reach ``clk`` at the south-west corner. The block's tree balances its registers to a
+mean insertion delay, and the neighbouring blocks balance to the same spine, so the spine must bring
+the registers of every block to the same mean time. The figures below are the delays from the
+``clk`` pin to the registers. *From the pin* takes a sharp edge at the pin, as the timing
+models do. *Behind the driver* adds the BUFx4 that the constraints put on every input, as sign-off
+measures it. Late and early are the mean derated arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``clk`` mean insertion from the pin
+     - 240.0 ps
+     - 150.9 ps
+     - hand-off
+   * - ``clk`` late and early from the pin
+     - 259.2, 220.8 ps
+     - 162.3, 139.6 ps
+     - hand-off
+   * - ``clk`` mean arrival behind the driver
+     - 266.6 ps
+     - 161.0 ps
+     - signoff-3
+   * - the same in the hand-off constraints
+     - 268.2 ps
+     - 161.3 ps
+     - hand-off
+   * - ``clk`` skew over every register
+     - 27.8 ps
+     -
+     - signoff-3
+   * - spread of the port registers about the mean
+     - 11.0 ps
+     - 10.3 ps
+     - signoff-3
+   * - ``ring_clk`` mean insertion from the pin (87 registers)
+     - 42.0 ps
+     - 25.5 ps
+     - hand-off
+   * - ``ring_clk`` mean arrival behind the driver
+     - 53.2 ps
+     - 30.5 ps
+     - signoff-3
+
+The largest clock pin slew was 24.1 ps at TT (signoff-3). The models give the earliest and latest
+register of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``, as a function of the
+edge's slew at the pin. ``scripts/clock_report.tcl`` measured 305.9 ps of late derated insertion and
+31.5 ps of skew on the same layout (signoff-3), against the specification's limits of 350 and 80 ps.
+A slow edge at the pin adds to every figure, as those tables show.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the registers. The outside budget is what
+the neighbour may use from its own register, which stands at the same mean time. The inside budget
+is the period less the setup uncertainty (30 ps) less the outside budget. The used and hold figures
+are those of ``make check-views`` on the committed models (hand-off), with a sharp clock edge, a
+40 ps transition at the inputs and 10 fF on the outputs. The inside time used is the worst of every
+port of the interface. Hold at FF is the least margin over the 10 ps hold uncertainty, with no
+outside delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 8 10 10 10 18 16
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside at SS
+     - Inside at SS
+     - Used at SS
+     - Worst port at SS
+     - Hold at FF
+   * - ``req_``, ``rsp_``
+     - west
+     - ``clk``
+     - 380 ps
+     - 531 ps
+     - 437.3 ps
+     - ``req_valid``
+     - 28.2 ps
+   * - ``rdd_``, ``mrq_``, ``wrd_``
+     - east
+     - ``clk``
+     - 470 ps
+     - 441 ps
+     - 271.6 ps
+     - ``wrd_valid``
+     - 26.0 ps
+   * - ``ring_in_``, ``ring_out_``
+     - south
+     - ``ring_clk``
+     - 2,250 ps
+     - 2,720 ps
+     - 187.2 ps
+     - ``ring_out_data[9]``
+     - 27.3 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - south
+     - chain's clock
+     - 40% of the period
+     -
+     -
+     -
+     -
+
+Sign-off gave 199.4 ps of output setup slack at SS (``req_ready``) and 50.3 ps of output hold slack
+at FF (``wrd_data[217]``) in signoff-3. Every input goes into a flop at its edge and every output
+comes from a flop, except ``rsp_ready``, which drives the load enable of the response register.
+
+The models' setup and hold checks include the block's 5% derates, and 10% on the register file
+macros. Their clock-to-output arcs and clock tree paths do not, so the top level must derate the
+``nma`` instance's delays as it derates its own cells, and must not derate its checks. The check
+above does the same. Read with the hand-off constraints, output paths show up to 34 ps less slack
+at SS than with the sign-off constraints (hand-off), and input paths the same within 2 ps. Sign-off
+counts the output delays from a reference register that shares the block's clock trunk with the
+launching register, and takes credit for that common path. A neighbour's register shares only the
+spine, so the hand-off figures are the nearer to what the top level will see.
+
+Resets
+------
+
+Each reset pin is asynchronous, active low, and enters a two-flop synchronizer on its own clock. The
+core is in reset while ``rst_n`` is low and for two edges of ``clk`` after it rises, and the ring node
+likewise with ``ring_rst_n`` and ``ring_clk``. At power-up both resets are held low with both clocks
+running. Either may be released first, and either may later be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Ports
+     - Core reset alone
+     - Ring reset alone
+   * - ``req_ready``
+     - Low. It rises at the first edge after the core leaves reset, and a request can transfer in
+       that cycle.
+     - Unchanged.
+   * - ``rsp_valid``
+     - Low. A request accepted before the reset gets no response unless its response has already
+       transferred.
+     - Unchanged.
+   * - ``mrq_valid``, ``mrq_up``
+     - Low. ``mrq_up`` rises two edges after ``req_ready``.
+     - Unchanged.
+   * - ``mrq_credit``, ``wrd_credit``
+     - Ignored. The block holds no credit afterwards, and the scheduler grants its credits again
+       once ``mrq_up`` rises.
+     - Unchanged.
+   * - ``rdd_``
+     - Ignored while ``mrq_up`` is low.
+     - Unchanged.
+   * - ``wrd_``
+     - Valid for up to three cycles after the core enters reset, for the writes already in the last
+       three stages.
+     - Unchanged.
+   * - ``ring_in_``
+     - Beats pass on. An access to this node completes at once with the error bit set and changes
+       nothing.
+     - Ignored.
+   * - ``ring_out_``
+     - Beats pass on.
+     - ``ring_out_valid`` is low. An access under way is lost, and the ring master sends it again.
+
+A core reset also returns the ring registers to their reset values. A ring reset leaves the core
+running and the registers unchanged.
 
 Power
 -----
 
-The block carries its own area of the chip's grid on M8 and M9 and has no power pins of its own below
-them. The analysis feeds each rail at bump sites above the block: a square array with a pitch of
-50 um for each rail, the two rails interleaved so that the sites of both form a 25 um checkerboard
-centred on the die, and each site a 16 um pad over the M9 straps of its rail.
-``flow/power_sources.tcl`` computes the feed points from the floorplan into ``signoff/power.toml``.
-The static drop from bump to cell is measured whole at this level, so the chip adds no drop of its
-own below the bumps, and the 2% limit applies here.
+Power was measured by sign-off on the testbench's sustained workload, in ``func`` at TT, with
+``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-3). The register file macros have only a
+typical, abstract model, so every figure that includes them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Value
+     - Run
+   * - total on the workload, TT
+     - 103.5 mW
+     - signoff-3
+   * - register file macros (estimate)
+     - 72.4 mW
+     - signoff-3
+   * - clock network
+     - 7.0 mW
+     - signoff-3
+   * - registers
+     - 14.1 mW
+     - signoff-3
+   * - combinational cells
+     - 10.0 mW
+     - signoff-3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Leakage
+     - Run
+   * - SS, 0.63 V, 100 C
+     - 2.10 mW
+     - hand-off
+   * - TT
+     - 1.29 mW
+     - signoff-3
+   * - FF
+     - 1.24 mW
+     - hand-off
+
+Of each figure, 1.16 mW is the register file macros' estimate, which their typical model gives at
+every corner (hand-off). The leakage at SS and FF is ``report_power`` in the view sessions
+(``build/nma/reports/handoff_power_ss.txt`` and ``_ff.txt``).
+
+Power grid and bumps
+--------------------
+
+The block carries its own area of the chip's grid on M8 and M9, and has no other power pins. The
+top level draws no grid of its own over the block, and feeds it from the bumps above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Layer
+     - Width
+     - Straps
+   * - M9
+     - 2.0 um
+     - vertical, full height, VDD and VSS alternating every 3 um (each rail every 6 um), VDD centres
+       from x = 3.96 to 159.96 um and VSS from 6.96 to 162.96 um, 27 of each
+   * - M8
+     - 2.0 um
+     - horizontal, full width, VDD centres from y = 3.96 to 135.96 um (23) and VSS from 6.96 to
+       132.96 um (22)
+
+The bump sites form a 25 um checkerboard centred on the die, 7 columns by 5 rows from
+(8.808, 20.2) um. A site belongs to VDD where its row and column add up to an even number (18 sites)
+and to VSS otherwise (17 sites), so each rail has a bump every 50 um. Each site is a 16 um pad over
+the M9 straps of its rail, and the analysis feeds every such strap under the pad
+(``signoff/power.toml``, written by ``make power-sources``). The static drop from the bumps to the
+cells was 1.37% (9.56 mV) on VDD and 1.27% (8.86 mV) on VSS, against the limit of 2% (signoff-3).
+That is the whole drop on the die below the bumps, since the block's straps are the chip's grid
+there.
 
 Scan
 ----
 
-The 16 scan chains are stitched during layout. Chains 0 to 14 shift on ``clk`` and chain 15, which
-holds the ring node's flops, shifts on ``ring_clk``. Every scan flop has only an inverted output, so
-the value seen at ``scan_out`` after *n* shifts is the value at ``scan_in`` inverted *n* times. The
-chain lengths and end flops are written to ``build/nma/reports/scan_chains.txt``.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Length
+     - Holds
+   * - 0 to 6, 8 to 13
+     - ``clk``
+     - 1,020
+     - core registers
+   * - 7, 14
+     - ``clk``
+     - 1,021
+     - core registers
+   * - 15
+     - ``ring_clk``
+     - 87
+     - the ring node's registers
+
+Both clocks shift at 100 MHz (10 ns) with ``scan_en`` high, and the longest chain takes 1,021 shift
+cycles to load. Every scan flop has only an inverted output, so the value seen at ``scan_out`` after *n* shifts is
+the value at ``scan_in`` inverted *n* times. The chain lengths and end flops of the current layout
+are in ``build/nma/reports/scan_chains.txt``. ``make scan-shift`` flushes every chain in simulation.
+
+Register ring
+-------------
+
+The four copies form one ring on ``ring_clk``. ``ring_in_`` of the first copy comes from the ring
+master, ``ring_out_`` of each copy feeds ``ring_in_`` of the next, and ``ring_out_`` of the last
+returns to the master. A request's hop count is the number of copies that it passes before its
+target, so the copy at place *k* on the ring, counted from 0 at the master's output, answers a hop
+count of *k*. Each copy passes a beat on two edges after it arrives. The header fields and the
+register map (CTRL, POLICY, CORRECTED and UNCORRECTABLE at 0x00 to 0x03) are specified in
+Clementine-NMA interface, section Register ring.
+
+What the views leave out
+------------------------
+
+* The paths between ``clk`` and ``ring_clk`` stay inside the block. They are bounded at 941 ps by
+  ``set_max_delay``, with no hold check, and have no arc in the models.
+* ``rst_n`` and ``ring_rst_n`` appear in the models with a setup check against their clocks. They
+  are asynchronous, so the top level times them with the same 941 ps bound and no hold check.
+* The models are of the ``func`` mode. The ``shift`` mode is timed at the top level from the
+  netlist, the parasitics and the hand-off ``shift`` constraints.
+* The register file macros have typical timing only, derated by 10%, and no layout. Every path and
+  every power figure that passes through them is an estimate, and they are empty cells in the GDS.
+* The top level must derate the models' delays, as described under Port timing.
