@@ -183,6 +183,7 @@ module nma_tb;
   longint last_latency;
   int max_hit_latency = -1;
   int hit_probes;
+  int max_miss_latency = -1;
   bit log_responses;
   response_log_t response_log [$];
   bit measure_wrd;
@@ -639,6 +640,19 @@ module nma_tb;
     wait_idle();
   endtask
 
+  // a lone miss with a free open-line entry and every credit back in the block
+  task automatic probe_miss(logic [29:0] addr, logic sector, logic [4:0] opcode);
+    int fetches_before;
+    wait_idle();
+    fetches_before = sched.fetches;
+    issue(addr, sector, 0, opcode, random_data(), 32'hFFFF_FFFF);
+    wait_idle();
+    if (sched.fetches != fetches_before + 1)
+      fail($sformatf("lone miss to line %h made %0d fetches", addr, sched.fetches - fetches_before));
+    else if (int'(last_latency) > max_miss_latency)
+      max_miss_latency = int'(last_latency);
+  endtask
+
   task automatic probe_all(logic [29:0] addr);
     probe_hit(addr, 0, OP_READ);
     probe_hit(addr, 1, OP_ADD);
@@ -795,6 +809,8 @@ module nma_tb;
       $display("FIGURE atomics_per_cycle %0.3f", atomics_figure);
     if (hit_probes > 0)
       $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+    if (max_miss_latency >= 0)
+      $display("FIGURE miss_latency_cycles %0d", max_miss_latency);
     if (dependent_interval >= 0)
       $display("FIGURE dependent_issue_interval_cycles %0d", dependent_interval);
 
@@ -822,11 +838,16 @@ module nma_tb;
     longint first;
     longint last;
 
+    // lone misses, each answered by a fill whose first sector comes in the cycle after the fetch
+    probe_miss(line(3000), 0, OP_READ);
+    probe_miss(line(3001), 1, OP_ADD);
+    probe_miss(line(3002), 0, OP_WRITE);
+
     // decode: 64 misses, then their fills back to back
     sched.rdd_hold = 1;
     for (int i = 0; i < 64; i++)
       read(line(i), i % 2);
-    wait_fetches(64);
+    wait_fetches(67);
     cycles(4);
     measure_rdd = 1;
     sched.rdd_hold = 0;
