@@ -16,7 +16,7 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),\
     $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
 SYNTH_RTL = $(sort $(wildcard rtl/*.v))
-SYNTH_DIR = build/nma/synth
+SYNTH_DIR = $(NMA_BUILD)/synth
 
 # usage: $(SYNTH_RUN) TOP OUTPUT_DIR SDC FILES
 SYNTH_RUN = THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" gatesyn tools/synth.tcl
@@ -35,7 +35,7 @@ $(SYNTH_DIR)/nma.v: $(SYNTH_RTL) constraints/func.sdc tools/synth.tcl tools/tool
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
 NETLIST ?= $(SYNTH_DIR)/nma.v
-EQUIV_DIR = build/nma/equiv/$(basename $(notdir $(NETLIST)))
+EQUIV_DIR = $(NMA_BUILD)/equiv/$(basename $(notdir $(NETLIST)))
 
 equiv: $(NETLIST)
 	rm -rf $(EQUIV_DIR)
