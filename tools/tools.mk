@@ -16,6 +16,7 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),\
     $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
 SYNTH_RTL = $(sort $(wildcard rtl/*.v))
+NMA_BUILD ?= build/nma
 SYNTH_DIR = $(NMA_BUILD)/synth
 
 # usage: $(SYNTH_RUN) TOP OUTPUT_DIR SDC FILES
