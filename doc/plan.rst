@@ -226,9 +226,9 @@ both its sectors have transferred, and no request of the line reaches P4 before 
 has left the decoder. It joins the select before the register file and far from the lane result, so
 the single-cycle loop from the lanes back into the operand registers keeps one input. The two copies
 are registers beside the operand select, loaded from the decoder's output in the two cycles after it.
-They hold a copy of a sector that the data SRAM also holds, so they are not part of the register
-file region, but the register file distance check holds them to the same 60 um from the operand
-registers.
+Like the sector registers of P5 to P8, they are pipeline registers that hold a sector on its way
+into the data SRAM, not storage of the register file, so they stand outside the register file region
+and the 60 um bound of the register file does not apply to them.
 
 The poison bit at P3 comes with the data. A source in P4 to P8 or in the register file was
 written by a request, so it gives a clean sector. The decoder leg gives its fill's poison bit, and
@@ -461,3 +461,8 @@ fixed at a die of 167.616 x 140.400 um with the core of 163.296 x 136.080 um at 
 pin order is fixed by ``flow/pin_order.txt``, which ``make pin-order`` holds every layout to. A later
 change to the RTL needs a reason from a report, a review finding or a failing test, written in its
 commit. Coverage and the mutant checks run in CI from freeze on.
+
+The decoder leg changed the RTL after freeze, in commit ff3c376, because requirement 8 names the
+decoder as the third leg of the bypass and the frozen design left it out. The change was reviewed
+as a plan first (DR-21 to DR-28 in the design review). It adds the two copies of the decoder's
+output, 530 flops, and keeps the outline and the pin order.
