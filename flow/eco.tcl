@@ -4,6 +4,7 @@ set_thread_count $::env(NMA_THREADS)
 
 read_db $build/4_route.odb
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/overflow.tcl
 set ::clock_tree_built 1
 read_sdc $::env(NMA_SDC)
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -26,6 +27,7 @@ foreach inst [$block getInsts] {
 
 # repair on the routed wires
 # unchanged cells are locked through legalization, so that only new and resized cells move
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 # slews on the extracted wires, the scan enable tree included
 unset_case_analysis [get_ports scan_en]
@@ -73,7 +75,13 @@ dict for {name net} $changed_nets {
     }
 }
 puts "eco: [dict size $changed_nets] nets of $changed_cells new, moved or resized cells routed again"
-global_route -end_incremental
+file delete $reports/4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/4_eco_congestion.rpt
+lassign [overflow_of $reports/4_eco_congestion.rpt] tracks gcells
+puts "eco: global route of the repair over the adjusted capacity by $tracks tracks in $gcells gcells"
+if {$tracks > 0} {
+    error "eco: global routing left $tracks tracks of overflow in $gcells gcells, see $reports/4_eco_congestion.rpt"
+}
 global_connect
 
 # detailed route of what changed

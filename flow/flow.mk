@@ -78,8 +78,8 @@ layout-image: $(NMA_BUILD)/2_place.odb
 
 # clock tree, routing, ECO and finishing
 CTS_INPUTS = $(NMA_BUILD)/2_place.odb $(NMA_SDC) flow/cts.tcl flow/corners.tcl
-ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC) flow/route.tcl flow/corners.tcl
-ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC) flow/eco.tcl flow/corners.tcl
+ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC) flow/route.tcl flow/corners.tcl flow/overflow.tcl
+ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC) flow/eco.tcl flow/corners.tcl flow/overflow.tcl
 FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC) flow/finish.tcl flow/corners.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_INPUTS = $(NMA_BUILD)/5_final.def flow/gds.py

@@ -4,6 +4,7 @@ set_thread_count $::env(NMA_THREADS)
 
 read_db $build/3_cts.odb
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/overflow.tcl
 set ::clock_tree_built 1
 read_sdc $::env(NMA_SDC)
 
@@ -11,23 +12,9 @@ read_sdc $::env(NMA_SDC)
 # the trunk and upper levels of the clock tree keep to M6 and M7
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# overflow in tracks, and the gcells that hold it, over the adjusted capacity, as the router's congestion report lists them
-proc overflow_of {report} {
-    set tracks 0
-    set gcells 0
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {congestion:(\d+)} $line -> excess]} {
-            incr tracks $excess
-            incr gcells
-        }
-    }
-    close $channel
-    return [list $tracks $gcells]
-}
-
 # global route
 set_global_routing_layer_adjustment M2-M7 0.25
+file delete $reports/4_congestion.rpt $reports/4_congestion_repaired.rpt
 global_route -congestion_report_file $reports/4_congestion.rpt -verbose
 puts [format "route: first global route over the adjusted capacity by %d tracks in %d gcells" \
     {*}[overflow_of $reports/4_congestion.rpt]]
