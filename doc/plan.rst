@@ -227,8 +227,8 @@ has left the decoder. It joins the select before the register file and far from 
 the single-cycle loop from the lanes back into the operand registers keeps one input. The two copies
 are registers beside the operand select, loaded from the decoder's output in the two cycles after it.
 Like the sector registers of P5 to P8, they are pipeline registers that hold a sector on its way
-into the data SRAM, not storage of the register file, so they stand outside the register file region
-and the 60 um bound of the register file does not apply to them.
+into the data SRAM, not storage of the register file, so the 60 um bound of the register file does
+not apply to them, and they stand outside its regions.
 
 The poison bit at P3 comes with the data. A source in P4 to P8 or in the register file was
 written by a request, so it gives a clean sector. The decoder leg gives its fill's poison bit, and
@@ -361,12 +361,22 @@ spacing broke the metal spacing rules on M1 to M3 at their edges.
      - two pairs (MY, R0) around 6 um channels
 
 The plan's regions are kept by the placer from the pins and macros alone, except the register file.
-Its 1,024 storage flops and the 256 operand and sibling registers are held in one region under the
-data macros, 32.5 x 26.0 um at x 81.2 to 113.7 um and y 76.6 to 102.6 um, filled to 55%. The width
-and height add up to less than 60 um, so no storage flop can stand more than 60 um from the operand
-register that it feeds. Without the region the first placement had flops 97.8 um away. With every
-flop of both units in it at 70%, the routes along its edges overflowed and the router left several
-hundred violations there.
+A storage flop of bit i feeds only the operand and sibling registers of bit i, so the file is split
+into four slices of 32 bits. Each slice has a region of its own that holds its 256 storage flops, the
+64 operand and sibling registers, the held row and the P5 and P6 sector registers of the same bits,
+and the read, write and select logic within two levels of these flops that reaches no other slice.
+The four regions are 30.0 x 24.0 um, filled to 55%, and stand two by two under the 128x64 row,
+centred on it, 6 um below the macros and 8 um apart. The width and height of a region add up to 54 um,
+so no storage flop can stand more than 60 um from the operand register that it feeds. The 12 clock
+gates whose registers lie mostly in the slices are held in a 4 um square where the channels between
+the regions cross. The placer keeps every other cell out of a region, so the regions hold the logic
+of their flops. Soft blockages 6 um deep keep global placement off the rows under each macro pin edge,
+where the loads of the read data gathered.
+
+Without a region the first placement had storage flops 97.8 um away. One region for every flop of
+both units overflowed the routes along its edges. One region for the 1,280 storage, operand and
+sibling flops alone left 246 tracks of global-route overflow along its edges, since the read and
+write logic stood outside it and every wire to it crossed the edge.
 
 Pins
 ~~~~
@@ -449,9 +459,12 @@ Scan
 ~~~~
 
 The flops are swapped for scan flops after the floorplan and stitched by location after global
-placement into 16 chains. Chains 0 to 14 hold the 15,302 flops on ``clk``, 1,020 or 1,021 each,
-and chain 15 holds the 87 flops on ``ring_clk``. No chain ends on the first stage of a synchronizer.
-A shift takes 1,020 cycles of the 10 ns shift clock at most.
+placement into 16 chains. Chains 0 to 14 hold the 15,832 flops on ``clk``, 1,055 or 1,056 each,
+and chain 15 holds the 87 flops on ``ring_clk``. Each chain runs north and south through its strip of
+the core, and takes the flops of one clock gate's tree together, looking sixteen flops ahead, because
+a shift from one gated tree into another meets the skew between them and needs a hold buffer. No
+chain ends on the first stage of a synchronizer. A shift takes 1,056 cycles of the 10 ns shift clock
+at most.
 
 RTL freeze
 ----------

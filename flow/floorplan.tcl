@@ -92,7 +92,8 @@ foreach inst [$block getInsts] {
     }
     set name [$inst getName]
     if {![regexp {^u_exec\.u_rf\.entry\\?\[\d+\\?\]\.data\\?\[(\d+)} $name -> bit]
-        && ![regexp {^u_exec\.u_opsel\.(?:operand|sibling)_q\\?\[(\d+)} $name -> bit]} {
+        && ![regexp {^u_exec\.u_opsel\.(?:operand|sibling|held_operand|held_sibling)(?:_q)?\\?\[(\d+)} $name -> bit]
+        && ![regexp {^u_exec\.p[56]_(?:operand|sibling)\\?\[(\d+)} $name -> bit]} {
         continue
     }
     dict lappend slice_cells [expr {$bit / $slice_width}] $inst
@@ -179,7 +180,10 @@ set channel 8.0
 set data_row_left [[[lindex $data_macros 0] getBBox] xMin]
 set data_row_right [[[lindex $data_macros end] getBBox] xMax]
 set block_centre [expr {($data_row_left + $data_row_right) / 2.0 / $dbu}]
-set block_top [expr {[[[lindex $data_macros 0] getBBox] yMin] / double($dbu) - 2.0}]
+# the slices stand 6 um below the macros, so that the logic at the mouths of the pin channels has rows of its own
+# and their wires run west and east under the macros; with the slices 2 um below, in the macros' halo, those wires
+# crossed over the west end of the 128x64 row, where the macro grid leaves few tracks
+set block_top [expr {[[[lindex $data_macros 0] getBBox] yMin] / double($dbu) - 6.0}]
 foreach slice $slices {
     set column [expr {$slice % 2}]
     set row [expr {1 - $slice / 2}]
@@ -197,6 +201,42 @@ foreach slice $slices {
         $slice [llength [dict get $slice_cells $slice]] [dict get $slice_area $slice] $left [expr {$left + $region_width}] \
         [expr {$top - $region_height}] $top]
 }
+
+# clock gates of the slices
+# the gates whose registers lie mostly in the slices stand in a 4 um square where the channels between the slices
+# cross; the register file's entry gates stood west of the slices, and the upper nets of their trees, which keep
+# to M6 and M7 at twice the spacing, ran across the west slices on M6 and overflowed there
+set slice_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set inside 0
+    set registers 0
+    foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$pin getInst] ne $inst} {
+            incr registers
+            if {[dict exists $slice_of [[$pin getInst] getName]]} {
+                incr inside
+            }
+        }
+    }
+    if {$registers > 0 && 2 * $inside > $registers} {
+        lappend slice_gates $inst
+    }
+}
+set gate_x [expr {$block_centre - 2.0}]
+set gate_y [expr {$block_top - $region_height - $channel / 2 - 2.0}]
+set region [odb::dbRegion_create $block slice_gates]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}] \
+    [expr {round(($gate_x + 4.0) * $dbu)}] [expr {round(($gate_y + 4.0) * $dbu)}]
+set group [odb::dbGroup_create $region slice_gates]
+foreach inst $slice_gates {
+    $group addInst $inst
+}
+puts [format "region: %d clock gates of the slices in x %.1f to %.1f, y %.1f to %.1f" \
+    [llength $slice_gates] $gate_x [expr {$gate_x + 4.0}] $gate_y [expr {$gate_y + 4.0}]]
 
 # taps
 # row pieces under 14 um beside a macro would get no tap, so they are dropped with the pin channels
