@@ -84,7 +84,7 @@ FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC) flow/finish.tcl flow/corners.tc
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_INPUTS = $(NMA_BUILD)/5_final.def flow/gds.py
 
-.PHONY: cts route eco final gds clock-report final-image
+.PHONY: cts route eco final gds clock-report final-image hold-buffers
 
 cts: $(NMA_BUILD)/3_cts.odb
 route: $(NMA_BUILD)/4_route.odb
@@ -134,6 +134,14 @@ $(NMA_BUILD)/5_final.gds: $(NMA_BUILD)/stamps/gds
 # insertion and skew over every register and macro clock pin; NMA_CHECK_DB picks another stage
 clock-report: $(NMA_BUILD)/3_cts.odb
 	$(PNR_RUN) scripts/clock_report.tcl
+
+# hold buffers of the final layout by the class of their endpoints, in each mode
+hold-buffers: $(NMA_BUILD)/5_final.odb
+	for mode in func shift; do \
+	    NMA_HOLD_MODE=$$mode $(PNR_RUN) scripts/hold_buffers.tcl > $(NMA_BUILD)/logs/hold_buffers_$$mode.log 2>&1 \
+	        || { tail -n 20 $(NMA_BUILD)/logs/hold_buffers_$$mode.log; exit 1; }; \
+	    grep '^hold_buffers:' $(NMA_BUILD)/logs/hold_buffers_$$mode.log; \
+	done
 
 # a small picture of the routed signal metals, drawn from the GDS
 final-image: $(NMA_BUILD)/5_final.gds
