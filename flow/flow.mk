@@ -137,7 +137,7 @@ clock-report: $(NMA_BUILD)/3_cts.odb
 
 # hold buffers of the final layout by the class of their endpoints, in each mode
 hold-buffers: $(NMA_BUILD)/5_final.odb
-	for mode in func shift; do \
+	@for mode in func shift; do \
 	    NMA_HOLD_MODE=$$mode $(PNR_RUN) scripts/hold_buffers.tcl > $(NMA_BUILD)/logs/hold_buffers_$$mode.log 2>&1 \
 	        || { tail -n 20 $(NMA_BUILD)/logs/hold_buffers_$$mode.log; exit 1; }; \
 	    grep '^hold_buffers:' $(NMA_BUILD)/logs/hold_buffers_$$mode.log; \
