@@ -92,8 +92,29 @@ are estimates, because the macros have typical timing only.
      - 0
      - 10,943
      - `signoff-3`_
+   * - route-3a
+     - ff3c376
+     - GDS, flow of c227ab1
+     - +39.0
+     - 0
+     - +9.7
+     - 790
+     - 0
+     - 11,459
+     - `route-3 <route-3.rst>`__
+   * - route-3
+     - ff3c376
+     - sign-off of timing and layout
+     - +43.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 10,703
+     - `route-3 <route-3.rst>`__, `hold-1 <hold-1.rst>`__
 
-The records below give the cause and the fix of each.
+The records below give the cause and the fix of each, and those of route-3 and hold-1 stand in files
+of their own.
 
 place-1
 -------

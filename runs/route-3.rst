@@ -1,0 +1,126 @@
+route-3
+=======
+
+Detailed routing used to start from a global route with overflow, which the router then detoured. On
+the layout of signoff-3 the first global route exceeded the capacity less the flow's 25% adjustment by
+246 tracks, the repair on the global routes raised that to 1,621, and the incremental update left
+438. The same flow on the RTL with the decoder leg (ff3c376) left 489, 1,678 and 790. The routing
+stage now stops before detailed routing when the last global route, or the ECO's, leaves any
+overflow, and the layout below, built by the flow of 981c399 on the RTL of ff3c376, starts detailed
+routing from none.
+
+Cause
+-----
+
+The congestion reports and a map of them put almost all of the overflow in the gcell column just
+inside the east edge of the register file region and in the rows along its south edge. The west and
+east port edges had none. The region held its 1,280 storage, operand and sibling flops at 58% and not
+one other cell, because the placer keeps every cell that is not in a region's group out of it. The
+read terms, write muxes and operand select of the 1,024 storage flops therefore stood around the
+region, and every wire between them and the flops crossed its 117 um edge.
+
+Fix
+---
+
+The storage flop of bit i feeds only the operand and sibling registers of bit i, so the file is split
+into four 32-bit slices, each in a region of its own with its storage flops, its operand, sibling and
+held-row registers, the P5 and P6 sector registers of its bits, and the cells within two levels of
+these flops that reach no other slice. The regions are 30.0 x 24.0 um at 55% and stand two by two
+under the 128x64 row, centred on it, 6 um below the macros. Each of the following was found in the
+congestion report of the run before it:
+
+- With the slices under the west pair of 128x64 macros, the read data of the other pair crossed the
+  east slices' edge, so the slices are centred on the row, whose two pin channels they all read.
+- The loads of each macro's read data gathered under its pin edge and overflowed the gcell column
+  beside the pending-write macros, so a soft blockage 6 um deep keeps global placement off the rows
+  under every pin edge.
+- The setup repair on the global routes resizes about 8,000 cells, and the incremental update of
+  their routes left 8 to 27 tracks where the first route had 1 to 3, so the design is routed again in
+  full after the repair.
+- Slices 2 um below the macros sent the read data over the west end of the 128x64 row, where the macro
+  grid leaves few tracks, and the P5, P6 and held-row registers of a slice, outside it, crossed its
+  south edge in a narrow band, so the slices stand 6 um lower and hold those registers.
+- The register file's entry gates stood west of the slices, and the double-spaced upper nets of their
+  trees, which keep to M6 and M7, overflowed M6 at the west slices' edge. The 12 gates whose registers
+  lie mostly in the slices now stand in a 4 um square where the channels between the slices cross.
+
+Four trials changed nothing or made it worse and were dropped: slices taller than wide (75 tracks
+against 33), a placement density of 0.65 (7 against 1), a 1 um soft blockage round each slice, and
+the router's 25% adjustment given to the placer as well. The router writes its congestion report only
+where it leaves overflow, and one report from an earlier run was read again by the check for several
+trials; the check now removes the old reports before routing.
+
+The check was seen to fail on the layout of signoff-3::
+
+    route: first global route over the adjusted capacity by 246 tracks in 140 gcells
+    route: repaired global route over the adjusted capacity by 438 tracks in 299 gcells
+    Error: route.tcl, 67 route: global routing left 438 tracks of overflow in 299 gcells, see build/nma/reports/4_congestion_repaired.rpt
+
+and passes on the layout below::
+
+    route: first global route over the adjusted capacity by 0 tracks in 0 gcells
+    route: repaired global route over the adjusted capacity by 0 tracks in 0 gcells
+    route: 0 router violations left, see build/nma/reports/4_route_drc.rpt
+    eco: global route of the repair over the adjusted capacity by 0 tracks in 0 gcells
+
+Results
+-------
+
+The first column is the signed-off layout of c977e33, the second the flow of c227ab1 on the RTL with
+the decoder leg, and the third the flow of this change on the same RTL. Overflow is in tracks over
+the adjusted capacity. Slack, hold, cell area and utilization of the first and third columns are
+sign-off's, those of the second the flow's own final report on its extracted wires. Cells and hold
+buffers are counted in each final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - signoff-3
+     - c227ab1 flow, new RTL
+     - route-3
+   * - first global route, M2 / M3 / M4
+     - 59 / 30 / 80
+     - 85 / 80 / 108
+     - 0 / 0 / 0
+   * - first global route, M5 / M6 / M7
+     - 12 / 40 / 25
+     - 46 / 108 / 62
+     - 0 / 0 / 0
+   * - first global route, total
+     - 246
+     - 489
+     - 0
+   * - after the repair, before and after rerouting
+     - 1,621 and 438
+     - 1,678 and 790
+     - 0
+   * - WNS / TNS at SS, func (ps)
+     - +46.9 / 0
+     - +39.0 / 0
+     - +43.4 / 0
+   * - hold at FF, func and shift (ps)
+     - +6.8
+     - +9.7
+     - +3.0
+   * - cells without fillers, taps and macros included
+     - 77,974
+     - 81,597
+     - 73,466
+   * - hold buffers
+     - 8,408
+     - 9,233
+     - 1,398
+   * - cell area without macros (um2)
+     - 10,943
+     - 11,459
+     - 10,703
+   * - utilization of the core, macros included
+     - 59.9%
+     - 62%
+     - 58.8%
+
+Sign-off of timing and layout on the third column (``--only timing,layout``) passed placement,
+grid, macros, parasitics, electrical, slack, corners, power, routing and drop. DRC, LVS and the
+function checks were not run on it.
