@@ -84,7 +84,7 @@ FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC) flow/finish.tcl flow/corners.tc
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_INPUTS = $(NMA_BUILD)/5_final.def flow/gds.py
 
-.PHONY: cts route eco final gds clock-report final-image
+.PHONY: cts route eco final gds clock-report layout-picture
 
 cts: $(NMA_BUILD)/3_cts.odb
 route: $(NMA_BUILD)/4_route.odb
@@ -135,8 +135,13 @@ $(NMA_BUILD)/5_final.gds: $(NMA_BUILD)/stamps/gds
 clock-report: $(NMA_BUILD)/3_cts.odb
 	$(PNR_RUN) scripts/clock_report.tcl
 
-# a small picture of the routed signal metals, drawn from the GDS
-final-image: $(NMA_BUILD)/5_final.gds
-	@mkdir -p $(NMA_BUILD)/images
-	klayout -zz -r flow/picture.py -rd gds=$(NMA_BUILD)/5_final.gds -rd image=$(NMA_BUILD)/images/5_final.png \
-	    > $(NMA_BUILD)/logs/image_final.log 2>&1 || { tail -n 20 $(NMA_BUILD)/logs/image_final.log; exit 1; }
+# the README's picture: cells coloured by unit, the macros, the register file region and the clock trunk
+layout-picture: $(NMA_BUILD)/5_final.def
+	@mkdir -p $(NMA_BUILD)/images $(NMA_BUILD)/logs
+	openroad -exit -no_init -no_splash flow/unit_map.tcl > $(NMA_BUILD)/logs/picture_units.log 2>&1 \
+	    || { tail -n 20 $(NMA_BUILD)/logs/picture_units.log; exit 1; }
+	@grep '^picture:' $(NMA_BUILD)/logs/picture_units.log
+	klayout -zz -r flow/picture.py -rd shapes=$(NMA_BUILD)/images/nma_shapes.txt -rd image=$(NMA_BUILD)/images/nma.png \
+	    > $(NMA_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(NMA_BUILD)/logs/picture.log; exit 1; }
+	cp $(NMA_BUILD)/images/nma.png runs/nma.png
+

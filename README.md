@@ -6,7 +6,13 @@ SRAM, executes reads, writes and 16-byte integer and FP32 atomic operations on t
 cycle, decodes the Reed-Solomon code of every fill sector and re-encodes every sector that it
 changes. The controller places four copies, one per subchannel.
 
-![Routed layout](runs/5_final.png)
+![Routed layout, cells coloured by unit](runs/nma.png)
+
+The picture shows the routed layout built at commit c977e33, drawn by `make layout-picture`: the
+standard cells coloured by unit, the nine register file macros along the north edge, the register file
+region under the data macros and the clock trunk from the south-west corner to the register centre.
+A cell that synthesis left without a unit name takes the unit of the cells that it feeds, or else of
+its driver.
 
 ## Targets and results
 
