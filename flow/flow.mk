@@ -84,7 +84,7 @@ FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC) flow/finish.tcl flow/corners.tc
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_INPUTS = $(NMA_BUILD)/5_final.def flow/gds.py
 
-.PHONY: cts route eco final gds clock-report layout-picture
+.PHONY: cts route eco final gds clock-report layout-picture congestion-picture
 
 cts: $(NMA_BUILD)/3_cts.odb
 route: $(NMA_BUILD)/4_route.odb
@@ -145,3 +145,11 @@ layout-picture: $(NMA_BUILD)/5_final.def
 	    > $(NMA_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(NMA_BUILD)/logs/picture.log; exit 1; }
 	cp $(NMA_BUILD)/images/nma.png runs/nma.png
 
+# the global router's congestion over the final placement, routed again in memory
+congestion-picture: $(NMA_BUILD)/5_final.odb $(NMA_BUILD)/5_final.def
+	@mkdir -p $(NMA_BUILD)/images $(NMA_BUILD)/logs
+	$(PNR_RUN) flow/congestion_map.tcl > $(NMA_BUILD)/logs/congestion_map.log 2>&1 \
+	    || { tail -n 20 $(NMA_BUILD)/logs/congestion_map.log; exit 1; }
+	@grep '^congestion:' $(NMA_BUILD)/logs/congestion_map.log
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/congestion.tcl > $(NMA_BUILD)/logs/congestion.log 2>&1 \
+	    || { tail -n 20 $(NMA_BUILD)/logs/congestion.log; exit 1; }
