@@ -6,20 +6,28 @@ models in ``protocol/``. The message model follows the requests, fetches, fill
 sectors, replays, evictions, credit returns and core resets that pass between
 the transaction layer, the block and the DRAM scheduler. The pipeline model
 follows P1 to P8 cycle by cycle with the open-line table, the request slots,
-the register file and the data SRAM's write port, and holds only the stalls
-and bypasses that the plan states. Both run at the smallest size at which
-requests collide: two lines, two open-line entries, two request slots and one
-credit of each kind, with the exceptions given below.
+the decoder's stages and the two copies of its output, the data SRAM's read
+and write ports, the poison bits and the register file, and a core reset can
+arrive in any cycle. It holds only the stalls and bypasses that the plan
+states. Both run at the smallest size at which requests collide: two lines,
+two open-line entries, two request slots and one credit of each kind, with
+the exceptions given below.
 
 ``make model`` generates each verifier with rumur, compiles it with
-``cc -O2 -mcx16`` and runs it with a limit of five minutes. A counterexample,
-a verifier error or a run past the limit fails the target. The target is not
-part of CI.
+``cc -O2 -mcx16`` and runs it on four threads (``MODEL_THREADS``) with a limit
+of five minutes. A counterexample, a verifier error or a run past the limit
+fails the target. The target is not part of CI.
 
 The models were written alongside the first RTL of the open-line table and the
 request slots, not before it. The two rules that they changed, ``mrq_up``
 held low until the drained writes have left and fill sectors refused while
 ``mrq_up`` is low, were applied to that RTL afterwards.
+
+The decoder leg was added to the pipeline model when the plan moved the
+opening of an entry to the transfer of its second fill sector. The RTL of the
+open-line table still opens an entry in the cycle after its second sector is
+written, and its operand select has no decoder source, so it must change to
+the rules that the model now checks.
 
 Checked properties
 ------------------
@@ -73,7 +81,21 @@ response must carry number zero.
      - a register file window outlives the OPEN state of its entry
    * - pipeline request matches its entry
      - pipeline
-     - a request in P2 to P8 finds its entry evicted or holding another line
+     - a request in P2 to P8 finds its entry evicted or holding another line,
+       except the writes that P7 and P8 drain after a core reset
+   * - decoder sector belongs to its entry
+     - pipeline
+     - a sector in a decoder register or a copy names an entry that is invalid
+       or holds another line
+   * - request takes effect before its fill data is visible (assertion)
+     - pipeline
+     - a request leaves P3 while the fill data of its sector is neither in the
+       row that it read from the data SRAM nor given by the decoder output or
+       a copy
+   * - poison bit is stale at P3 (assertion)
+     - pipeline
+     - a request leaves P3 with a poison bit other than the one that the fill
+       gave its sector
    * - operand or sibling window is stale at P3 (assertion)
      - pipeline
      - a request leaves P3 with an operand or sibling window other than the reference
@@ -109,8 +131,17 @@ The pipeline model is too deep for rumur's liveness check, which needs one pass
 over the states for every cycle of the longest drain. It uses the verifier's
 deadlock check instead. Once the transaction layer stops, a state in which
 every move leaves the state as it was is reported, and the empty state leaves
-by letting requests resume. A livelock in which the state keeps changing
-without a response is not found by this check.
+by letting requests resume. A core reset is not allowed once the transaction
+layer has stopped, for the same reason as in the message model. A livelock in
+which the state keeps changing without a response is not found by this check.
+
+The new property of the pipeline model uses a flag that is not in the
+hardware. A data SRAM row gets it when the fill writes the sector, a held row
+gets it when it is read from a row that has it or takes the decoder output or
+a copy, and a waiting request keeps it. Sources from P4 to P8 and the register
+file do not set it, so the check at P3 holds only if the data SRAM read or the
+decoder leg covers the fill of every sector, whatever newer source also
+matches.
 
 Message model
 -------------
@@ -128,6 +159,12 @@ request takes effect, which is where a write or atomic takes its ``wrd_``
 credit. Eviction is a step of its own that may take any entry the victim rule
 allows, so every LRU order is covered.
 
+A fill sector arrives in this model when it transfers on ``rdd_``, which is
+where the entry now opens, and the model has no decode latency. Opening at the
+transfer instead of the write therefore left its rules as they were. Its data
+step at the arrival stands for the decoder leg, whose timing the pipeline
+model checks.
+
 A core reset clears the block, loses every fill sector and credit return in
 flight and makes the scheduler drop its fetch and keep its credits. An
 answered write that is still in the block leaves on ``wrd_`` during or after
@@ -141,23 +178,55 @@ Pipeline model
 ``protocol/olt_pipeline.m`` advances every stage at each clock edge. The inputs
 of one cycle are chosen together and then the edge is taken, so no state is
 stored between the two. The inputs are a request at the port, a fill sector
-from the scheduler, an eviction, a credit return of each kind and a response
-transfer.
+from the scheduler (sector 0 clean, sector 0 uncorrectable, or sector 1), an
+eviction, a write credit return and a response transfer. A core reset edge is
+a move of its own that can be taken in any cycle, and a longer reset is a run
+of such edges.
 
 The model holds P0 to P8, the open-line table with its pending lists, the
-request slots, the fetch queue, the data SRAM rows, a register file of two
-entries, the ``wrd_`` credit counter, the response queue and the fill write
-request from the decoder. The write port of the data SRAM goes to the fill
-first, then to the P7 write and then to the register file drain. The bypass
-at P3 takes the P4 result of an integer atomic, then the P5 to P8 sector
-registers, then the register file, then the held row S3, and S3 is refreshed
-with that result in every cycle that the request waits. A request waits at P3
-while a floating-point atomic to its entry is in P4 to P6, and a write or
-atomic waits there for a ``wrd_`` credit and a register file reservation. A
-register file entry is reserved when its request leaves P3 and counted free
-once its SRAM write is granted. It stays readable for two cycles after that
-write. P2 reads its row again in every cycle that it waits, and a row read at
-the edge of a write returns the old data.
+request slots, the fetch queue, the four decoder registers and the two copies
+of the decoder output, the data SRAM rows, the poison bits, a register file of
+two entries, the ``wrd_`` credit counter, the response queue and the count of
+edges since the last reset edge.
+
+A fill sector enters the east register at the edge where it transfers on
+``rdd_``, and when it is the second sector of its fetch that edge sets the
+entry OPEN. The sector moves through the syndrome and error location stages
+into the decoder output, where it is four cycles after its transfer. In that
+cycle it holds the write port of the data SRAM, and the edge at its end writes
+the sector and its poison bit and loads copy 1. Copy 2 takes copy 1 at the next
+edge. The replay walk reads the head slot in the cycle after the entry turned
+OPEN, so the first parked request is in P1 two cycles after the transfer and
+reaches P3 in the cycle in which the second sector is in the decoder output.
+
+P2 holds the data SRAM output of the read issued at the end of P1, or of the
+read that P2 issues again at the end of every cycle that it waits. A row read
+at the edge of a write returns the old data, so the row that a request holds
+at P3 has the writes made up to three cycles before. The poison bits are flops
+read in P1 and again by a waiting P2, and in the cycle in which a sector leaves
+the decoder that read takes the bit from the decoder output instead.
+
+The write port of the data SRAM goes to the decoder output first, then to the
+P7 write and then to the register file drain. The bypass at P3 takes the P4
+result of an integer atomic, then the P5 to P8 sector registers, then the
+register file, then the decoder output, copy 1 and copy 2, and then the held
+row S3. The decoder leg gives the sector with its poison bit, and every other
+source gives a sector that a request changed, which is never poisoned. S3 is
+refreshed with the result in every cycle that the request waits. A request
+waits at P3 while a floating-point atomic to its entry is in P4 to P6, and a
+write or atomic waits there for a ``wrd_`` credit and a register file
+reservation. A register file entry is reserved when its request leaves P3 and
+counted free once its SRAM write is granted. It stays readable for two cycles
+after that write.
+
+A reset edge clears every unit except P7 and P8, which shift on, so the
+requests that were in P6 to P8 leave on ``wrd_`` in the next three cycles and
+those in P4 and P5 are lost. The reference of each line falls back to the
+value that the drained writes leave. Requests are accepted again from the
+second edge after the last reset edge. ``mrq_up`` rises at the third, and the
+scheduler then grants the fetch credit and both write credits again. The
+scheduler counts the credit of a write only while ``mrq_up`` is high, so a
+drained write that left after ``mrq_up`` had risen would overflow its count.
 
 The register file has two entries. That is the smallest size at which the
 reservation can refuse a request while a window waits for the write port, and
@@ -180,11 +249,31 @@ Results
    * - message model
      - 519,352
      - 3,489,350
-     - 21 s on two threads
+     - 14 s on four threads
    * - pipeline model
-     - 1,427,764
-     - 7,007,390
-     - 210 s on two threads
+     - 6,792,568
+     - 29,540,569
+     - 180 s on four threads
+
+The figures come from one ``make model`` run on four threads while the
+machine carried other work. On two threads the pipeline model took 357 s,
+past the limit, so ``MODEL_THREADS`` is 4. Before the decoder leg it had
+1,427,764 states.
+
+Neither model found an error against the plan. The decoder leg has no cycle to
+spare. The data SRAM read covers the fill writes made up to three cycles
+before P3, and the decoder output and its two copies cover the three cycles
+after. Leaving out copy 2, or starting the replay walk at the edge where the
+entry opens, fails the new property in a few thousand states.
+
+The poison bit that P1 and a waiting P2 take from the decoder output is never
+needed. A request reaches P3 two cycles after its last poison read at the
+earliest, so a sector that left the decoder in the cycle of that read is still
+in copy 2, and the leg's poison bit overrides the held one. With that path
+removed the model explored the same 6,792,568 states without an error. The
+plan can drop the path. The model keeps it, because the plan states it. The
+read that P2 repeats while it waits is still needed for the data, as the
+broken rules below show.
 
 Decisions
 ---------
@@ -198,8 +287,19 @@ The models needed these decisions, and the RTL must follow them:
   read's data and an atomic's old value are those of that cycle.
 * A request takes a response slot when it moves from P1 to P2. A request that
   parks at P1 takes none.
-* A replay enters P1 only when the entry was OPEN before the edge, so the
-  first replay follows the edge at which the second fill sector is written.
+* An entry becomes OPEN at the edge where its second fill sector transfers.
+  A replay enters P1 only when the entry was OPEN before the edge, so the
+  first replay is in P1 two cycles after that transfer.
+* Both fill sectors hold the data SRAM's write port, each in the cycle in
+  which it leaves the decoder.
+* The copies of the decoder output are matched by entry and sector, and so is
+  the decoder output for the poison read at P1 and P2.
+* A write or atomic to a poisoned sector waits at P3 for a ``wrd_`` credit and
+  a register file reservation like any other, and takes neither when it
+  leaves, because it changes nothing and sends nothing.
+* The core reset clears the four decoder registers and both copies at its
+  first edge. A copy of the model that leaves them has a sector for a cleared
+  entry in the decoder.
 * A register file write from P7 that wins the write port releases the entry of
   the same window. The entry is reused by the request now in P6 at the same
   edge, which then holds it again.
@@ -242,11 +342,46 @@ Writes drained after a reset overrun the write credits
    read of the line issued in the first cycle after the reset returns the
    value left by the answered atomics.
 
+The decoder leg found no counterexample against the plan. The three cases in
+which its broken copies failed are the cases that the top-level testbench
+should drive, because an RTL that gets the leg wrong fails only there. In
+each, the addressed entry should first have held another line with different
+data, so that a stale row shows at the ports. A line that was open before a
+core reset serves when the fetch after the reset names the same ``mrq_id``,
+because the data SRAM keeps its rows through a reset.
+
+Fill sector in copy 2 (``leg_copy2``)
+   An atomic misses on sector 0 of a line. The scheduler sends sector 0 in
+   cycle t and sector 1 in cycle t+2. The atomic is in P3 in cycle t+6, while
+   sector 0 is in copy 2. It must be answered in cycle t+9 with the fill data
+   as the old value, and its ``wrd_`` sector must carry the fill data changed
+   by the operand. The same holds with sector 1 sent one cycle or three
+   cycles after sector 0, which puts sector 0 in copy 1 or in the data SRAM,
+   and for a second atomic to the same word parked behind the first, which
+   must see the first atomic's result.
+
+Fill sector in the decoder output (``leg_open``)
+   An atomic misses on sector 0, and the scheduler sends sector 1 in cycle t
+   and sector 0 in cycle t+1. The entry opens at the end of cycle t+1, and the
+   atomic is in P3 in cycle t+5, when sector 0 leaves the decoder. It must be
+   answered in cycle t+8 with the fill data. A replay that starts one cycle
+   early returns the stale row.
+
+Poisoned sector in copy 1 (``leg_poison``)
+   An atomic misses on sector 0, and the scheduler sends sector 0 with two
+   corrupted symbols in cycle t and sector 1 in cycle t+1. The atomic is in P3
+   in cycle t+5, while sector 0 is in copy 1. It must be answered POISON,
+   nothing may leave on ``wrd_``, and UNCORRECTABLE must count one. The same
+   holds with sector 0 sent one cycle after sector 1, which puts it in the
+   decoder output, and two cycles before, which puts it in copy 2.
+
 Broken rules
 ------------
 
 Each property was seen to fail once on a copy of a model with one rule broken.
-The copies are not kept in the repository.
+The copies are not kept in the repository. Every pipeline row was run again on
+the model with the decoder leg. Two of them now fail the new property first,
+because the request in question reaches P3 before the fill data does.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +436,7 @@ The copies are not kept in the repository.
      - pipeline request matches its entry
    * - S3 is not refreshed while a request waits at P3
      - pipeline
-     - operand or sibling window is stale at P3
+     - request takes effect before its fill data is visible
    * - no wait at P3 behind a floating-point atomic
      - pipeline
      - operand or sibling window is stale at P3
@@ -316,7 +451,7 @@ The copies are not kept in the repository.
      - operand or sibling window is stale at P3
    * - a hit on an OPEN line with a pending list goes straight to P2
      - pipeline
-     - same-line response out of order
+     - request takes effect before its fill data is visible
    * - the list is never replayed
      - pipeline
      - deadlock
@@ -324,27 +459,48 @@ The copies are not kept in the repository.
        register file of one entry
      - pipeline
      - range check of the reservation count
+   * - copy 2 is not a bypass source
+     - pipeline
+     - request takes effect before its fill data is visible
+   * - the replay walk starts at the edge where the entry opens
+     - pipeline
+     - request takes effect before its fill data is visible
+   * - the decoder output and its copies give no poison bit
+     - pipeline
+     - poison bit is stale at P3
+   * - the core reset leaves the decoder registers and copies
+     - pipeline
+     - decoder sector belongs to its entry
 
 Two rules were not seen to fail when broken at the committed size. Without the
-register file reservation the pipeline model explored 1,438,004 states and
+register file reservation the pipeline model explored 6,796,024 states and
 found no error, because two outstanding requests never need more than the two
 entries while the write port is taken. The reservation is therefore checked
-only at one entry, as listed above. With P8 left out of the victim rule the run
-was stopped after 160 seconds without an error, because a fetch for the evicted
-line cannot leave before the write in P8 has left on ``wrd_``. The rule keeps
-P8, since that margin is a single cycle.
+only at one entry, as listed above. With P8 left out of the victim rule the
+model explored 6,792,568 states without an error, because a fetch for the
+evicted line cannot leave before the write in P8 has left on ``wrd_``. The
+rule keeps P8, since that margin is a single cycle.
 
 What the models leave out
 -------------------------
 
-Both models leave out the poison bits, the error correcting code, partial and
+Both models leave out the error correcting code itself, partial and
 full-sector writes, compare-and-swap and the ring. The message model leaves out
-the timing of the pipeline, and the pipeline model leaves out the core reset,
-which the message model covers. The pipeline model carries data in one sector
-of two windows, and the second fill sector only takes the write port. The
-decoder is one register, so a fill sector is written in the cycle after it
-arrives. The intake is one register instead of the two-entry skid buffer, and
-``req_ready`` is the emptiness of that register.
+the timing of the pipeline and the poison bits. The pipeline model carries data
+and a poison bit in sector 0 only, in two windows. Sector 1 passes the decoder,
+opens the entry and takes the write port, but carries no data and is not loaded
+into the copies, since no request of the model reads it. Without full-sector
+writes a poison bit is never cleared while its line is open. The intake is one
+register instead of the two-entry skid buffer, and ``req_ready`` is the
+emptiness of that register. The pipeline model does not measure latency, so
+the seven cycles from the later fill sector to the first response are not
+checked by it.
+
+The scheduler of the pipeline model returns the fetch credit in the cycle in
+which it sends the second sector. A later return would only delay the next
+fetch, which the scheduler can also do by holding the fetch before it sends a
+sector, and with two lines the fetch queue never fills. The message model
+keeps the delayed return.
 
 With two lines and two entries a miss always finds an entry, because each line
 takes at most one. A miss that waits at P1 for a victim is therefore not
@@ -360,10 +516,12 @@ four minutes with its queue still growing, and without those limits it had
 passed thirty million. Reads add no check of their own, because every atomic
 makes the same data check at P3, and the response queue's back-pressure is
 covered by the message model. The two constants ``ISSUE_READS`` and
-``RESPONSE_STALLS`` restore them for a longer run.
+``RESPONSE_STALLS`` restore them for a longer run. These limits were set
+before the decoder leg was added, and the leg with its reset and poison took
+the model from 1.4 to 6.8 million states within them.
 
 The pipeline model has two ``wrd_`` credits instead of one. With one credit
 only one write or atomic can be past P3, so two updates never meet in P4 to P8
 and the P4 result and the sector registers never feed a dependent atomic.
-That model had 261,304 states and found no error. Two credits is the smallest
-size at which the bypass sources are used.
+Before the decoder leg, that model had 261,304 states and found no error. Two
+credits is the smallest size at which the bypass sources are used.

@@ -1,5 +1,5 @@
 MODEL_DIR ?= build/protocol
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
 MODELS := olt_messages olt_pipeline
 

@@ -18,9 +18,21 @@ const
 
   -- set to true to issue reads as well as atomics
   ISSUE_READS: false;
+  OPERATIONS: ISSUE_READS ? 3 : 2;
 
   -- cycles that a register file window stays readable after its data SRAM write
   RF_HOLD: 2;
+
+  -- decoder registers, then the two copies of its output
+  EAST: 0;
+  SYNDROME: 1;
+  LOCATION: 2;
+  OUTPUT: 3;
+  COPY1: 4;
+  COPY2: 5;
+
+  -- edges from the last reset edge until mrq_up is high
+  RECOVERY: 3;
 
 type
   Line: 0..LINES-1;
@@ -32,9 +44,11 @@ type
   Value: 0..VALUES-1;
   Sequence: 0..SEQUENCES-1;
   Opcode: enum {READ, ADD, FADD};
-  Choice: 0..LINES*2*3;
+  Choice: 0..LINES*2*OPERATIONS;
+  FillChoice: enum {NO_SECTOR, SECTOR0_CLEAN, SECTOR0_POISONED, SECTOR1};
   EntryState: enum {INVALID, FILLING, OPEN};
   Row: array [Window] of Value;
+  DecoderStage: EAST..COPY2;
 
   Request: record
     line: Line;
@@ -43,11 +57,19 @@ type
     sequence: Sequence;
   end;
 
+  -- present is not in the hardware, it marks a row that holds the fill data
+  Held: record
+    row: Row;
+    poison: boolean;
+    present: boolean;
+  end;
+
   Stage: record
     valid: boolean;
     request: Request;
     entry: Entry;
-    row: Row;
+    held: Held;
+    changed: boolean;
   end;
 
   OpenLine: record
@@ -67,11 +89,14 @@ type
     hold: 0..RF_HOLD;
   end;
 
-  FillWrite: record
+  -- line is not in the hardware, it names the fetch that the sector answers
+  Decoded: record
     valid: boolean;
     entry: Entry;
     sector: Sector;
+    line: Line;
     row: Row;
+    poison: boolean;
   end;
 
   HeldFetch: record
@@ -93,10 +118,12 @@ var
   table: array [Entry] of OpenLine;
   slots: array [Slot] of Request;
   slot_used: array [Slot] of boolean;
+  decoder: array [DecoderStage] of Decoded;
   sram: array [Entry] of Row;
+  filled: array [Entry] of boolean;
+  poison_bits: array [Entry] of boolean;
   rf: array [RfIndex] of RfEntry;
   rf_reserved: 0..RF_ENTRIES;
-  fill: FillWrite;
   fetch_count: 0..FETCH_DEPTH;
   fetch_queue: array [0..FETCH_DEPTH-1] of Entry;
   response_count: 0..RESPONSE_DEPTH;
@@ -104,15 +131,16 @@ var
   response_reserved: 0..RESPONSE_DEPTH;
   mrq_credits: 0..MRQ_CREDITS;
   wrd_credits: 0..WRD_CREDITS;
+  recovery: 0..RECOVERY;
 
   -- scheduler
   held: HeldFetch;
   memory: array [Line] of Row;
-  mrq_owed: 0..MRQ_CREDITS;
   wrd_owed: 0..WRD_CREDITS;
 
   -- reference
   reference: array [Line] of Row;
+  reference_poison: array [Line] of boolean;
   outstanding: array [Line] of 0..SEQUENCES;
   draining: boolean;
 
@@ -182,7 +210,7 @@ end;
 function fp_busy(e: Entry): boolean;
 begin
   for i: 4..6 do
-    if p[i].valid & p[i].entry = e & p[i].request.opcode = FADD then
+    if p[i].valid & p[i].entry = e & p[i].changed & p[i].request.opcode = FADD then
       return true;
     endif;
   endfor;
@@ -199,33 +227,60 @@ begin
   return n;
 end;
 
+function leg_holds(i: DecoderStage; e: Entry): boolean;
+begin
+  return decoder[i].valid & decoder[i].entry = e & decoder[i].sector = 0;
+end;
+
+-- poison bit read at P1 and by a waiting P2
+function poison_read(e: Entry): boolean;
+begin
+  if leg_holds(OUTPUT, e) then
+    return decoder[OUTPUT].poison;
+  endif;
+  return poison_bits[e];
+end;
+
 -- bypass at P3, newest source first
-function bypass(): Row;
+function bypass(): Held;
 var
-  result: Row;
-  found: array [Window] of boolean;
+  result: Held;
   e: Entry;
+  taken: boolean;
 begin
   e := p[3].entry;
-  for w: Window do
-    found[w] := false;
-    result[w] := p[3].row[w];
+  result := p[3].held;
+
+  -- decoder output and its copies, above the held row only
+  taken := false;
+  for i: OUTPUT..COPY2 do
+    if !taken & leg_holds(i, e) then
+      result.row := decoder[i].row;
+      result.poison := decoder[i].poison;
+      result.present := true;
+      taken := true;
+    endif;
   endfor;
 
-  if p[4].valid & p[4].entry = e & modifies(p[4].request.opcode) & p[4].request.opcode != FADD then
-    result := execute(p[4].request.opcode, p[4].row, p[4].request.window);
+  -- a changed sector is never poisoned
+  if p[4].valid & p[4].entry = e & p[4].changed & p[4].request.opcode != FADD then
+    result.row := execute(p[4].request.opcode, p[4].held.row, p[4].request.window);
+    result.poison := false;
     return result;
   endif;
 
   for i: 5..8 do
-    if p[i].valid & p[i].entry = e & modifies(p[i].request.opcode) then
-      return p[i].row;
+    if p[i].valid & p[i].entry = e & p[i].changed then
+      result.row := p[i].held.row;
+      result.poison := false;
+      return result;
     endif;
   endfor;
 
   for i: RfIndex do
     if rf[i].valid & rf[i].entry = e then
-      result[rf[i].window] := rf[i].value;
+      result.row[rf[i].window] := rf[i].value;
+      result.poison := false;
     endif;
   endfor;
   return result;
@@ -266,96 +321,63 @@ end;
 procedure rotate_row(var r: Row; d: Row);
 begin
   for w: Window do
-    r[w] := (r[w] + VALUES - d[w]) % VALUES;
+    if !isundefined(r[w]) then
+      r[w] := (r[w] + VALUES - d[w]) % VALUES;
+    endif;
   endfor;
 end;
 
 -- data values are kept relative to the scheduler's memory
-procedure canonicalize();
+procedure rebase(l: Line);
 var d: Row;
     e: 0..ENTRIES;
 begin
-  for l: Line do
-    d := memory[l];
-    e := find_entry(l);
-    rotate_row(memory[l], d);
-    rotate_row(reference[l], d);
-    if e < ENTRIES then
-      if !isundefined(sram[e][0]) then
-        rotate_row(sram[e], d);
-      endif;
-      for i: RfIndex do
-        if rf[i].valid & rf[i].entry = e then
-          rf[i].value := (rf[i].value + VALUES - d[rf[i].window]) % VALUES;
-        endif;
-      endfor;
-      if fill.valid & fill.entry = e & fill.sector = 0 then
-        rotate_row(fill.row, d);
-      endif;
+  d := memory[l];
+  if d[0] = 0 & d[1] = 0 then
+    return;
+  endif;
+  e := find_entry(l);
+  rotate_row(memory[l], d);
+  rotate_row(reference[l], d);
+  if e < ENTRIES then
+    if filled[e] then
+      rotate_row(sram[e], d);
     endif;
-    for i: 2..8 do
-      if p[i].valid & p[i].request.line = l & !isundefined(p[i].row[0]) then
-        rotate_row(p[i].row, d);
+    for i: RfIndex do
+      if rf[i].valid & rf[i].entry = e then
+        rf[i].value := (rf[i].value + VALUES - d[rf[i].window]) % VALUES;
       endif;
     endfor;
+  endif;
+  for i: DecoderStage do
+    if decoder[i].valid & decoder[i].line = l & decoder[i].sector = 0 then
+      rotate_row(decoder[i].row, d);
+    endif;
   endfor;
+  for i: 2..8 do
+    if p[i].valid & p[i].request.line = l then
+      rotate_row(p[i].held.row, d);
+    endif;
+  endfor;
+end;
 
-  for i: 0..8 do
-    if !p[i].valid then
-      undefine p[i].request;
-      undefine p[i].entry;
-      undefine p[i].row;
-    elsif i >= 5 & p[i].request.opcode = READ then
-      undefine p[i].row;
-    endif;
-  endfor;
-  undefine p[0].entry;
-  undefine p[1].entry;
-  undefine p[0].row;
-  undefine p[1].row;
-  for s: Slot do
-    if !slot_used[s] then
-      undefine slots[s];
-    endif;
-  endfor;
-  for e: Entry do
-    if !table[e].sectors[0] then
-      undefine sram[e];
-    endif;
-    for i: 0..SLOTS-1 do
-      if i >= table[e].count then
-        undefine table[e].list[i];
-      endif;
-    endfor;
-  endfor;
-  for i: RfIndex do
-    if !rf[i].valid then
-      undefine rf[i].entry;
-      undefine rf[i].window;
-      undefine rf[i].value;
-      rf[i].pending := false;
-      rf[i].hold := 0;
-    endif;
-  endfor;
-  if !fill.valid | fill.sector = 1 then
-    undefine fill.row;
-  endif;
-  if !fill.valid then
-    undefine fill.entry;
-    undefine fill.sector;
-  endif;
-  if !held.valid then
-    undefine held.entry;
-    undefine held.line;
-    for k: Sector do
-      held.sent[k] := false;
-    endfor;
-  endif;
-  for i: 0..FETCH_DEPTH-1 do
-    if i >= fetch_count then
-      undefine fetch_queue[i];
-    endif;
-  endfor;
+-- fields of idle registers are undefined where they go idle, or the states explode
+procedure clear_stage(i: 0..8);
+begin
+  undefine p[i];
+  p[i].valid := false;
+end;
+
+procedure clear_decoder(i: DecoderStage);
+begin
+  undefine decoder[i];
+  decoder[i].valid := false;
+end;
+
+procedure clear_rf(i: RfIndex);
+begin
+  undefine rf[i];
+  rf[i].valid := false;
 end;
 
 procedure rf_write(e: Entry; w: Window; v: Value);
@@ -383,34 +405,67 @@ begin
   rf[slot].hold := RF_HOLD;
 end;
 
-startstate "idle"
+procedure clear_held();
 begin
-  for i: 0..8 do
-    p[i].valid := false;
+  held.valid := false;
+  undefine held.entry;
+  undefine held.line;
+  for k: Sector do
+    held.sent[k] := false;
+  endfor;
+end;
+
+procedure evict(e: Entry);
+begin
+  table[e].state := INVALID;
+  undefine table[e].line;
+  for k: Sector do
+    table[e].sectors[k] := false;
+  endfor;
+  table[e].count := 0;
+  undefine table[e].list;
+  undefine sram[e];
+  filled[e] := false;
+  poison_bits[e] := false;
+end;
+
+procedure clear_block();
+begin
+  for i: 0..6 do
+    clear_stage(i);
   endfor;
   for e: Entry do
-    table[e].state := INVALID;
-    undefine table[e].line;
-    for k: Sector do
-      table[e].sectors[k] := false;
-    endfor;
-    table[e].count := 0;
+    evict(e);
   endfor;
+  undefine reference_poison;
   for s: Slot do
     slot_used[s] := false;
   endfor;
+  undefine slots;
+  for i: DecoderStage do
+    clear_decoder(i);
+  endfor;
   for i: RfIndex do
-    rf[i].valid := false;
+    clear_rf(i);
   endfor;
   rf_reserved := 0;
-  fill.valid := false;
   fetch_count := 0;
+  undefine fetch_queue;
   response_count := 0;
+  undefine responses;
   response_reserved := 0;
+  clear_held();
+end;
+
+startstate "idle"
+begin
+  undefine table;
+  clear_block();
+  clear_stage(7);
+  clear_stage(8);
   mrq_credits := MRQ_CREDITS;
   wrd_credits := WRD_CREDITS;
-  held.valid := false;
-  mrq_owed := 0;
+  recovery := 0;
   wrd_owed := 0;
   for l: Line do
     for w: Window do
@@ -420,15 +475,14 @@ begin
     outstanding[l] := 0;
   endfor;
   draining := false;
-  canonicalize();
 end;
 
-procedure edge();
+procedure edge(incoming: Decoded);
 var
   port_busy: boolean;
   p7_written: boolean;
   drain: 0..RF_ENTRIES;
-  merged: Row;
+  merged: Held;
   p3_moves: boolean;
   p2_moves: boolean;
   p1_moves: boolean;
@@ -438,20 +492,23 @@ var
   f: 0..ENTRIES;
   s: 0..SLOTS;
   replay: 0..ENTRIES;
-  read_row: Row;
+  written: 0..LINES;
   was_open: array [Entry] of boolean;
-  p3_row: Row;
   sram_next: array [Entry] of Row;
+  filled_next: array [Entry] of boolean;
+  poison_next: array [Entry] of boolean;
 begin
   sram_next := sram;
+  filled_next := filled;
+  poison_next := poison_bits;
   for r: Entry do
     was_open[r] := table[r].state = OPEN;
   endfor;
 
   -- data SRAM write port: fill, then P7, then drain
-  port_busy := fill.valid;
+  port_busy := decoder[OUTPUT].valid;
   p7_written := false;
-  if p[7].valid & modifies(p[7].request.opcode) & !port_busy then
+  if p[7].valid & p[7].changed & !port_busy then
     p7_written := true;
     port_busy := true;
   endif;
@@ -465,6 +522,7 @@ begin
   endif;
 
   -- P3 bypass and issue checks
+  -- a write or atomic waits for a credit and a reservation even when poison will stop it
   p3_moves := false;
   if p[3].valid then
     merged := bypass();
@@ -494,24 +552,28 @@ begin
     endif;
   endif;
 
-  -- P8 leaves on wrd_
-  if p[8].valid & modifies(p[8].request.opcode) then
-    memory[p[8].request.line] := p[8].row;
-    wrd_owed := wrd_owed + 1;
+  -- P8 leaves on wrd_, and the scheduler owes a credit only while mrq_up is high
+  written := LINES;
+  if p[8].valid & p[8].changed then
+    written := p[8].request.line;
+    memory[written] := p[8].held.row;
+    if recovery = 0 then
+      wrd_owed := wrd_owed + 1;
+    endif;
   endif;
 
   -- register file grants, holds and the P6 write
   for i: RfIndex do
     if rf[i].valid & !rf[i].pending then
       if rf[i].hold = 1 then
-        rf[i].valid := false;
+        clear_rf(i);
       else
         rf[i].hold := rf[i].hold - 1;
       endif;
     endif;
   endfor;
   if p7_written then
-    sram_next[p[7].entry] := p[7].row;
+    sram_next[p[7].entry] := p[7].held.row;
     for i: RfIndex do
       if rf[i].valid & rf[i].pending & rf[i].entry = p[7].entry & rf[i].window = p[7].request.window then
         rf[i].pending := false;
@@ -522,83 +584,91 @@ begin
     sram_next[rf[drain].entry][rf[drain].window] := rf[drain].value;
     rf[drain].pending := false;
   endif;
-  if p[6].valid & modifies(p[6].request.opcode) then
+  if p[6].valid & p[6].changed then
     if p[6].request.opcode = FADD then
-      p[6].row := execute(FADD, p[6].row, p[6].request.window);
+      p[6].held.row := execute(FADD, p[6].held.row, p[6].request.window);
     endif;
-    rf_write(p[6].entry, p[6].request.window, p[6].row[p[6].request.window]);
+    rf_write(p[6].entry, p[6].request.window, p[6].held.row[p[6].request.window]);
     rf_reserved := rf_reserved - 1;
   endif;
 
-  -- fill write
-  if fill.valid then
-    alias target: table[fill.entry] do
-      assert target.state = FILLING & !target.sectors[fill.sector] "fill sector for an entry that is not waiting for it";
-      if fill.sector = 0 then
-        sram_next[fill.entry] := fill.row;
-      endif;
-      target.sectors[fill.sector] := true;
-      if target.sectors[0] & target.sectors[1] then
-        target.state := OPEN;
-      endif;
-    endalias;
-    fill.valid := false;
-  endif;
+  -- the sector leaving the decoder is written with its poison bit
+  alias out: decoder[OUTPUT] do
+    if out.valid & out.sector = 0 then
+      sram_next[out.entry] := out.row;
+      filled_next[out.entry] := true;
+      poison_next[out.entry] := out.poison;
+    endif;
+  endalias;
 
   -- P4 to P8 never stall
   p[8] := p[7];
   p[7] := p[6];
   p[6] := p[5];
   p[5] := p[4];
-  if p[5].valid & p[5].request.opcode = ADD then
-    p[5].row := execute(ADD, p[5].row, p[5].request.window);
+  if p[5].valid & p[5].changed & p[5].request.opcode = ADD then
+    p[5].held.row := execute(ADD, p[5].held.row, p[5].request.window);
   endif;
-  p[4].valid := false;
+  clear_stage(4);
 
-  -- P3 issue with the data check at the serialization point
+  -- P3 issue with the data checks at the serialization point
   if p3_moves then
-    assert merged = reference[p[3].request.line] "operand or sibling window is stale at P3";
-    reference[p[3].request.line] := execute(p[3].request.opcode, merged, p[3].request.window);
-    if modifies(p[3].request.opcode) then
-      wrd_credits := wrd_credits - 1;
-      rf_reserved := rf_reserved + 1;
-    endif;
-    p[4] := p[3];
-    p[4].row := merged;
-    undefine p[4].request.sequence;
-    responses[response_count].line := p[3].request.line;
-    responses[response_count].sequence := p[3].request.sequence;
-    response_count := response_count + 1;
-    response_reserved := response_reserved - 1;
-    p[3].valid := false;
+    alias request: p[3].request do
+      assert merged.present "request takes effect before its fill data is visible";
+      assert merged.poison = reference_poison[request.line] "poison bit is stale at P3";
+      assert merged.row = reference[request.line] "operand or sibling window is stale at P3";
+      p[4] := p[3];
+      p[4].held := merged;
+      p[4].changed := modifies(request.opcode) & !merged.poison;
+      if p[4].changed then
+        reference[request.line] := execute(request.opcode, merged.row, request.window);
+        wrd_credits := wrd_credits - 1;
+        rf_reserved := rf_reserved + 1;
+      endif;
+      undefine p[4].request.sequence;
+      undefine p[4].held.poison;
+      undefine p[4].held.present;
+      if !p[4].changed then
+        undefine p[4].held.row;
+      endif;
+      responses[response_count].line := request.line;
+      responses[response_count].sequence := request.sequence;
+      response_count := response_count + 1;
+      response_reserved := response_reserved - 1;
+    endalias;
+    clear_stage(3);
   elsif p[3].valid then
-    p[3].row := merged;
+    p[3].held := merged;
   endif;
 
-  -- P2 data SRAM read, repeated every cycle it waits
+  -- P2 holds the data SRAM output, read again every cycle it waits
   if p[2].valid then
-    read_row := sram[p[2].entry];
     if p2_moves then
       p[3] := p[2];
-      p[3].row := p[2].row;
-      p[2].valid := false;
+      clear_stage(2);
     else
-      p[2].row := read_row;
+      p[2].held.row := sram[p[2].entry];
+      p[2].held.present := filled[p[2].entry];
+      p[2].held.poison := poison_read(p[2].entry);
     endif;
   endif;
 
-  -- P1 tag compare, allocation and parking
+  -- P1 tag compare, data SRAM read, allocation and parking
   if p1_moves then
     p[2] := p[1];
     p[2].entry := e;
-    p[2].row := sram[e];
+    p[2].held.row := sram[e];
+    p[2].held.present := filled[e];
+    p[2].held.poison := poison_read(e);
     response_reserved := response_reserved + 1;
-    p[1].valid := false;
+    clear_stage(1);
   elsif p1_parks | p1_misses then
     if p1_misses then
       e := f;
       table[e].state := FILLING;
       table[e].line := p[1].request.line;
+      filled_next[e] := false;
+      poison_next[e] := false;
       fetch_queue[fetch_count] := e;
       fetch_count := fetch_count + 1;
     endif;
@@ -606,10 +676,10 @@ begin
     slots[s] := p[1].request;
     table[e].list[table[e].count] := s;
     table[e].count := table[e].count + 1;
-    p[1].valid := false;
+    clear_stage(1);
   endif;
 
-  -- replay ahead of new requests
+  -- replay walk: the slot is read in the cycle after the entry opens, then P1
   if !p[1].valid then
     replay := ENTRIES;
     for r: Entry do
@@ -622,15 +692,17 @@ begin
       p[1].valid := true;
       p[1].request := slots[s];
       slot_used[s] := false;
+      undefine slots[s];
       for i: 0..SLOTS-2 do
         if i + 1 < table[replay].count then
           table[replay].list[i] := table[replay].list[i+1];
         endif;
       endfor;
       table[replay].count := table[replay].count - 1;
+      undefine table[replay].list[table[replay].count];
     elsif p[0].valid then
       p[1] := p[0];
-      p[0].valid := false;
+      clear_stage(0);
     endif;
   endif;
 
@@ -641,16 +713,62 @@ begin
     held.valid := true;
     held.entry := fetch_queue[0];
     held.line := table[fetch_queue[0]].line;
+    for k: Sector do
+      held.sent[k] := false;
+    endfor;
     for i: 0..FETCH_DEPTH-2 do
       if i + 1 < fetch_count then
         fetch_queue[i] := fetch_queue[i+1];
       endif;
     endfor;
     fetch_count := fetch_count - 1;
+    undefine fetch_queue[fetch_count];
+  endif;
+
+  -- decoder advances, and the copies drop sector 1, which no request of the model reads
+  decoder[COPY2] := decoder[COPY1];
+  decoder[COPY1] := decoder[OUTPUT];
+  if decoder[COPY1].valid & decoder[COPY1].sector = 1 then
+    clear_decoder(COPY1);
+  endif;
+  decoder[OUTPUT] := decoder[LOCATION];
+  decoder[LOCATION] := decoder[SYNDROME];
+  decoder[SYNDROME] := decoder[EAST];
+  clear_decoder(EAST);
+
+  -- the entry opens at the edge where its second sector transfers
+  if incoming.valid then
+    alias target: table[incoming.entry] do
+      assert target.state = FILLING & !target.sectors[incoming.sector] "fill sector for an entry that is not waiting for it";
+      target.sectors[incoming.sector] := true;
+      if target.sectors[0] & target.sectors[1] then
+        target.state := OPEN;
+      endif;
+    endalias;
+    decoder[EAST] := incoming;
   endif;
 
   sram := sram_next;
-  canonicalize();
+  filled := filled_next;
+  poison_bits := poison_next;
+  for r: Entry do
+    if !filled[r] then
+      undefine sram[r];
+    endif;
+  endfor;
+
+  -- mrq_up rises three edges after the last reset edge, and the scheduler grants every credit again
+  if recovery > 0 then
+    recovery := recovery - 1;
+    if recovery = 0 then
+      mrq_credits := MRQ_CREDITS;
+      wrd_owed := WRD_CREDITS;
+    endif;
+  endif;
+
+  if written < LINES then
+    rebase(written);
+  endif;
 end;
 
 procedure respond();
@@ -662,19 +780,28 @@ begin
   retire(r.line);
 end;
 
-procedure send_sector(k: Sector);
+procedure send_sector(k: Sector; poisoned: boolean; var sector: Decoded);
 begin
-  fill.valid := true;
-  fill.entry := held.entry;
-  fill.sector := k;
+  sector.valid := true;
+  sector.entry := held.entry;
+  sector.sector := k;
+  sector.line := held.line;
+  undefine sector.row;
+  undefine sector.poison;
   if k = 0 then
-    fill.row := memory[held.line];
-    assert fill.row = reference[held.line] "fill carries stale data";
+    sector.row := memory[held.line];
+    sector.poison := poisoned;
+    assert sector.row = reference[held.line] "fill carries stale data";
+    reference_poison[held.line] := poisoned;
   endif;
   held.sent[k] := true;
+
+  -- the fetch credit returns with the second sector, since a later return only delays
+  -- the next fetch, which the scheduler can also do by holding it
   if held.sent[0] & held.sent[1] then
-    held.valid := false;
-    mrq_owed := mrq_owed + 1;
+    clear_held();
+    assert mrq_credits < MRQ_CREDITS "mrq credit counter overflows";
+    mrq_credits := mrq_credits + 1;
   endif;
 end;
 
@@ -688,15 +815,6 @@ begin
   outstanding[l] := outstanding[l] + 1;
 end;
 
-procedure evict(e: Entry);
-begin
-  table[e].state := INVALID;
-  undefine table[e].line;
-  for k: Sector do
-    table[e].sectors[k] := false;
-  endfor;
-end;
-
 function evictable(e: Entry): boolean;
 begin
   return table[e].state = OPEN & table[e].count = 0 & !in_flight(e);
@@ -705,45 +823,88 @@ end;
 -- inputs of one cycle, then its clock edge
 -- eviction of any entry that the victim rule allows covers every LRU order
 -- request choice 0 is an idle port
-ruleset q: Choice; k: 0..2; ev: 0..ENTRIES; mc: boolean; wc: boolean; rs: boolean do
+ruleset q: Choice; k: FillChoice; ev: 0..ENTRIES; wc: boolean; stall: 0..(RESPONSE_STALLS ? 1 : 0) do
   rule "cycle"
-    (q > 0 -> (!draining & !p[0].valid & outstanding[0] + outstanding[1] < OUTSTANDING))
-    & ((q > 0 & (q - 1) % 3 = 0) -> ISSUE_READS)
-    & (k < 2 -> (held.valid & !held.sent[k]))
+    (wc -> wrd_owed > 0)
+    & ((k = SECTOR0_CLEAN | k = SECTOR0_POISONED) -> (held.valid & !held.sent[0]))
+    & (k = SECTOR1 -> (held.valid & !held.sent[1]))
+    & (stall = 1 -> response_count > 0)
+    & (q > 0 -> (!draining & !p[0].valid & recovery < RECOVERY & outstanding[0] + outstanding[1] < OUTSTANDING))
     & (ev < ENTRIES -> evictable(ev))
-    & (mc -> mrq_owed > 0)
-    & (wc -> wrd_owed > 0)
-    & (RESPONSE_STALLS ? (rs -> response_count > 0) : (rs = (response_count > 0)))
   ==>
+  var sector: Decoded;
+      operation: 0..2;
   begin
-    if rs then
+    if response_count > 0 & stall = 0 then
       respond();
-    endif;
-    if mc then
-      mrq_owed := mrq_owed - 1;
-      assert mrq_credits < MRQ_CREDITS "mrq credit counter overflows";
-      mrq_credits := mrq_credits + 1;
     endif;
     if wc then
       wrd_owed := wrd_owed - 1;
       assert wrd_credits < WRD_CREDITS "wrd credit counter overflows";
       wrd_credits := wrd_credits + 1;
     endif;
-    if k < 2 then
-      send_sector(k);
-    endif;
+    undefine sector;
+    sector.valid := false;
+    switch k
+      case SECTOR0_CLEAN: send_sector(0, false, sector);
+      case SECTOR0_POISONED: send_sector(0, true, sector);
+      case SECTOR1: send_sector(1, false, sector);
+    endswitch;
     if q > 0 then
-      switch (q - 1) % 3
-        case 0: accept((q - 1) / 6, ((q - 1) / 3) % 2, READ);
-        case 1: accept((q - 1) / 6, ((q - 1) / 3) % 2, ADD);
-        else accept((q - 1) / 6, ((q - 1) / 3) % 2, FADD);
+      operation := (q - 1) % OPERATIONS + 3 - OPERATIONS;
+      switch operation
+        case 0: accept((q - 1) / (2 * OPERATIONS), ((q - 1) / OPERATIONS) % 2, READ);
+        case 1: accept((q - 1) / (2 * OPERATIONS), ((q - 1) / OPERATIONS) % 2, ADD);
+        else accept((q - 1) / (2 * OPERATIONS), ((q - 1) / OPERATIONS) % 2, FADD);
       endswitch;
     endif;
     if ev < ENTRIES then
+      undefine reference_poison[table[ev].line];
       evict(ev);
     endif;
-    edge();
+    edge(sector);
   end;
+end;
+
+-- a reset edge clears every unit but P7 and P8, whose requests finish their wrd_ transfers
+rule "core reset edge"
+  !draining
+==>
+var written: 0..LINES;
+begin
+  written := LINES;
+  if p[8].valid & p[8].changed then
+    written := p[8].request.line;
+    memory[written] := p[8].held.row;
+  endif;
+
+  -- the reference keeps only the updates that still leave on wrd_
+  for l: Line do
+    reference[l] := memory[l];
+  endfor;
+  if p[7].valid & p[7].changed then
+    reference[p[7].request.line] := p[7].held.row;
+  endif;
+  if p[6].valid & p[6].changed then
+    if p[6].request.opcode = FADD then
+      p[6].held.row := execute(FADD, p[6].held.row, p[6].request.window);
+    endif;
+    reference[p[6].request.line] := p[6].held.row;
+  endif;
+  p[8] := p[7];
+  p[7] := p[6];
+
+  clear_block();
+  mrq_credits := 0;
+  wrd_credits := 0;
+  wrd_owed := 0;
+  recovery := RECOVERY;
+  for l: Line do
+    outstanding[l] := 0;
+  endfor;
+  if written < LINES then
+    rebase(written);
+  endif;
 end;
 
 rule "stop new requests"
@@ -757,7 +918,7 @@ end;
 
 invariant "memory is current when no update is in flight"
   forall l: Line do
-    (forall i: 4..8 do !(p[i].valid & p[i].request.line = l & modifies(p[i].request.opcode)) end)
+    (forall i: 4..8 do !(p[i].valid & p[i].request.line = l & p[i].changed) end)
     -> memory[l] = reference[l]
   end;
 
@@ -776,17 +937,25 @@ invariant "register file window belongs to a live entry"
     rf[i].valid -> table[rf[i].entry].state = OPEN
   end;
 
+-- the writes drained from P7 and P8 after a reset have left before mrq_up rises
 invariant "pipeline request matches its entry"
   forall i: 2..8 do
-    p[i].valid -> (table[p[i].entry].state = OPEN & table[p[i].entry].line = p[i].request.line)
+    (p[i].valid & (i < 7 | recovery = 0))
+    -> (table[p[i].entry].state = OPEN & table[p[i].entry].line = p[i].request.line)
+  end;
+
+invariant "decoder sector belongs to its entry"
+  forall i: DecoderStage do
+    decoder[i].valid
+    -> (table[decoder[i].entry].state != INVALID & table[decoder[i].entry].line = decoder[i].line)
   end;
 
 -- a stalled state with a request outstanding has no move but the idle edge, which the
 -- verifier reports as a deadlock; the idle state leaves by letting requests resume
 rule "resume requests"
-  draining & response_count = 0 & fetch_count = 0 & !held.valid
+  draining & recovery = 0 & response_count = 0 & fetch_count = 0 & !held.valid
   & (forall l: Line do outstanding[l] = 0 end)
-  & (forall i: RfIndex do !rf[i].pending end)
+  & (forall i: RfIndex do !(rf[i].valid & rf[i].pending) end)
 ==>
 begin
   draining := false;
