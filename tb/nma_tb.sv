@@ -143,6 +143,12 @@ module nma_tb;
     longint cycle;
   } response_log_t;
 
+  typedef struct {
+    request_t request;
+    logic [11:0] tag;
+    longint cycle;
+  } accepted_t;
+
   string test_name = "workload";
   bit trace;
   int seed = 1;
@@ -161,6 +167,7 @@ module nma_tb;
   request_t current;
   logic [11:0] current_tag;
   bit presenting;
+  bit hold_requests;
   // a tag that starts unknown in a four-state simulator makes allocate_tag spin without end
   logic [11:0] next_tag = 12'h000;
   int max_outstanding = 256;
@@ -212,6 +219,13 @@ module nma_tb;
   int wrd_in_reset;
   longint ready_after_reset = -1;
   longint first_accept_after_reset = -1;
+  longint reset_fell_cycle = -1;
+  bit ready_low_seen;
+  bit up_fell;
+  int reset_serial = -1;
+  bit defer_accept;
+  accepted_t deferred [$];
+  accepted_t to_model [$];
 
   // ring master
   logic [31:0] ring_packets [$];
@@ -347,28 +361,28 @@ module nma_tb;
   endfunction
 
   // model applied at the request port, in request order
-  function automatic void accept_request();
+  function automatic void accept_request(request_t request, logic [11:0] tag, longint when);
     logic [30:0] key;
     logic [255:0] decoded;
     int outcome;
     outcome_t r;
     expect_t e;
-    key = {current.addr, current.sector};
+    key = {request.addr, request.sector};
     if (!model_data.exists(key)) begin
-      outcome = rs_decode(sched.coded_read(current.addr, current.sector), correct_enable, decoded);
+      outcome = rs_decode(sched.coded_read(request.addr, request.sector), correct_enable, decoded);
       model_data[key] = decoded;
       model_poison[key] = outcome == OUTCOME_UNCORRECTABLE;
     end
-    r = execute(current.opcode, current.window, current.data, current.be, model_data[key], model_poison[key],
+    r = execute(request.opcode, request.window, request.data, request.be, model_data[key], model_poison[key],
                 atomic_enable, poison_data);
     e.serial = serial_count++;
-    e.addr = current.addr;
-    e.opcode = current.opcode;
+    e.addr = request.addr;
+    e.opcode = request.opcode;
     e.status = r.status;
     e.response = r.response;
-    e.accepted = cycle;
-    outstanding[int'(current_tag)] = e;
-    line_order[current.addr].push_back(e.serial);
+    e.accepted = when;
+    outstanding[int'(tag)] = e;
+    line_order[request.addr].push_back(e.serial);
     if (r.sends) begin
       write_expect[key].push_back('{e.serial, rs_encode(r.sector)});
       writes_expected++;
@@ -420,6 +434,9 @@ module nma_tb;
     end
     w = write_expect[key].pop_front();
     writes_expected--;
+    if (w.serial < reset_serial && up_fell && mrq_up)
+      fail($sformatf("write %0d to line %h, accepted before the core reset, left with mrq_up high after it", w.serial,
+                     wrd_addr));
     if (wrd_data !== w.coded)
       fail($sformatf("wrd_ line %h sector %0d: %h, expected %h", wrd_addr, wrd_sector, wrd_data, w.coded));
   endfunction
@@ -454,6 +471,14 @@ module nma_tb;
       end
     end
 
+    // the core reset acts at the third edge after rst_n falls, and req_ready is judged from then on
+    if (!rst_n && reset_low_cycles == 0)
+      reset_fell_cycle = cycle;
+    if (reset_fell_cycle >= 0 && cycle >= reset_fell_cycle + 3 && req_ready === 1'b0)
+      ready_low_seen = 1;
+    if (mrq_up === 1'b0)
+      up_fell = 1;
+
     // nothing moves while the core is in reset
     if (!rst_n) begin
       reset_low_cycles++;
@@ -473,7 +498,7 @@ module nma_tb;
     end else begin
       reset_low_cycles = 0;
       reset_release_cycles++;
-      if (req_ready && ready_after_reset < 0)
+      if (req_ready && ready_low_seen && ready_after_reset < 0)
         ready_after_reset = cycle;
       if (reset_release_cycles == 6 && ready_after_reset < 0)
         fail("req_ready still low five cycles after the core reset ended");
@@ -493,13 +518,25 @@ module nma_tb;
         $display("[%0d] write line %h sector %0d", cycle, wrd_addr, wrd_sector);
     end
 
+    // requests that meet the end of a short core reset are modelled once the drained writes are in
+    if (!defer_accept)
+      while (deferred.size() > 0)
+        to_model.push_back(deferred.pop_front());
     if (req_valid && req_ready) begin
-      accept_request();
-      if (first_accept_after_reset < 0)
+      if (defer_accept && ready_low_seen)
+        deferred.push_back('{current, current_tag, cycle});
+      else
+        to_model.push_back('{current, current_tag, cycle});
+      if (first_accept_after_reset < 0 && ready_low_seen)
         first_accept_after_reset = cycle;
       presenting = 0;
     end
-    if (!presenting && request_queue.size() > 0) begin
+    while (to_model.size() > 0) begin
+      accepted_t a;
+      a = to_model.pop_front();
+      accept_request(a.request, a.tag, a.cycle);
+    end
+    if (!presenting && !hold_requests && request_queue.size() > 0) begin
       if (request_queue[0].gap > 0) begin
         request_queue[0].gap--;
       end else if (outstanding.size() < max_outstanding) begin
@@ -737,6 +774,9 @@ module nma_tb;
     @(negedge clk);
     rst_n = 0;
     start = cycle;
+    ready_low_seen = 0;
+    up_fell = 0;
+    reset_serial = serial_count;
     cycles(30);
     request_queue.delete();
     issue(first_line, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF);
@@ -757,6 +797,30 @@ module nma_tb;
     first_accept_after_reset = -1;
     @(negedge clk);
     rst_n = 1;
+  endtask
+
+  // a core reset of one cycle, with the requests queued here taken in the first cycle of req_ready after it
+  // the answered writes still drain from P6 to P8 after the first accepted request, so those requests are
+  // modelled only once the drain is over
+  task automatic core_reset_pulse(request_t first_requests [$]);
+    @(negedge clk);
+    hold_requests = 1;
+    request_queue = first_requests;
+    ready_low_seen = 0;
+    up_fell = 0;
+    reset_serial = serial_count;
+    ready_after_reset = -1;
+    first_accept_after_reset = -1;
+    defer_accept = 1;
+    rst_n = 0;
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge clk);
+    hold_requests = 0;
+    cycles(8);
+    drop_after_core_reset();
+    defer_accept = 0;
+    @(negedge clk);
   endtask
 
   // every write or atomic answered before the reset must have reached the scheduler
@@ -1613,6 +1677,44 @@ module nma_tb;
       wait_idle();
     end
 
+    // a reset of one cycle once the first of seven atomics has been answered, so P6 to P8 hold writes;
+    // in the later rounds the fill of another line meets the reset
+    for (int round = 0; round < 8; round++) begin
+      logic [29:0] hot;
+      logic [29:0] other;
+      request_t first [$];
+      int responses_before;
+      hot = line(1760 + round % 4);
+      other = line(1770 + round);
+      read(hot, 0);
+      read(hot, 1);
+      wait_idle();
+      sched.rdd_hold = 1;
+      read(other, round % 2);
+      wait_fetches(sched.fetches + 1);
+      responses_before = response_count;
+      for (int i = 0; i < 7; i++)
+        issue(hot, 0, i % 2, i % 3 == 2 ? OP_XOR : OP_ADD, random_data(), 32'hFFFF_FFFF);
+      while (response_count == responses_before)
+        @(negedge clk);
+      if (round >= 4)
+        sched.rdd_hold = 0;
+      cycles(round % 4);
+      first.delete();
+      first.push_back(make(hot, 0, 0, OP_READ, '0, '0));
+      first.push_back(make(hot, 0, 1, OP_ADD, random_data(), 32'hFFFF_FFFF));
+      first.push_back(make(other, round % 2, 0, OP_READ, '0, '0));
+      first.push_back(make(hot, 0, 0, OP_READ, '0, '0));
+      core_reset_pulse(first);
+      sched.rdd_hold = 0;
+      check_first_access();
+      read(hot, 0);
+      read(hot, 1);
+      read(other, 0);
+      read(other, 1);
+      wait_idle();
+    end
+
     probe_all(line(1701));
   endtask
 
@@ -1737,29 +1839,45 @@ module nma_tb;
     ring_packets.delete();
     ring_expect(8'h00, 16'h0003);
 
-    // ring reset alone while the core works
+    // ring reset alone while the core works and a ring read is under way, then an access at the first edge
+    // after the node leaves reset, which is the third after ring_rst_n rises
     ring_write(8'h01, 16'h0001);
     ring_write(8'h02, 16'h0042);
     ring_write(8'h03, 16'h0007);
-    for (int i = 0; i < 600; i++)
-      random_request(line(1810 + random_below(8)), 0, 0);
-    cycles(50);
-    @(negedge ring_clk);
-    ring_rst_n = 0;
-    repeat (4) @(negedge ring_clk);
-    ring_rst_n = 1;
-    ring_packets.delete();
-    ring_header_cycle.delete();
+    for (int round = 0; round < 2; round++) begin
+      longint released;
+      int accepted_before;
+      int responses_before;
+      for (int i = 0; i < 300; i++)
+        random_request(line(1810 + random_below(8)), 0, 0);
+      cycles(50);
+      ring_send({1'b0, 1'b0, 1'b0, 5'd0, 8'h02}, 16'h0000);
+      repeat (round) @(negedge ring_clk);
+      accepted_before = accepted_count;
+      responses_before = response_count;
+      ring_rst_n = 0;
+      repeat (round == 0 ? 4 : 1) @(negedge ring_clk);
+      ring_rst_n = 1;
+      released = ring_cycle;
+      @(negedge ring_clk);
+      if (accepted_count == accepted_before || response_count == responses_before)
+        fail("core requests or responses stopped during the ring reset");
 
-    // the node leaves reset two edges after ring_rst_n rises, and the header meets the third
-    @(negedge ring_clk);
-    ring_expect(8'h01, 16'h0001);
-    ring_expect(8'h02, 16'h0042);
-    ring_expect(8'h03, 16'h0007);
-    ring_expect(8'h00, 16'h0003);
-    wait_idle();
-    if (accepted_count < 600)
-      fail("core traffic stopped during the ring reset");
+      if (round == 0)
+        ring_expect(8'h01, 16'h0001);
+      else
+        ring_write(8'h03, 16'h0070);
+      if (ring_sent_cycle != released + 2)
+        fail($sformatf("first ring access after the ring reset driven %0d ring cycles after the release, not 2",
+                       ring_sent_cycle - released));
+      ring_expect(8'h01, 16'h0001);
+      ring_expect(8'h02, 16'h0042);
+      ring_expect(8'h03, round == 0 ? 16'h0007 : 16'h0070);
+      ring_expect(8'h00, 16'h0003);
+      if (ring_packets.size() != 0)
+        fail("a ring read under way at a ring reset was answered");
+      wait_idle();
+    end
 
     // access while the core is in reset, and in the first cycle after it
     for (int i = 0; i < 100; i++)
