@@ -45,7 +45,7 @@
       "+test=ordering",
       "+test=bypass",
       "+test=ecc",
-      "+test=poison",
+      "+test=decoder",
       "+test=fp",
       "+test=stalls",
       "+test=evict",

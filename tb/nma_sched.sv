@@ -25,6 +25,7 @@ module nma_sched (
     logic [5:0] id;
     logic [29:0] addr;
     logic sector;
+    longint due;
   } delivery_t;
 
   // settings that the runs change
@@ -33,6 +34,8 @@ module nma_sched (
   int rdd_gap_percent = 0;
   bit rdd_shuffle = 0;
   int rdd_limit = -1;
+  int sector_first = -1;
+  int sector_gap = 0;
   int credit_skip_percent = 0;
   bit mrq_credit_hold = 0;
   bit wrd_credit_hold = 0;
@@ -50,8 +53,9 @@ module nma_sched (
   wire mrq_seen = monitoring && mrq_valid;
   wire link_up = monitoring && mrq_up;
 
-  // coded sectors, keyed by {line, sector}
+  // coded sectors, keyed by {line, sector}, and errors waiting for the first read of a sector
   logic [287:0] memory [logic [30:0]];
+  logic [287:0] pending_error [logic [30:0]];
 
   delivery_t deliveries [$];
   delivery_t fetch_log [$];
@@ -74,6 +78,7 @@ module nma_sched (
   int writes_while_down;
   int corrected_count;
   int uncorrectable_count;
+  longint cycle;
 
   initial begin
     mrq_credit = 0;
@@ -115,14 +120,26 @@ module nma_sched (
   endfunction
 
   function automatic logic [287:0] coded_read(logic [29:0] addr, logic sector);
-    if (!memory.exists({addr, sector}))
+    if (!memory.exists({addr, sector})) begin
       memory[{addr, sector}] = rs_encode(initial_data({addr, sector}));
+      if (pending_error.exists({addr, sector})) begin
+        memory[{addr, sector}] ^= pending_error[{addr, sector}];
+        pending_error.delete({addr, sector});
+      end
+    end
     return memory[{addr, sector}];
   endfunction
 
   // errors stay stored, so a refetch sees them again
+  // the encoder runs only where the sector is first read, because every call from a test step adds a copy of it
+  // to the compiled bench
   function automatic void inject(logic [29:0] addr, logic sector, logic [287:0] pattern);
-    memory[{addr, sector}] = coded_read(addr, sector) ^ pattern;
+    if (memory.exists({addr, sector}))
+      memory[{addr, sector}] ^= pattern;
+    else if (pending_error.exists({addr, sector}))
+      pending_error[{addr, sector}] ^= pattern;
+    else
+      pending_error[{addr, sector}] = pattern;
   endfunction
 
   function automatic bit idle();
@@ -139,6 +156,8 @@ module nma_sched (
     int index;
     logic [255:0] decoded;
     int outcome;
+
+    cycle++;
 
     // write data, applied even while the link is down
     if (wrd_seen) begin
@@ -167,13 +186,13 @@ module nma_sched (
       fetch_open[mrq_id] = 1;
       fetch_sectors_left[mrq_id] = 2;
       fetches++;
-      fetch_log.push_back('{mrq_id, mrq_addr, 1'b0});
-      if (rdd_shuffle && random_below(2) == 1) begin
-        deliveries.push_back('{mrq_id, mrq_addr, 1'b1});
-        deliveries.push_back('{mrq_id, mrq_addr, 1'b0});
+      fetch_log.push_back('{mrq_id, mrq_addr, 1'b0, cycle});
+      if (sector_first == 1 || (sector_first < 0 && rdd_shuffle && random_below(2) == 1)) begin
+        deliveries.push_back('{mrq_id, mrq_addr, 1'b1, 0});
+        deliveries.push_back('{mrq_id, mrq_addr, 1'b0, 0});
       end else begin
-        deliveries.push_back('{mrq_id, mrq_addr, 1'b0});
-        deliveries.push_back('{mrq_id, mrq_addr, 1'b1});
+        deliveries.push_back('{mrq_id, mrq_addr, 1'b0, 0});
+        deliveries.push_back('{mrq_id, mrq_addr, 1'b1, 0});
       end
     end
 
@@ -230,12 +249,22 @@ module nma_sched (
       wrd_held++;
     end
 
-    // read data, one sector a cycle at most
+    // read data, one sector a cycle at most, the first that is due
     rdd_valid <= 0;
-    if (up_seen && !rdd_hold && rdd_limit != 0 && deliveries.size() > 0 && random_below(100) >= rdd_gap_percent) begin
-      index = rdd_shuffle ? random_below(deliveries.size() < 4 ? deliveries.size() : 4) : 0;
+    index = -1;
+    for (int i = 0; i < deliveries.size() && index < 0; i++)
+      if (deliveries[i].due <= cycle)
+        index = i;
+    if (up_seen && !rdd_hold && rdd_limit != 0 && index >= 0 && random_below(100) >= rdd_gap_percent) begin
+      if (rdd_shuffle)
+        index = random_below(deliveries.size() < 4 ? deliveries.size() : 4);
       d = deliveries[index];
       deliveries.delete(index);
+
+      // the other sector of this fetch waits sector_gap cycles
+      foreach (deliveries[i])
+        if (deliveries[i].id == d.id)
+          deliveries[i].due = cycle + 1 + longint'(sector_gap);
       rdd_valid <= 1;
       rdd_id <= d.id;
       rdd_sector <= d.sector;

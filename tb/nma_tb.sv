@@ -1247,7 +1247,7 @@ module nma_tb;
 
     // corrected sectors written back clean, refetched after eviction
     for (int i = 0; i < 70; i++)
-      read(line(450 + i), i % 2);
+      read(line(2900 + i), i % 2);
     wait_idle();
     for (int i = 0; i < 8; i++) begin
       read(line(400 + i), 0);
@@ -1346,6 +1346,138 @@ module nma_tb;
     check_counters();
 
     probe_all(line(501));
+  endtask
+
+  // replays straight off the decoder
+
+  // a 32-bit atomic on one word of the window
+  function automatic request_t word_atomic(logic [29:0] addr, logic sector, int word, logic [4:0] opcode);
+    return make(addr, sector, word[2], opcode, random_data(), 32'hF << (4 * word));
+  endfunction
+
+  // requests parked on a miss, then its fill with the sectors in the given order and gap
+  task automatic park_then_fill(request_t parked [$], int sector_first, int sector_gap);
+    int fetches_before;
+    fetches_before = sched.fetches;
+    sched.rdd_hold = 1;
+    sched.sector_first = sector_first;
+    sched.sector_gap = sector_gap;
+    foreach (parked[i])
+      request_queue.push_back(parked[i]);
+    wait_fetches(fetches_before + 1);
+    while (request_queue.size() > 0 || presenting)
+      @(negedge clk);
+    cycles(4);
+    sched.rdd_hold = 0;
+    wait_idle();
+    sched.sector_first = -1;
+    sched.sector_gap = 0;
+  endtask
+
+  // both sectors in turn, every other request to the other sector, on a line never written
+  function automatic void interleaved_list(logic [29:0] addr, ref request_t list [$]);
+    list.delete();
+    list.push_back(make(addr, 0, 0, OP_ADD, random_data(), 32'hFFFF_FFFF));
+    list.push_back(make(addr, 1, 1, OP_CAS64, {random_data()[255:128], sched.initial_data({addr, 1'b1})[255:128] ^
+                        128'(next_random()[0])}, 32'hFFFF_FFFF));
+    list.push_back(make(addr, 0, 1, OP_SWAP64, random_data(), 32'hFFFF_FFFF));
+    list.push_back(make(addr, 1, 1, OP_XOR, random_data(), 32'hFFFF_FFFF));
+    list.push_back(make(addr, 0, 0, OP_READ, '0, '0));
+    list.push_back(make(addr, 1, 0, OP_UMAX, random_data(), 32'hFFFF_FFFF));
+    list.push_back(make(addr, 0, 1, OP_WRITE, random_data(), 32'h0FF0_F00F));
+    list.push_back(make(addr, 1, 0, OP_ADD64, random_data(), 32'hFFFF_FFFF));
+    list.push_back(make(addr, 0, 1, OP_SMIN, random_data(), 32'hFFFF_FFFF));
+    list.push_back(make(addr, 1, 1, OP_READ, '0, '0));
+    list.push_back(make(addr, 0, 0, OP_AND, random_data(), 32'hFFFF_FFFF));
+    list.push_back(make(addr, 1, 0, OP_OR, random_data(), 32'hFFFF_FFFF));
+  endfunction
+
+  task automatic run_decoder();
+    request_t list [$];
+    logic [29:0] addr;
+    int next_line;
+    int bad_symbols [8] = '{1, 1, 2, 3, 2, 2, 1, 3};
+    int bad_first [8] = '{1, 0, 1, 0, 0, 1, 0, 1};
+    int bad_gap [8] = '{0, 1, 2, 0, 0, 0, 1, 2};
+    next_line = 2200;
+
+    // one replayed atomic, then a dependent chain on one word, each on the sector that opens the line or
+    // on the one before it
+    for (int round = 0; round < 4; round++) begin
+      addr = line(next_line++);
+      list.delete();
+      list.push_back(word_atomic(addr, round % 2, 3 + round, round < 2 ? OP_ADD : OP_SMAX));
+      park_then_fill(list, round < 2 ? 1 - round % 2 : round % 2, round / 2);
+      addr = line(next_line++);
+      list.delete();
+      for (int i = 0; i < 16; i++)
+        list.push_back(word_atomic(addr, round % 2, 5, i % 4 == 3 ? OP_UMIN : (i % 4 == 1 ? OP_XOR : OP_ADD)));
+      list.push_back(make(addr, round % 2, 1, OP_READ, '0, '0));
+      park_then_fill(list, round < 2 ? round % 2 : 1 - round % 2, round % 3);
+    end
+
+    // both sectors interleaved in one list, in either order, back to back and 1 and 2 cycles apart
+    for (int first = 0; first < 2; first++)
+      for (int gap = 0; gap < 3; gap++) begin
+        addr = line(next_line++);
+        interleaved_list(addr, list);
+        park_then_fill(list, first, gap);
+      end
+
+    // a corrected and a poisoned sector under both poison policies, ordered and spaced so that the
+    // decoder output and both copies each serve a bad sector to the first requests of the list
+    for (int round = 0; round < 8; round++) begin
+      if (round == 4)
+        ring_write(8'h01, 16'h0001);
+      addr = line(next_line++);
+      sched.inject(addr, round % 2, random_bad_symbols(bad_symbols[round]));
+      interleaved_list(addr, list);
+      list.push_back(make(addr, round % 2, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF));
+      list.push_back(word_atomic(addr, round % 2, 2, OP_ADD));
+      list.push_back(make(addr, round % 2, 0, OP_READ, '0, '0));
+      park_then_fill(list, bad_first[round], bad_gap[round]);
+    end
+    ring_write(8'h01, 16'h0000);
+
+    // with correction off, one bad symbol poisons the sector its list replays into
+    ring_write(8'h00, 16'h0001);
+    for (int round = 0; round < 2; round++) begin
+      addr = line(next_line++);
+      sched.inject(addr, round, random_bad_symbols(1));
+      interleaved_list(addr, list);
+      park_then_fill(list, 1 - round, round);
+    end
+    ring_write(8'h00, 16'h0003);
+    check_counters();
+
+    // fills of other lines every cycle, before and after the replayed line, hold the data SRAM write port
+    // while the replayed atomics write the register file
+    for (int round = 0; round < 3; round++) begin
+      int fetches_before;
+      fetches_before = sched.fetches;
+      sched.rdd_hold = 1;
+      for (int i = 0; i < 12 * round; i++)
+        read(line(next_line + 1 + i), i % 2);
+      addr = line(next_line);
+      interleaved_list(addr, list);
+      for (int i = 0; i < 8; i++)
+        list.push_back(word_atomic(addr, i % 2, i, OP_ADD));
+      foreach (list[i])
+        request_queue.push_back(list[i]);
+      for (int i = 12 * round; i < 30; i++)
+        read(line(next_line + 1 + i), i % 2);
+      wait_fetches(fetches_before + 31);
+      while (request_queue.size() > 0 || presenting)
+        @(negedge clk);
+      cycles(4);
+      sched.sector_gap = round;
+      sched.rdd_hold = 0;
+      wait_idle();
+      sched.sector_gap = 0;
+      next_line += 31;
+    end
+
+    probe_all(line(2201));
   endtask
 
   // FP corner cases, each as a swap of the first operand then the operation
@@ -1962,8 +2094,12 @@ module nma_tb;
       "workload": run_workload();
       "ordering": run_ordering();
       "bypass": run_bypass();
-      "ecc": run_ecc();
+      "ecc": begin
+        run_ecc();
+        run_poison();
+      end
       "poison": run_poison();
+      "decoder": run_decoder();
       "fp": run_fp();
       "stalls": run_stalls();
       "evict": run_evict();
