@@ -1671,6 +1671,7 @@ module nma_tb;
     wait_idle();
 
     check_victims();
+    check_victim_order();
 
     probe_all(line(1501));
   endtask
@@ -1747,6 +1748,115 @@ module nma_tb;
         entry[fresh[i]] = sched.fetch_log[i].id;
       end
       last_filled = fresh[1];
+    end
+  endtask
+
+  // the victim of each miss through its mrq_id, and the evicted line through its refetch
+  task automatic check_victim_order();
+    logic [5:0] entry [logic [29:0]];
+    logic [29:0] order [$];
+    logic [29:0] fresh;
+    logic [29:0] expected;
+    logic [5:0] taken;
+    int focus [2];
+    int fetches_before;
+    int position;
+
+    wait_idle();
+    sched.fetch_log.delete();
+    for (int i = 0; i < 64; i++)
+      read(line(2600 + i), i % 2);
+    wait_idle();
+    foreach (sched.fetch_log[i])
+      entry[sched.fetch_log[i].addr] = sched.fetch_log[i].id;
+    if (entry.size() != 64)
+      fail($sformatf("%0d entries for 64 new lines", entry.size()));
+
+    for (int round = 0; round < 8; round++) begin
+      // a known order of use, with two chosen entries least recent
+      case (round < 4 ? round : 4)
+        0: focus = '{15, 50};
+        1: focus = '{15, 50};
+        2: focus = '{0, 63};
+        3: focus = '{50, 15};
+        default: begin
+          focus[0] = random_below(64);
+          focus[1] = -1;
+        end
+      endcase
+      order.delete();
+      foreach (entry[addr])
+        order.push_back(addr);
+      order.shuffle();
+      for (int k = 1; k >= 0; k--) begin
+        position = -1;
+        foreach (order[i])
+          if (int'(entry[order[i]]) == focus[k])
+            position = i;
+        if (position >= 0) begin
+          expected = order[position];
+          order.delete(position);
+          order.push_front(expected);
+        end
+      end
+      fetches_before = sched.fetches;
+      foreach (order[i])
+        read(order[i], next_random()[0]);
+      wait_idle();
+      if (sched.fetches != fetches_before)
+        fail("a read of an open line fetched it again");
+
+      // a miss; in odd rounds it sits behind a hit on the least recent line that waits for a response slot
+      sched.fetch_log.delete();
+      fresh = line(2700 + round);
+      if (round % 2 == 1) begin
+        rsp_ready_hold_low = 1;
+        for (int i = 0; i < 12; i++)
+          read(order[63], i % 2);
+        read(order[0], 0);
+        read(fresh, 1);
+        cycles(40);
+        rsp_ready_hold_low = 0;
+        expected = order[1];
+      end else begin
+        read(fresh, 1);
+        expected = order[0];
+      end
+      wait_idle();
+      if (sched.fetch_log.size() != 1 || sched.fetch_log[0].addr != fresh) begin
+        fail($sformatf("round %0d: %0d fetches for one miss", round, sched.fetch_log.size()));
+        continue;
+      end
+      taken = sched.fetch_log[0].id;
+      if (taken != entry[expected])
+        fail($sformatf("round %0d: miss took entry %0d, the least recently used idle line is in entry %0d", round,
+                       taken, entry[expected]));
+      foreach (entry[addr])
+        if (entry[addr] == taken)
+          expected = addr;
+      entry.delete(expected);
+      entry[fresh] = taken;
+
+      // every other line is still open, and the evicted line comes back into the entry of the miss, now least recent
+      fetches_before = sched.fetches;
+      foreach (entry[addr])
+        if (addr != fresh)
+          read(addr, 0);
+      wait_idle();
+      if (sched.fetches != fetches_before)
+        fail($sformatf("round %0d: a line other than the victim was fetched again", round));
+      sched.fetch_log.delete();
+      read(expected, 1);
+      wait_idle();
+      if (sched.fetch_log.size() != 1 || sched.fetch_log[0].addr != expected)
+        fail($sformatf("round %0d: the evicted line was not fetched again", round));
+      else if (sched.fetch_log[0].id != taken)
+        fail($sformatf("round %0d: refetch took entry %0d, the least recently used idle line is in entry %0d", round,
+                       sched.fetch_log[0].id, taken));
+      else begin
+        entry.delete(fresh);
+        entry[expected] = taken;
+      end
     end
   endtask
 
