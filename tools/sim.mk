@@ -3,7 +3,7 @@ BENCH_FILES = tb/nma_ref.sv tb/nma_sched.sv tb/nma_tb.sv
 BENCH_RTL = $(wildcard rtl/*.v) $(wildcard sim/*.v)
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_PERIOD_NS = 0.941
-BENCH_RUNS = +test=workload +test=ordering +test=bypass +test=ecc +test=poison +test=fp +test=stalls +test=evict +test=core_reset +test=ring +test=random +test=random,+seed=2
+BENCH_RUNS = +test=workload +test=ordering +test=bypass +test=ecc +test=decoder +test=fp +test=stalls +test=evict +test=core_reset +test=ring +test=random +test=random,+seed=2
 comma := ,
 empty :=
 space := $(empty) $(empty)
