@@ -44,7 +44,8 @@ and the protocol models are described in the protocol document.
      - serious
      - An entry with a window in the register file, a request in P1 to P8 or a parked request is
        never a victim.
-     - ``+test=evict`` (with the victim order checked), pipeline protocol model
+     - ``+test=evict`` (with the victim order checked through ``mrq_id`` and a refetch of the evicted
+       line), pipeline protocol model
    * - DR-05
      - Two requests parking on one filling line in consecutive cycles needed two metadata writes in
        one cycle.
@@ -69,14 +70,16 @@ and the protocol models are described in the protocol document.
      - serious
      - A poison bit for each sector of every open line. Atomics and partial writes to it return
        POISON and change nothing, and a full-sector write clears it.
-     - ``+test=poison``
+     - ``+test=ecc`` (every kind of request to a poisoned sector), ``+test=decoder`` (poisoned fills
+       whose parked requests replay)
    * - DR-09
      - After a core reset alone, fills for fetches sent before it arrived under reused entry numbers,
        and the credit counters disagreed with the scheduler.
      - serious
      - ``mrq_up`` is low in reset. The scheduler then sends nothing, drops its fetches and grants its
        credits again after ``mrq_up`` rises, and the block's counters restart at zero.
-     - ``+test=core_reset``, message protocol model, the one-cycle reset of ``tb/unit/nma_smoke_tb.sv``
+     - ``+test=core_reset`` (including resets of one cycle while answered writes drain), message
+       protocol model, the one-cycle reset of ``tb/unit/nma_smoke_tb.sv``
    * - DR-10
      - A response slot reserved at intake for each of 64 request slots needed 17,280 flops.
      - serious
@@ -146,4 +149,5 @@ and the protocol models are described in the protocol document.
      - serious
      - The scheduler drops only fetches and completes every write. The last three pipeline stages
        finish their transfers after the core enters reset.
-     - ``+test=core_reset``, message protocol model
+     - ``+test=core_reset`` (resets of many cycles, and of one cycle while answered writes are in P6
+       to P8), message protocol model
