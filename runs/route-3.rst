@@ -44,17 +44,23 @@ congestion report of the run before it:
   trees, which keep to M6 and M7, overflowed M6 at the west slices' edge. The 12 gates whose registers
   lie mostly in the slices now stand in a 4 um square where the channels between the slices cross.
 
-Four trials changed nothing or made it worse and were dropped: slices taller than wide (75 tracks
-against 33), a placement density of 0.65 (7 against 1), a 1 um soft blockage round each slice, and
-the router's 25% adjustment given to the placer as well. The router writes its congestion report only
-where it leaves overflow, and one report from an earlier run was read again by the check for several
-trials; the check now removes the old reports before routing.
+These trials changed nothing or made it worse and were dropped: regions for the flops alone (33
+tracks after the repair), slices taller than wide (75 against 33), one level of logic in the slices in
+place of two (19 against 6), the four slices in one row between the pin channels (3 against 1), a
+placement density of 0.65 (7 against 1), a 1 um soft blockage round each slice (no change), and the
+router's 25% adjustment given to the placer as well (7 against 3). The router writes its congestion
+report only where it leaves overflow, and for seven trials after the clock gates were moved the check
+read the report of an earlier run. Those trials, clock nets on M4 to M7, repair buffers joining the
+slices, one or two free sites beside the slices' cells, single spacing on the clock tree and taller
+slices, were not judged, and none of them is in the flow. The check now removes the old reports
+before routing and takes a route that writes none as clean.
 
-The check was seen to fail on the layout of signoff-3::
+The check was seen to fail on the tree of signoff-3, in its first wording, which counted the report's
+gcells as edges::
 
-    route: first global route over the adjusted capacity by 246 tracks in 140 gcells
-    route: repaired global route over the adjusted capacity by 438 tracks in 299 gcells
-    Error: route.tcl, 67 route: global routing left 438 tracks of overflow in 299 gcells, see build/nma/reports/4_congestion_repaired.rpt
+    route: first global route over the adjusted capacity by 246 tracks on 140 gcell edges
+    route: repaired global route over the adjusted capacity by 438 tracks on 299 gcell edges
+    Error: route.tcl, 67 route: global routing left 438 tracks of overflow on 299 gcell edges, see build/nma/reports/4_congestion_repaired.rpt
 
 and passes on the layout below::
 
@@ -121,6 +127,10 @@ buffers are counted in each final database.
      - 62%
      - 58.8%
 
-Sign-off of timing and layout on the third column (``--only timing,layout``) passed placement,
-grid, macros, parasitics, electrical, slack, corners, power, routing and drop. DRC, LVS and the
-function checks were not run on it.
+Sign-off of timing and layout on the third column (``--only timing,layout``) passed all 14 of its
+checks, among them slack, clocks, electrical, routing, power (103.3 mW) and drop (1.35% on VDD, 1.26%
+on VSS). The project's floorplan, register file distance (39.7 um of 60), SLVT share (10.3%), clock
+(307.9 ps of insertion, 31.5 ps of skew) and pin order checks passed on it, the equivalence check
+proved its placed netlist equal to the RTL, and the early sign-off of its placement passed. DRC, LVS,
+the function checks and the whole sign-off were not run on it, and the ECO stage's overflow check has
+not yet been seen to fail.
