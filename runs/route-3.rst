@@ -132,5 +132,8 @@ checks, among them slack, clocks, electrical, routing, power (103.3 mW) and drop
 on VSS). The project's floorplan, register file distance (39.7 um of 60), SLVT share (10.3%), clock
 (307.9 ps of insertion, 31.5 ps of skew) and pin order checks passed on it, the equivalence check
 proved its placed netlist equal to the RTL, and the early sign-off of its placement passed. DRC, LVS,
-the function checks and the whole sign-off were not run on it, and the ECO stage's overflow check has
-not yet been seen to fail.
+the function checks and the whole sign-off were not run on it. The ECO stage's overflow check was
+seen to fail on the routed database of the second column::
+
+    eco: global route of the repair over the adjusted capacity by 790 tracks in 574 gcells
+    Error: eco.tcl, 85 eco: global routing left 790 tracks of overflow in 574 gcells, see .../reports/4_eco_congestion.rpt
