@@ -175,6 +175,8 @@ Sign-off's worst hold path is a scan step, ``u_exec.p5_sibling[27]`` to ``u_exec
 
 596 of the remaining buffers still meet hold without their own delay on the routed wires. They were
 put in at the tree stage on the placement's estimates. Leaving hold to the global routes instead put
-1,916 buffers in there and cost 19 ps of setup, so the tree stage keeps its repair. Useful skew for
+1,916 buffers in there and cost 19 ps of setup. Leaving it to the extracted wires alone put in 689,
+but the ECO's routing of them left hold at -7.8 ps and cost 5.5 ps of setup. The tree stage
+therefore keeps its repair. Useful skew for
 the macros was not tried: the data macros' address inputs carry the worst setup paths at the routing
 stage, and an earlier macro clock would cost them what it gives the write pins.
