@@ -36,7 +36,7 @@ detailed_placement
 
 # global route again, in full
 # the setup repair resizes some 8,000 cells and moves cells along late paths; an incremental update of their routes
-# left 8 to 27 tracks of overflow where the first route had 1 to 3, and a new route left 1 or 2
+# left 8 to 27 tracks of overflow where the first route had 1 to 3, and a route in full matches the first
 global_route -congestion_report_file $reports/4_congestion_repaired.rpt
 lassign [overflow_of $reports/4_congestion_repaired.rpt] tracks gcells
 puts "route: repaired global route over the adjusted capacity by $tracks tracks in $gcells gcells"

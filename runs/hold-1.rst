@@ -67,9 +67,9 @@ Causes and fixes
 Margins. The tree stage repaired hold to 15 ps and the global-route stage to 10 ps, both on top of
 the constraints' 10 ps uncertainty, and at any margin of 0 or more the repair also pads ends that
 meet hold narrowly. 5,037 buffers, 60%, stood on paths that met hold without them on the routed
-wires, 4,836 of them within 15 ps. Hold is now repaired only where it misses, with a margin just under zero, which ends the
-padding, at the tree stage, on the global routes and on the extracted wires. On the extracted wires
-a margin of 0 had still padded 490 ends for 0.5 ps of final slack.
+wires, 4,836 of them within 15 ps. Hold is now repaired only where it misses, with a margin just
+under zero, which ends the padding, at the tree stage, on the global routes and on the extracted
+wires. On the extracted wires a margin of 0 had still padded 490 ends for 0.5 ps of final slack.
 
 Scan order. A chain ran north and south through its strip by location alone, so 7,622 of its steps
 went from one clock gate's tree into another's, where the skew between the trees reached 35 ps at FF
