@@ -226,9 +226,9 @@ both its sectors have transferred, and no request of the line reaches P4 before 
 has left the decoder. It joins the select before the register file and far from the lane result, so
 the single-cycle loop from the lanes back into the operand registers keeps one input. The two copies
 are registers beside the operand select, loaded from the decoder's output in the two cycles after it.
-Like the sector registers of P5 to P8, they are pipeline registers that hold a sector on its way
-into the data SRAM, not storage of the register file, so the 60 um bound of the register file does
-not apply to them, and they stand outside its regions.
+They are pipeline registers that hold a sector on its way into the data SRAM, not storage of the
+register file, so the 60 um bound of the register file does not apply to them, and they stand
+outside its regions.
 
 The poison bit at P3 comes with the data. A source in P4 to P8 or in the register file was
 written by a request, so it gives a clean sector. The decoder leg gives its fill's poison bit, and
