@@ -60,7 +60,7 @@ names the make target that writes them, and the writer's own first line, which h
 is dropped. Two builds from one database, with one and with three threads, gave identical files.
 
 The sign-off constraints count the port delays from the mean clock arrival at the registers, through
-a helper of the sign-off command that the top level does not have. The hand-off constraints have
+a procedure of the sign-off command that the top level does not have. The hand-off constraints have
 the arrivals of the final layout written in as numbers, for one corner each, so they stand alone. An
 input's latest arrival and an output's hold count from the late arrival, and the others from the
 early one, as the derates give them. Each file names the commit and the database that it was
