@@ -61,7 +61,7 @@ $(HANDOFF_DIR)/nma_%.lib $(HANDOFF_DIR)/nma_%.spef $(HANDOFF_DIR)/insertion_%.tx
 
 # mode constraints, one file for each mode and corner
 # the sign-off constraints count the port delays from the mean clock arrival, which a procedure of the sign-off command
-# measures; the top level has no such helper, so the arrivals are resolved here and written into the constraints
+# measures; the top level has no such procedure, so the arrivals are resolved here and written into the constraints
 HANDOFF_ARRIVALS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF_DIR)/arrival_$(mode)_$(corner).txt))
 .SECONDARY: $(HANDOFF_ARRIVALS)
 

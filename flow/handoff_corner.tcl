@@ -16,7 +16,7 @@ read_liberty $liberty_dir/fakeregfile_64x64.lib
 read_db $::env(NMA_BUILD)/5_final.odb
 set ::clock_tree_built 1
 
-# mean late and early arrival of each clock over its registers, the same registers that the sign-off helper
+# mean late and early arrival of each clock over its registers, the same registers that the sign-off procedure
 # averages, so that their midpoint is its mean arrival
 proc write_arrivals {path label} {
     set output [open $path w]

@@ -12,7 +12,7 @@ foreach clock {clk ring_clk} {
     }
 }
 
-# the arrivals stand in place of the helper
+# the arrivals stand in place of the procedure
 set resolved [list \
     "# clock arrivals at $corner, in ps, which the port delays count from" \
     "# each is the mean over the clock's registers in the final layout, late or early as the derates above give it," \
