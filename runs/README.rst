@@ -111,10 +111,10 @@ are estimates, because the macros have typical timing only.
      - 0
      - 0
      - 10,703
-     - `route-3 <route-3.rst>`__, `hold-1 <hold-1.rst>`__
+     - `route-3 <route-3.rst>`__, `hold-1 <hold-1.rst>`__, `leg-1 <leg-1.rst>`__
 
-The records below give the cause and the fix of each, and those of route-3 and hold-1 stand in files
-of their own.
+The records below give the cause and the fix of each, and those of route-3, hold-1 and leg-1 stand in
+files of their own.
 
 place-1
 -------
