@@ -1477,6 +1477,25 @@ module nma_tb;
       next_line += 31;
     end
 
+    // a bad sector that is the last one decoded stays poisoned while the decoder is idle, and clean once it
+    // is written whole, and two passes give every entry both sectors
+    for (int i = 0; i < 128; i++) begin
+      logic bad;
+      bad = (i + i / 64) % 2;
+      addr = line(next_line++);
+      sched.inject(addr, bad, random_bad_symbols(2));
+      list.delete();
+      list.push_back(make(addr, bad, 0, OP_READ, '0, '0));
+      park_then_fill(list, 1 - bad, 0);
+      read(addr, bad);
+      wait_idle();
+      issue(addr, bad, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+      wait_idle();
+      read(addr, bad);
+      issue(addr, bad, 1, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      wait_idle();
+    end
+
     probe_all(line(2201));
   endtask
 
