@@ -1499,6 +1499,221 @@ module nma_tb;
     probe_all(line(2201));
   endtask
 
+  // replays that meet the decoder leg, timed at the ports
+
+  longint leg_fill [2];
+  longint leg_later;
+  longint leg_answer [32];
+  logic [5:0] leg_entry;
+
+  // park a list on a miss and fill it, logging the cycle of each fill sector and response
+  // with credit_at set, the block gets a single wrd_ credit, which it samples credit_at cycles after the later sector
+  task automatic leg_replay(request_t parked [$], int sector_first, int sector_gap, int credit_at = -1);
+    int fetches_before;
+    int base;
+    fetches_before = sched.fetches;
+    base = serial_count;
+    sched.rdd_hold = 1;
+    sched.sector_first = sector_first;
+    sched.sector_gap = sector_gap;
+    foreach (parked[i])
+      request_queue.push_back(parked[i]);
+    wait_fetches(fetches_before + 1);
+    leg_entry = sched.fetch_log[sched.fetch_log.size() - 1].id;
+    while (request_queue.size() > 0 || presenting)
+      @(negedge clk);
+    cycles(4);
+
+    foreach (leg_answer[i])
+      leg_answer[i] = -1;
+    leg_fill = '{-1, -1};
+    leg_later = -1;
+    log_responses = 1;
+    response_log.delete();
+    sched.rdd_hold = 0;
+
+    // a sector on rdd_ at a falling edge transfers at the next rising edge
+    for (int waited = 0; waited < 300 && (leg_later < 0 || cycle < leg_later + credit_at - 2); waited++) begin
+      @(negedge clk);
+      if (rdd_valid && rdd_id == leg_entry)
+        leg_fill[rdd_sector] = cycle + 1;
+      if (leg_fill[0] >= 0 && leg_fill[1] >= 0)
+        leg_later = leg_fill[0] > leg_fill[1] ? leg_fill[0] : leg_fill[1];
+    end
+    if (leg_later < 0)
+      fail($sformatf("fill of line %h did not arrive", parked[0].addr));
+    else if (leg_fill[1 - sector_first] - leg_fill[sector_first] != sector_gap + 1)
+      fail($sformatf("fill sectors of line %h in cycles %0d and %0d, not in the order and spacing set", parked[0].addr,
+                     leg_fill[0], leg_fill[1]));
+
+    // the scheduler drives the credit at the next edge and the block samples it at the one after
+    if (credit_at >= 0) begin
+      sched.wrd_credit_hold = 0;
+      @(negedge clk);
+      sched.wrd_credit_hold = 1;
+    end
+
+    // write credits may still be held back, which wait_idle counts as work left
+    for (int waited = 0; waited < 2000 && (outstanding.size() > 0 || writes_expected > 0); waited++)
+      @(negedge clk);
+    if (outstanding.size() > 0 || writes_expected > 0)
+      fail($sformatf("list on line %h left %0d requests unanswered and %0d wrd_ sectors unsent", parked[0].addr,
+                     outstanding.size(), writes_expected));
+    log_responses = 0;
+    foreach (response_log[i])
+      if (response_log[i].serial >= base && response_log[i].serial < base + 32)
+        leg_answer[response_log[i].serial - base] = response_log[i].cycle;
+    sched.sector_first = -1;
+    sched.sector_gap = 0;
+  endtask
+
+  function automatic void leg_expect(string name, int index, int after_fill);
+    if (leg_answer[index] != leg_later + after_fill)
+      fail($sformatf("%s: request %0d of the list answered %0d cycles after the later fill sector, expected %0d", name,
+                     index, leg_answer[index] - leg_later, after_fill));
+  endfunction
+
+  // a core reset with nothing in flight, which leaves the data SRAM rows as they were
+  task automatic leg_core_reset();
+    wait_idle();
+    @(negedge clk);
+    rst_n = 0;
+    ready_low_seen = 0;
+    up_fell = 0;
+    reset_serial = serial_count;
+    cycles(8);
+    drop_after_core_reset();
+    ready_after_reset = -1;
+    first_accept_after_reset = -1;
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic run_decoder_leg();
+    request_t list [$];
+    logic [29:0] addr;
+    logic [29:0] other;
+    logic [29:0] stale;
+    int next_line;
+    int previous;
+    string trace_name [7] = '{"leg_copy2", "leg_copy2 with sector 0 in copy 1",
+                              "leg_copy2 with sector 0 in the data SRAM", "leg_open", "leg_poison",
+                              "leg_poison with sector 0 in the decoder output", "leg_poison with sector 0 in copy 2"};
+    int trace_first [7] = '{0, 0, 0, 1, 0, 1, 0};
+    int trace_gap [7] = '{1, 0, 2, 0, 0, 0, 1};
+    next_line = 2801;
+    other = line(2800);
+    read(other, 0);
+    read(other, 1);
+    wait_idle();
+
+    // a read held in P2 from r+4 behind an atomic that waits at P3 for its wrd_ credit until r+6 or r+8 finds the
+    // sector 1 fill only in the row that P2 reads again, and with no wait it is answered at r+8 from copy 1
+    // the stages are not seen at the ports, so the answers stand for them
+    sched.wrd_credit_hold = 1;
+    for (int i = 0; i < 16; i++)
+      issue(other, i % 2, 0, OP_WRITE, random_data(), 32'hFFFF_FFFF);
+    cycles(60);
+    for (int credit_at = 4; credit_at <= 6; credit_at += 2) begin
+      if (writes_expected != 0 || sched.wrd_held != 0)
+        fail($sformatf("the block holds %0d wrd_ credits before a read behind an atomic that waits for one",
+                       sched.wrd_held));
+      addr = line(next_line++);
+      list.delete();
+      list.push_back(word_atomic(addr, 0, 2, OP_ADD));
+      list.push_back(make(addr, 1, 0, OP_READ, '0, '0));
+      leg_replay(list, 0, 12, credit_at);
+      leg_expect("atomic waiting at P3 for a wrd_ credit", 0, credit_at + 5);
+      leg_expect("read waiting at P2 behind it", 1, credit_at + 6);
+    end
+    sched.wrd_credit_hold = 0;
+    wait_idle();
+
+    // the second FADD waits at P3 until the first leaves P6 at r+7, which holds the request to sector 1 in P2
+    // from r+5 to r+8
+    for (int round = 0; round < 2; round++) begin
+      addr = line(next_line++);
+      list.delete();
+      list.push_back(make(addr, 0, 0, OP_FADD, random_fp_data(), 32'h0000_00F0));
+      list.push_back(make(addr, 0, 0, OP_FADD, random_fp_data(), 32'h0000_00F0));
+      if (round == 0)
+        list.push_back(make(addr, 1, 0, OP_READ, '0, '0));
+      else
+        list.push_back(make(addr, 1, 1, OP_WRITE, random_data(), 32'h00FF_F00F));
+      leg_replay(list, 0, 0);
+      leg_expect("first FADD", 0, 7);
+      leg_expect("FADD behind an FADD", 1, 11);
+      leg_expect("request waiting at P2 behind two FADDs", 2, 12);
+    end
+
+    // atomics on a poisoned fill take no wrd_ credit, which the ports show as sixteen writes leaving with no
+    // credit returned
+    for (int round = 0; round < 2; round++) begin
+      addr = line(next_line++);
+      sched.inject(addr, round, random_bad_symbols(3));
+      list.delete();
+      for (int i = 0; i < 20; i++)
+        list.push_back(make(addr, round, i % 2, i % 3 == 2 ? 5'(OP_ADD64 + i % 10) : 5'(OP_ADD + i % 9), random_data(),
+                            32'hFFFF_FFFF));
+      sched.wrd_credit_hold = 1;
+      if (sched.wrd_held != 16)
+        fail($sformatf("the block holds %0d wrd_ credits before the atomics on a poisoned fill", sched.wrd_held));
+      leg_replay(list, 1, 0);
+      for (int i = 0; i < 3; i++)
+        leg_expect("atomic on a poisoned fill sector", i, 7 + i);
+      for (int i = 0; i < 16; i++)
+        issue(other, i % 2, i / 2 % 2, OP_WRITE, random_data(), i % 4 < 2 ? 32'hFFFF_FFFF : 32'h00FF_0FF0);
+      for (int waited = 0; waited < 100 && (writes_expected > 0 || request_queue.size() > 0 || presenting); waited++)
+        @(negedge clk);
+      if (writes_expected != 0)
+        fail($sformatf("%0d of 16 writes found no wrd_ credit after the atomics on a poisoned fill", writes_expected));
+      sched.wrd_credit_hold = 0;
+      wait_idle();
+    end
+
+    // a full-sector write that leaves P3 at the edge where its poisoned fill sector leaves the decoder, which its
+    // answer at r+7 stands for, clears the bit that the fill sets at that edge
+    for (int round = 0; round < 2; round++) begin
+      addr = line(next_line++);
+      sched.inject(addr, round, random_bad_symbols(2));
+      list.delete();
+      list.push_back(make(addr, round, round, OP_WRITE, random_data(), 32'hFFFF_FFFF));
+      list.push_back(make(addr, round, 0, OP_READ, '0, '0));
+      leg_replay(list, 1 - round, 0);
+      leg_expect("full-sector write on a poisoned fill sector", 0, 7);
+      leg_expect("read behind that write", 1, 8);
+      read(addr, round);
+      issue(addr, round, 1, OP_ADD, random_data(), 32'hFFFF_FFFF);
+      wait_idle();
+    end
+
+    // the protocol model's traces, each after a core reset so that the entry still holds the rows of another line
+    for (int k = 0; k < 7; k++) begin
+      leg_core_reset();
+      addr = line(next_line++);
+      list.delete();
+      list.push_back(word_atomic(addr, 0, 3, OP_ADD));
+      if (k < 3)
+        list.push_back(word_atomic(addr, 0, 3, OP_ADD));
+      if (k >= 4)
+        sched.inject(addr, 0, random_bad_symbols(2));
+      leg_replay(list, trace_first[k], trace_gap[k]);
+
+      previous = -1;
+      for (int i = sched.fetch_log.size() - 2; i >= 0 && previous < 0; i--)
+        if (sched.fetch_log[i].id == leg_entry)
+          previous = i;
+      stale = previous >= 0 ? sched.fetch_log[previous].addr : addr;
+      if (stale == addr || sched.memory[{stale, 1'b0}][287:32] == sched.memory[{addr, 1'b0}][287:32])
+        fail($sformatf("%s: entry %0d held no other line before the core reset", trace_name[k], leg_entry));
+      leg_expect(trace_name[k], 0, 7);
+      if (k < 3)
+        leg_expect(trace_name[k], 1, 8);
+      if (k >= 4)
+        ring_expect(8'h03, 16'h0001);
+    end
+  endtask
+
   // FP corner cases, each as a swap of the first operand then the operation
   task automatic run_fp();
     int count;
@@ -2228,7 +2443,10 @@ module nma_tb;
         run_poison();
       end
       "poison": run_poison();
-      "decoder": run_decoder();
+      "decoder": begin
+        run_decoder();
+        run_decoder_leg();
+      end
       "fp": run_fp();
       "stalls": run_stalls();
       "evict": run_evict();
