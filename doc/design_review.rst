@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed twice, each time from the requirements and the plan alone, by working concrete
-cases through it. The first review covered ordinary operation, limits and mode changes, and the
-budgets (DR-01 to DR-16). The second covered the pipeline's release, stall and reset rules (DR-17 to
-DR-20). Each row gives the failing case, its severity, the fix now in the plan or the reason for
-none, and the test or run that covers it. Bench runs are named by their plusargs in ``design.json``,
-and the protocol models are described in the protocol document.
+The plan was reviewed three times, each time from the requirements and the plan alone, by working
+concrete cases through it. The first review covered ordinary operation, limits and mode changes, and
+the budgets (DR-01 to DR-16). The second covered the pipeline's release, stall and reset rules
+(DR-17 to DR-20). The third covered the decoder leg of the bypass, which was added after RTL freeze,
+with fills and replays in the same cycle, split and poisoned fills, write port conflicts and core
+resets during a fill (DR-21 to DR-28). Each row gives the failing case, its severity, the fix now in
+the plan or the reason for none, and the test or run that covers it. Bench runs are named by their
+plusargs in ``design.json``, and the protocol models are described in the protocol document.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +153,63 @@ and the protocol models are described in the protocol document.
        finish their transfers after the core enters reset.
      - ``+test=core_reset`` (resets of many cycles, and of one cycle while answered writes are in P6
        to P8), message protocol model
+   * - DR-21
+     - A replayed READ of sector 1 read its row at the edge where the fill wrote it, then waited at
+       P2 behind an atomic without a credit until both copies of the decoder's output had retired,
+       and the plan did not say that a request waiting at P2 reads its row again.
+     - serious
+     - The plan states that a request waiting at P2 reads its row again at every edge, and one
+       waiting at P1 reads at the edge where it leaves, as the RTL does. The held row then has every
+       write up to three cycles before P3, and the leg covers the rest.
+     - ``+test=decoder`` (a read held at P2 across the fill of its sector and both copies behind an
+       atomic that waits for its credit, and a read or partial write held there behind two FADDs)
+   * - DR-22
+     - Read port 2 of the register file reaches only the data SRAM's write port, so requirement 4 is
+       missed, while the plan called it met by ports 0 and 1.
+     - minor
+     - None in the design. A request needs two windows, which ports 0 and 1 give, and fill sectors
+       reach the operand registers through the decoder leg, so port 2 would carry nothing that a
+       request needs. The plan and the README list it as an open departure.
+     - none, a stated departure
+   * - DR-23
+     - The plan said that every WRITE or atomic takes a ``wrd_`` credit at P3, so atomics onto a
+       poisoned fill sector, which send nothing, would use up all 16 credits and stop the block.
+     - serious
+     - Only a request that will send a sector takes a credit, decided with the poison bit selected
+       at P3, including the decoder leg's, as the RTL does.
+     - ``+test=decoder`` (twenty atomics on a poisoned fill sector, then sixteen writes with no credit
+       returned)
+   * - DR-24
+     - The plan did not say which source gives the poison bit at P3, or which of a full-sector
+       WRITE's clear and a fill's set wins at one edge.
+     - minor
+     - The poison bit comes with the data. Sources that a request wrote are clean, the leg gives its
+       fill's bit, and a clear at the same edge as a fill's set wins.
+     - ``+test=decoder`` (a full-sector write at the edge where its poisoned fill sector leaves the
+       decoder, read in the list and after it)
+   * - DR-25
+     - The path from ``rdd_`` to the start of the replay walk had no budget.
+     - minor
+     - The entry state is a flop set from the ``rdd_`` pins through a 6-bit decode, and the walk
+       starts from it a cycle later. The budget table has the row.
+     - sign-off ``slack`` in ``func``
+   * - DR-26
+     - The interface gave the seven-cycle answer of a request waiting on a fill without the
+       condition that nothing else is in its way.
+     - minor
+     - The condition now covers the first request too.
+     - ``+test=workload`` (miss_latency_cycles)
+   * - DR-27
+     - The copies of the decoder's output were not placed by the plan, and the chain lengths and
+       areas of the frozen design were stale.
+     - minor
+     - The copies are pipeline registers that hold a sector on its way into the data SRAM, not
+       storage of the register file, and stand outside its regions. The floorplan and scan figures
+       are given again from the layout with the leg.
+     - ``make rf-distance``, ``make scan-shift``, run signoff-4
+   * - DR-28
+     - The cycle table said the first replay's SRAM read misses both fill sectors, which holds only
+       when they transfer within two cycles of each other.
+     - minor
+     - The row says that the read may miss either sector.
+     - none, wording
