@@ -17,8 +17,14 @@ include tools/units.mk
 .PHONY: ci early signoff own-checks
 
 # what every landing runs
+# the function checks run on four jobs with 6 GiB of address space per process. The mutant check's
+# whole-design proofs otherwise grow past 16 GB each and ran the machine out of memory. Capped, they stop
+# with a note and the survivors stay listed.
+CI_JOBS ?= 4
+CI_PROCESS_KB ?= 6291456
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
+	ulimit -v $(CI_PROCESS_KB); signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_JOBS)
 	$(MAKE) place
 	$(MAKE) check-floorplan rf-distance vt-share
 	$(MAKE) equiv NETLIST=$(NMA_BUILD)/2_place.v
