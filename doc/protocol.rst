@@ -332,14 +332,12 @@ Writes drained after a reset overrun the write credits
    Test: the top-level smoke bench ``tb/unit/nma_smoke_tb.sv`` (``make
    units``) pulses the core reset for one cycle at the edge where an atomic's
    response transfers and fails if a drained write leaves with ``mrq_up``
-   high. The top-level testbench's ``+test=core_reset`` run holds the reset
-   for ten cycles or more and does not reach this case. The intended
-   top-level case, ``reset_drain_credit``, is to issue atomics to one open line on
-   consecutive cycles so that P6 to P8 all hold writes, and pulse ``rst_n``
-   low for a single cycle once the first response has transferred. Check that
-   ``mrq_up`` stays low until ``wrd_valid`` has fallen, that the scheduler
-   model never holds more writes than the credits it has granted, and that a
-   read of the line issued in the first cycle after the reset returns the
+   high. The top-level testbench's ``+test=core_reset`` run drives the same case
+   in eight rounds. It issues atomics to one open line, some with another
+   line's fill in flight, and pulses ``rst_n`` low for one cycle zero to three
+   cycles after the first response has transferred. It fails if a write
+   accepted before the reset leaves on ``wrd_`` with ``mrq_up`` high, and a
+   read taken in the first cycle in which ``req_ready`` is high must return the
    value left by the answered atomics.
 
 The decoder leg found no counterexample against the plan. The three cases in
