@@ -341,10 +341,10 @@ Writes drained after a reset overrun the write credits
    value left by the answered atomics.
 
 The decoder leg found no counterexample against the plan. The three cases in
-which its broken copies failed are the cases that the top-level testbench
-should drive, because an RTL that gets the leg wrong fails only there. In
-each, the addressed entry should first have held another line with different
-data, so that a stale row shows at the ports. A line that was open before a
+which its broken copies failed are driven by the top-level testbench's
+``+test=decoder`` run, because an RTL that gets the leg wrong fails only there.
+In each, the addressed entry first holds another line with different data, so
+that a stale row shows at the ports. A line that was open before a
 core reset serves when the fetch after the reset names the same ``mrq_id``,
 because the data SRAM keeps its rows through a reset.
 
