@@ -42,7 +42,10 @@ own-checks: $(NMA_BUILD)/5_final.odb
 	$(MAKE) check-views
 
 # everything from a clean checkout to GDS and the hand-off views, then the whole sign-off
+# SIGNOFF_FLAGS takes --record for a run that renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) gds handoff
 	$(MAKE) own-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
