@@ -317,7 +317,9 @@ gave 9,357.5 um2 of cells with scan flops and 2,294.0 um2 of macros (4 x 280.9 p
 53% that is a core of 21,983.9 um2, or 162.42 x 135.35 um. The height is rounded to whole groups of
 eight rows (2.16 um), which also puts the macro pins on M4 tracks, and the width to 1.2 times that on
 the 0.432 um grid. The outline is fixed from RTL freeze on (``CORE_WIDTH`` and ``CORE_HEIGHT`` in
-``flow/flow.mk``). The frozen RTL synthesizes to 9,230.9 um2, which takes 51.9% of that core.
+``flow/flow.mk``). The frozen RTL synthesized to 9,230.9 um2, which took 51.9% of that core. With the
+decoder leg the cells take 9,530.1 um2 with their scan flops, and the cells and macros 53.2% of the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +332,8 @@ the 0.432 um grid. The outline is fixed from RTL freeze on (``CORE_WIDTH`` and `
    * - die
      - 167.616 x 140.400 um
    * - utilization at sizing
-     - 52.4% when derived, 51.9% with the frozen RTL (cells and macros, before taps)
+     - 52.4% when derived, 51.9% with the frozen RTL, 53.2% with the decoder leg (cells and macros,
+       before taps)
    * - rows
      - 0.270 um high, 504 rows
 
@@ -411,7 +414,7 @@ Clock
 the registers at about (79, 62) um, where the tree builder balances the gated and free branches
 below it. The 18 macro clock pins are taken off the clock net before the tree is built, and each gets
 a leaf buffer of its own below its macro on the trunk's net, so that the builder balances them with
-the registers instead of hanging them on far leaves. The 103 clock gates are sized to ICGx2 in LVT.
+the registers instead of hanging them on far leaves. The 105 clock gates are sized to ICGx2 in LVT.
 ``ring_clk`` has its own small tree of 87 registers. The targets at SS are 350 ps of insertion delay
 and 80 ps of skew over every register and macro clock pin, and ``scripts/clock_report.tcl`` fails
 above them.
