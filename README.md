@@ -8,46 +8,64 @@ changes. The controller places four copies, one per subchannel.
 
 ![Routed layout, cells coloured by unit](runs/nma.png)
 
-The picture shows the routed layout built at commit c977e33, drawn by `make layout-picture`: the
-standard cells coloured by unit, the nine register file macros along the north edge, the register file
-region under the data macros and the clock trunk from the south-west corner to the register centre.
-A cell that synthesis left without a unit name takes the unit of the cells that it feeds, or else of
-its driver.
+The picture shows the routed layout built at commit afb8969, drawn by `make layout-picture`: the
+standard cells coloured by unit, the nine register file macros along the north edge, the four slices
+of the register file region under the data macros and the clock trunk from the south-west corner to
+the register centre. A cell that synthesis left without a unit name takes the unit of the cells that
+it feeds, or else of its driver.
 
 ## Targets and results
 
-The figures come from the sign-off run of the layout built at commit c977e33, on the RTL frozen at 36ad9ad
-(`signoff run signoff/nma.toml --record`, recorded in `runs/signoff.csv`), which ended in
-**SIGNOFF PASS** with 28 checks passed and none open. Figures that rest on the register file macros
-are estimates, because the kit gives them typical timing and no layout.
+The figures come from run signoff-5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit afb8969 with an empty build folder, which built the layout and the hand-off views, passed the
+project's own checks and ended in **SIGNOFF PASS** with 29 checks passed and none open (recorded in
+`runs/signoff.csv`). Figures that rest on the register file macros are estimates, because the kit
+gives them typical timing and no layout.
 
 | Target | Limit | Result |
 |---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 941 ps | setup slack +46.9 ps in `func`, +740.1 ps in `shift`, no failing endpoint |
-| hold at FF, 10 ps uncertainty | 0 ps | +6.8 ps in both modes (+26.5 ps at SS) |
-| clock insertion delay at SS | 350 ps | 266.6 ps by sign-off's extraction, 305.9 ps by `scripts/clock_report.tcl` (late, derated) |
-| clock skew at SS | 80 ps | 27.8 ps by sign-off, 31.5 ps by `scripts/clock_report.tcl` |
-| west ports `req_`, `rsp_` | 380 ps outside | met, from the mean clock arrival |
-| east ports `mrq_`, `rdd_`, `wrd_` | 470 ps outside | met |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 941 ps | setup slack +43.4 ps in `func` (`rdd_id[1]` into an open-line state flop), +740.1 ps in `shift`, no failing endpoint |
+| hold at FF, 10 ps uncertainty | 0 ps | +3.0 ps in both modes (+21.5 ps at SS) |
+| clock insertion delay at SS | 350 ps | 269.8 ps by sign-off's extraction, 307.9 ps by `scripts/clock_report.tcl` (late, derated) |
+| clock skew at SS | 80 ps | 27.4 ps by sign-off, 31.5 ps by `scripts/clock_report.tcl` |
+| west ports `req_`, `rsp_` | 380 ps outside | met, from the mean clock arrival; the timing model leaves 93 ps of the 531 ps inside |
+| east ports `mrq_`, `rdd_`, `wrd_` | 470 ps outside | met; the timing model leaves 41 ps of the 441 ps inside |
 | ring ports | 2.25 ns outside | met |
 | modes | `func`, `shift` at 100 MHz, 16 chains | both timed; 16 chains shift intact (`make scan-shift`) |
-| outline | 1.2:1 at 53% | core 163.296 x 136.080 um, die 167.616 x 140.400 um, 51.9% at sizing, 59.9% routed |
+| outline | 1.2:1 at 53% | core 163.296 x 136.080 um, die 167.616 x 140.400 um as frozen, 53.2% at sizing, 58.8% routed |
 | layers | signals M1 to M7 | signals on M2 to M7, M8 and M9 grid only |
-| SLVT share | 35% | 9.6% |
-| static IR drop, each rail | 2% | VDD 1.37% (9.6 mV), VSS 1.27% (8.9 mV), fed at the bump sites only |
+| SLVT share | 35% | 10.9% |
+| static IR drop, each rail | 2% | VDD 1.35% (9.5 mV), VSS 1.26% (8.8 mV), fed at the bump sites only |
 | decode, encode, atomics per cycle | 1.0 each | 1.000, 1.000, 1.000 |
 | uncontended hit latency | 7 cycles | 6 cycles |
+| uncontended miss latency | none | 12 cycles at the scheduler model's fixed fill delay (17 before the decoder leg) |
 | dependent integer atomics to one word | every cycle | 1 cycle apart |
-| register file storage flop to operand register | 60 um | 38.7 um |
-| cells | about 50,000 planned, 100,000 locked | 56,876 synthesized, 75,315 placed with taps, tree and hold buffers |
+| register file storage flop to operand register | 60 um | 39.6 um |
+| cells | about 50,000 planned, 100,000 in the locked limits | 58,990 synthesized (15,919 registers), 70,807 placed with taps, tree and 1,398 hold buffers |
+| global routing before detailed routing | no overflow | 0 tracks over the adjusted capacity |
 | DRC, LVS, routing | no violation | 0 router violations, DRC clean beyond the stock markers, LVS pass |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 100%, branches 99.7%, 29 of 30 and 19 of 20 |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 100%, branches 99.8%, 29 of 30 and 19 of 20 |
+| power on the workload (TT) | none | 103.3 mW, of which 72.4 mW are the macros' stated figures |
 
-Open points: only `LANES` = 4 is built (other values elaborate but are not a working design); the
-top-level testbench holds every core reset for ten cycles or more, so the one-cycle reset case of
-the protocol model is tested only by the smoke bench in `tb/unit/`; the decode leg of the bypass was
-left out by design, and read port 2 of the register file feeds the SRAM write port rather than the
-operand registers (both in the plan).
+The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints and pin order) are
+built by `make handoff`. The LEF and the two Liberty models are committed in `views/`, and every
+sign-off run compares them with the ones just built.
+
+Closed in this release: the decoder leg of the three-way bypass, reviewed as a plan (DR-21 to DR-28),
+modelled and tested; global routing with no overflow before detailed routing; hold buffers from
+8,408 to 1,398; the protocol model's one-cycle core reset and a first access after each reset in the
+top-level testbench.
+
+Open points:
+- Read port 2 of the register file feeds only the data SRAM's write port, not the operand registers,
+  which departs from the register file requirement (plan, Register file; DR-22).
+- Only `LANES` = 4 is built. Other values elaborate but are not a working design.
+- Two mutants survive: the lane's MAX with equal values (the argument and the old value are then the
+  same bits) and an age bit of the open-line table with P2 valid stuck (it only lets one fetch leave
+  a cycle earlier). The sign-off's proofs of them ran out of memory, so neither is proved.
+- Hold slack at FF is 3.0 ps, against 6.8 ps before the hold repair was narrowed to real misses.
+- The register file macros have typical timing only and no layout: their timing, power and drop are
+  estimates, and they stand as black boxes in DRC and LVS.
 
 ## Contents
 
@@ -62,18 +80,22 @@ operand registers (both in the plan).
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the bump feed points |
 | `doc/` | the plan, the interface specification, the design review, the protocol models and the integration notes |
-| `runs/` | the table and records of the layout runs |
+| `runs/` | the table and records of the layout and sign-off runs |
+| `views/` | the committed hand-off abstract and timing models, written by `make views` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs, with their versions |
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off's lock, design, bench,
-coverage and mutant checks, the flow through placement, the floorplan, register file distance and SLVT checks on the
-placed design, the equivalence check of the placed netlist against the RTL, and the early sign-off
-of the constraints on the placed design.
+coverage and mutant checks on four jobs with 6 GiB of address space per process, the flow through
+placement, the floorplan, register file distance and SLVT checks on the placed design, the
+equivalence check of the placed netlist against the RTL, and the early sign-off of the constraints
+on the placed design.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, then runs the
-whole sign-off and the project's own checks. `make handoff` builds the views for the controller's top
-level, `make model` runs the protocol models, and `make units` the unit benches. The programs that each step needs are listed in
-`tools/README.rst`. The sign-off command `signoff` must be installed, and only its SIGNOFF PASS
-counts as signed off.
+`make signoff` rebuilds everything from a clean checkout to GDS and the hand-off views, runs the
+project's own checks and then the whole sign-off. With `SIGNOFF_FLAGS=--record` it renews
+`runs/signoff.csv`. `make handoff` builds the views for the controller's top level and `make views`
+renews the committed ones. `make model` runs the protocol models, `make units` the unit benches,
+`make loop-paths` reports the single-cycle loop's worst paths and `make hold-buffers` classes the hold
+buffers of the routed layout. The programs that each step needs are listed in `tools/README.rst`.
+The sign-off command `signoff` must be installed, and only its SIGNOFF PASS counts as signed off.
