@@ -6,9 +6,11 @@ same hardened block with the same views, and is clocked from the chip's spine at
 corner. This document gives what the top level needs beyond the interface specification
 (Clementine-NMA interface).
 
-Figures name the run that gave them. Those marked *signoff-3* come from that sign-off run and from
-``runs/signoff.csv``. Those marked *hand-off* come from ``make handoff`` on the same layout, whose
-DEF is the one that signoff-3 read.
+Figures name the run that gave them. Those marked *signoff-5* come from that run, a whole
+``make signoff`` from a clean checkout of afb8969 that ended in SIGNOFF PASS, from the project's own
+checks in it and from ``runs/signoff.csv``. Those marked *hand-off* come from ``make handoff`` on the
+same layout, whose DEF is the one that signoff-5 read. A figure marked *signoff-3* comes from the
+earlier layout, built at c977e33, and was not measured again on this one.
 
 Views
 -----
@@ -107,42 +109,58 @@ measures it. Late and early are the mean derated arrivals.
      - FF
      - Run
    * - ``clk`` mean insertion from the pin
-     - 240.0 ps
-     - 150.9 ps
+     - 242.6 ps
+     - 154.0 ps
      - hand-off
    * - ``clk`` late and early from the pin
-     - 259.2, 220.8 ps
-     - 162.3, 139.6 ps
+     - 262.1, 223.1 ps
+     - 165.6, 142.3 ps
      - hand-off
    * - ``clk`` mean arrival behind the driver
-     - 266.6 ps
-     - 161.0 ps
-     - signoff-3
+     - 269.8 ps
+     - 164.0 ps
+     - signoff-5
    * - the same in the hand-off constraints
-     - 268.2 ps
-     - 161.3 ps
+     - 271.7 ps
+     - 164.7 ps
+     - hand-off
+   * - ``clk`` late and early in the hand-off constraints
+     - 293.2, 250.1 ps
+     - 177.0, 152.3 ps
      - hand-off
    * - ``clk`` skew over every register
-     - 27.8 ps
+     - 27.4 ps
      -
-     - signoff-3
+     - signoff-5
    * - spread of the port registers about the mean
-     - 11.0 ps
-     - 10.3 ps
-     - signoff-3
+     - 12.2 ps
+     - 10.8 ps
+     - signoff-5
    * - ``ring_clk`` mean insertion from the pin (87 registers)
-     - 42.0 ps
+     - 41.8 ps
      - 25.5 ps
      - hand-off
+   * - ``ring_clk`` late and early from the pin
+     - 45.6, 38.0 ps
+     - 27.5, 23.4 ps
+     - hand-off
    * - ``ring_clk`` mean arrival behind the driver
-     - 53.2 ps
-     - 30.5 ps
-     - signoff-3
+     - 54.1 ps
+     - 30.9 ps
+     - signoff-5
+   * - the same in the hand-off constraints
+     - 54.5 ps
+     - 31.0 ps
+     - hand-off
+   * - ``ring_clk`` late and early in the hand-off constraints
+     - 59.7, 49.4 ps
+     - 33.6, 28.5 ps
+     - hand-off
 
-The largest clock pin slew was 24.1 ps at TT (signoff-3). The models give the earliest and latest
+The largest clock pin slew was 23.8 ps at TT (signoff-5). The models give the earliest and latest
 register of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``, as a function of the
-edge's slew at the pin. ``scripts/clock_report.tcl`` measured 305.9 ps of late derated insertion and
-31.5 ps of skew on the same layout (signoff-3), against the specification's limits of 350 and 80 ps.
+edge's slew at the pin. ``scripts/clock_report.tcl`` measured 307.9 ps of late derated insertion and
+31.5 ps of skew on the same layout (signoff-5), against the specification's limits of 350 and 80 ps.
 A slow edge at the pin adds to every figure, as those tables show.
 
 Port timing
@@ -173,25 +191,25 @@ outside delay.
      - ``clk``
      - 380 ps
      - 531 ps
-     - 437.3 ps
-     - ``req_valid``
-     - 28.2 ps
+     - 437.6 ps
+     - ``rsp_ready``
+     - 16.9 ps
    * - ``rdd_``, ``mrq_``, ``wrd_``
      - east
      - ``clk``
      - 470 ps
      - 441 ps
-     - 271.6 ps
-     - ``wrd_valid``
-     - 26.0 ps
+     - 399.7 ps
+     - ``rdd_id[1]``
+     - 23.3 ps
    * - ``ring_in_``, ``ring_out_``
      - south
      - ``ring_clk``
      - 2,250 ps
      - 2,720 ps
-     - 187.2 ps
-     - ``ring_out_data[9]``
-     - 27.3 ps
+     - 189.7 ps
+     - ``ring_out_data[11]``
+     - 16.5 ps
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - south
      - chain's clock
@@ -201,18 +219,20 @@ outside delay.
      -
      -
 
-Sign-off gave 199.4 ps of output setup slack at SS (``req_ready``) and 50.3 ps of output hold slack
-at FF (``wrd_data[217]``) in signoff-3. Every input goes into a flop at its edge and every output
-comes from a flop, except ``rsp_ready``, which drives the load enable of the response register.
+Sign-off gave 137.0 ps of output setup slack at SS (``wrd_addr[2]``) and 50.6 ps of output hold
+slack at FF (``rsp_data[39]``) in signoff-5. Every input goes into a flop at its edge and every
+output comes from a flop, except ``rsp_ready``, which drives the load enable of the response
+register.
 
 The models' setup and hold checks include the block's 5% derates, and 10% on the register file
 macros. Their clock-to-output arcs and clock tree paths do not, so the top level must derate the
 ``nma`` instance's delays as it derates its own cells, and must not derate its checks. The check
-above does the same. Read with the hand-off constraints, output paths show up to 34 ps less slack
-at SS than with the sign-off constraints (hand-off), and input paths the same within 2 ps. Sign-off
-counts the output delays from a reference register that shares the block's clock trunk with the
-launching register, and takes credit for that common path. A neighbour's register shares only the
-spine, so the hand-off figures are the nearer to what the top level will see.
+above does the same. Read with the hand-off constraints, output paths showed up to 34 ps less
+slack at SS than with the sign-off constraints, and input paths the same within 2 ps, on the layout
+of signoff-3. That comparison was not repeated on the layout of signoff-5. Sign-off counts the
+output delays from a reference register that shares the block's clock trunk with the launching
+register, and takes credit for that common path. A neighbour's register shares only the spine, so
+the hand-off figures are the nearer to what the top level will see.
 
 Resets
 ------
@@ -266,7 +286,7 @@ Power
 -----
 
 Power was measured by sign-off on the testbench's sustained workload, in ``func`` at TT, with
-``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-3). The register file macros have only a
+``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-5). The register file macros have only a
 typical, abstract model, so every figure that includes them is an estimate.
 
 .. list-table::
@@ -277,20 +297,20 @@ typical, abstract model, so every figure that includes them is an estimate.
      - Value
      - Run
    * - total on the workload, TT
-     - 103.5 mW
-     - signoff-3
+     - 103.3 mW
+     - signoff-5
    * - register file macros (estimate)
      - 72.4 mW
-     - signoff-3
+     - signoff-5
    * - clock network
-     - 7.0 mW
-     - signoff-3
+     - 7.3 mW
+     - signoff-5
    * - registers
-     - 14.1 mW
-     - signoff-3
+     - 14.3 mW
+     - signoff-5
    * - combinational cells
-     - 10.0 mW
-     - signoff-3
+     - 9.2 mW
+     - signoff-5
 
 .. list-table::
    :header-rows: 1
@@ -300,13 +320,13 @@ typical, abstract model, so every figure that includes them is an estimate.
      - Leakage
      - Run
    * - SS, 0.63 V, 100 C
-     - 2.10 mW
+     - 2.18 mW
      - hand-off
    * - TT
-     - 1.29 mW
-     - signoff-3
+     - 1.30 mW
+     - signoff-5
    * - FF
-     - 1.24 mW
+     - 1.25 mW
      - hand-off
 
 Of each figure, 1.16 mW is the register file macros' estimate, which their typical model gives at
@@ -340,7 +360,8 @@ The bump sites form a 25 um checkerboard centred on the die, 7 columns by 5 rows
 and to VSS otherwise (17 sites), so each rail has a bump every 50 um. Each site is a 16 um pad over
 the M9 straps of its rail, and the analysis feeds every such strap under the pad
 (``signoff/power.toml``, written by ``make power-sources``). The static drop from the bumps to the
-cells was 1.37% (9.56 mV) on VDD and 1.27% (8.86 mV) on VSS, against the limit of 2% (signoff-3).
+cells was 1.35% (9.48 mV) on VDD and 1.26% (8.79 mV) on VSS, against the specification's limit of
+2% (signoff-5).
 That is the whole drop on the die below the bumps, since the block's straps are the chip's grid
 there.
 
@@ -355,23 +376,25 @@ Scan
      - Clock
      - Length
      - Holds
-   * - 0 to 6, 8 to 13
+   * - 0, 1, 3, 5, 7, 9, 11, 13
      - ``clk``
-     - 1,020
+     - 1,055
      - core registers
-   * - 7, 14
+   * - 2, 4, 6, 8, 10, 12, 14
      - ``clk``
-     - 1,021
+     - 1,056
      - core registers
    * - 15
      - ``ring_clk``
      - 87
      - the ring node's registers
 
-Both clocks shift at 100 MHz (10 ns) with ``scan_en`` high, and the longest chain takes 1,021 shift
-cycles to load. Every scan flop has only an inverted output, so the value seen at ``scan_out`` after *n* shifts is
-the value at ``scan_in`` inverted *n* times. The chain lengths and end flops of the current layout
-are in ``build/nma/reports/scan_chains.txt``. ``make scan-shift`` flushes every chain in simulation.
+Both clocks shift at 100 MHz (10 ns) with ``scan_en`` high, and the longest chain takes 1,056 shift
+cycles to load. Every scan flop has only an inverted output, so the value seen at ``scan_out`` after
+*n* shifts is the value at ``scan_in`` inverted *n* times. The chain lengths and end flops of the
+current layout are in ``build/nma/reports/scan_chains.txt``. ``make scan-shift`` flushes every
+chain in simulation. The lengths above are those of signoff-5, in which that simulation passed on
+every chain.
 
 Register ring
 -------------
