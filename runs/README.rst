@@ -112,9 +112,29 @@ are estimates, because the macros have typical timing only.
      - 0
      - 10,703
      - `route-3 <route-3.rst>`__, `hold-1 <hold-1.rst>`__, `leg-1 <leg-1.rst>`__
+   * - signoff-4
+     - 3af9503
+     - whole sign-off from a clean checkout, failed only the record
+     - +43.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 10,703
+     - `signoff-5 <signoff-5.rst>`__
+   * - signoff-5
+     - afb8969
+     - whole sign-off from a clean checkout, PASS, recorded
+     - +43.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 10,703
+     - `signoff-5 <signoff-5.rst>`__
 
-The records below give the cause and the fix of each, and those of route-3, hold-1 and leg-1 stand in
-files of their own.
+The records below give the cause and the fix of each, and those from route-3 on stand in files of
+their own.
 
 place-1
 -------
