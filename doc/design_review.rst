@@ -206,7 +206,7 @@ plusargs in ``design.json``, and the protocol models are described in the protoc
      - The copies are pipeline registers that hold a sector on its way into the data SRAM, not
        storage of the register file, and stand outside its regions. The floorplan and scan figures
        are given again from the layout with the leg.
-     - ``make rf-distance``, ``make scan-shift``, run signoff-4
+     - ``make rf-distance``, ``make scan-shift``, run signoff-5
    * - DR-28
      - The cycle table said the first replay's SRAM read misses both fill sectors, which holds only
        when they transfer within two cycles of each other.
