@@ -197,8 +197,8 @@ only invalidates the entry.
 The entry's state is a flop that the ``rdd_`` inputs set through a decode of ``rdd_id``, and the
 replay walk starts from it in the next cycle. With nothing else in its way, the first request
 waiting on a fill is therefore answered seven cycles after the later sector transfers, and the
-requests behind it follow one per cycle. Each sector's poison bit is written when
-the sector leaves the decoder. A request that reads the poison bits at P1, or again at P2 while it
+requests behind it follow one per cycle. Each sector's poison bit is written when the sector leaves
+the decoder. A request that reads the poison bits at P1, or again at P2 while it
 waits there, in the cycle in which its sector leaves the decoder takes the bit from the decoder's
 output instead.
 
@@ -221,10 +221,11 @@ so the held row never goes stale once a source retires. The data SRAM reads at t
 request that waits at P2 reads its row again at every edge while it waits, so the read that it takes
 into P3 is always the one made at the edge before it leaves P2. A request that waits at P1 reads at
 the edge where it leaves. The row that a request holds at P3 therefore has every write made up to
-three cycles before, and each source covers the writes after that. The decoder leg is the oldest source, because a line opens only when
-both its sectors have transferred, and no request of the line reaches P4 before the later sector
-has left the decoder. It joins the select before the register file and far from the lane result, so
-the single-cycle loop from the lanes back into the operand registers keeps one input. The two copies
+three cycles before, and each source covers the writes after that. The decoder leg is the oldest
+source, because a line opens only when both its sectors have transferred, and no request of the line
+reaches P4 before the later sector has left the decoder. It joins the select below the register
+file, farthest from the lane result, so the single-cycle loop from the lanes back into the operand
+registers keeps one late input. The two copies
 are registers beside the operand select, loaded from the decoder's output in the two cycles after it.
 They are pipeline registers that hold a sector on its way into the data SRAM, not storage of the
 register file, so the 60 um bound of the register file does not apply to them, and they stand
