@@ -132,6 +132,16 @@ are estimates, because the macros have typical timing only.
      - 0
      - 10,703
      - `signoff-5 <signoff-5.rst>`__
+   * - release-1
+     - fdd5a16
+     - release bars, PASS, tagged v1.0
+     - +43.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 10,703
+     - `release-1 <release-1.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

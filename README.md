@@ -14,6 +14,14 @@ of the register file region under the data macros and the clock trunk from the s
 the register centre. A cell that synthesis left without a unit name takes the unit of the cells that
 it feeds, or else of its driver.
 
+## Release
+
+Release 1.0 is commit fdd5a16, tagged `v1.0`. On a clean checkout with an empty build folder,
+`make signoff` ended in SIGNOFF PASS with every own script passing (run signoff-5, on afb8969, which
+differs from fdd5a16 only in the plan's text and the record), and `signoff run signoff/nma.toml
+--release` then passed every release bar on fdd5a16 (run release-1, 01:12 to 01:40 UTC on
+2026-12-21, 30 checks passed). The records are in `runs/`.
+
 ## Targets and results
 
 The figures come from run signoff-5: `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
