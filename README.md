@@ -59,10 +59,12 @@ The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints a
 built by `make handoff`. The LEF and the two Liberty models are committed in `views/`, and every
 sign-off run compares them with the ones just built.
 
-Closed in this release: the decoder leg of the three-way bypass, reviewed as a plan (DR-21 to DR-28),
-modelled and tested; global routing with no overflow before detailed routing; hold buffers from
-8,408 to 1,398; the protocol model's one-cycle core reset and a first access after each reset in the
-top-level testbench.
+Closed in this release:
+- the decoder leg of the three-way bypass, reviewed as a plan (DR-21 to DR-28), modelled and tested,
+- global routing with no overflow before detailed routing,
+- hold buffers cut from 8,408 to 1,398 at their causes,
+- the protocol model's one-cycle core reset, and an access in the first cycle after each reset, in
+  the top-level testbench.
 
 Open points:
 - Read port 2 of the register file feeds only the data SRAM's write port, not the operand registers,
