@@ -137,3 +137,26 @@ seen to fail on the routed database of the second column::
 
     eco: global route of the repair over the adjusted capacity by 790 tracks in 574 gcells
     Error: eco.tcl, 85 eco: global routing left 790 tracks of overflow in 574 gcells, see .../reports/4_eco_congestion.rpt
+
+The whole sign-off of this layout passed later from a clean checkout (signoff-5).
+
+Congestion maps
+---------------
+
+``make congestion-picture`` routes the final placement globally again in memory, with the route
+stage's layers and adjustment, and colours every gcell whose use exceeds 85% of what detailed
+routing can fill. The first map is the floorplan of signoff-3, with one register file region: the
+region's edges run hot on every side, most of all on its south edge, where the select logic around
+it met the flops inside. The second is the final layout, with four slices: no gcell is over
+capacity, and the warmest gcells lie in the channels between the slices and along the east edge.
+The macros look hot in both because their grid straps take most of the tracks above them.
+
+.. image:: route-3-before.png
+   :width: 400
+
+.. image:: route-3-after.png
+   :width: 400
+
+The second map's global route reported::
+
+    congestion: 294 x 246 gcells, 433920 gcell layers in use, 0 of them over capacity
