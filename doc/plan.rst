@@ -473,11 +473,11 @@ at most.
 RTL freeze
 ----------
 
-The RTL is frozen from commit 36ad9ad on, the last change to ``rtl/``. From then on the outline is
-fixed at a die of 167.616 x 140.400 um with the core of 163.296 x 136.080 um at (2.16, 2.16), and the
-pin order is fixed by ``flow/pin_order.txt``, which ``make pin-order`` holds every layout to. A later
-change to the RTL needs a reason from a report, a review finding or a failing test, written in its
-commit. Coverage and the mutant checks run in CI from freeze on.
+The RTL was frozen at commit 36ad9ad. From then on the outline is fixed at a die of 167.616 x
+140.400 um with the core of 163.296 x 136.080 um at (2.16, 2.16), and the pin order is fixed by
+``flow/pin_order.txt``, which ``make pin-order`` holds every layout to. A later change to the RTL
+needs a reason from a report, a review finding or a failing test, written in its commit. Coverage and
+the mutant checks run in CI from freeze on.
 
 The decoder leg changed the RTL after freeze, in commit ff3c376, because requirement 8 names the
 decoder as the third leg of the bypass and the frozen design left it out. The change was reviewed
