@@ -66,7 +66,9 @@
     "config": "flow/flow.mk",
     "sdc": [
       "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/shift.sdc",
+      "constraints/func_fast.sdc",
+      "constraints/shift_fast.sdc"
     ]
   },
   "goal": {

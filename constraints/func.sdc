@@ -1,5 +1,14 @@
+# core clock period in ps: 941 at the 1.0625 GHz grade (nma); the 1.2 GHz grade's
+# constraints (func_fast.sdc, shift_fast.sdc) set 833 and then read this file
+if {[info exists ::nma_core_period]} {
+    set core_period $::nma_core_period
+    unset ::nma_core_period
+} else {
+    set core_period 941
+}
+
 # core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -62,9 +71,9 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$outside -max [expr {0.4 * 941}] $core_scan_inputs
+set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $core_scan_inputs
 set_input_delay {*}$outside -min 0 $core_scan_inputs
-set_output_delay {*}$outside -max [expr {0.4 * 941}] $core_scan_outputs
+set_output_delay {*}$outside -max [expr {0.4 * $core_period}] $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 set_input_delay {*}$ring_outside -max [expr {0.4 * 5000}] [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
@@ -74,16 +83,16 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 # clock domain crossings
 # every crossing enters a two-flop synchronizer or is data held still by a handshake whose request is synchronized,
 # so one core period bounds the skew between the data and its request
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # the clocks are asynchronous, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound as from clk, for the ring's request, address and data
-set_max_delay -ignore_clock_latency 941 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # asynchronous reset pins
 # each reset pin feeds only the first flop of its two-flop synchronizer, so one core period bounds its wire
-set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 # the pins change at any time, so they have no hold check
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,3 +1,12 @@
+# core clock period in ps: 941 at the 1.0625 GHz grade (nma); the 1.2 GHz grade's
+# constraints (func_fast.sdc, shift_fast.sdc) set 833 and then read this file
+if {[info exists ::nma_core_period]} {
+    set core_period $::nma_core_period
+    unset ::nma_core_period
+} else {
+    set core_period 941
+}
+
 # core clock at the scan shift rate
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -58,16 +67,16 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # clock domain crossings
 # every crossing enters a two-flop synchronizer or is data held still by a handshake whose request is synchronized,
 # so one core period bounds the skew between the data and its request
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks ring_clk]
 # the clocks are asynchronous, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound as from clk, for the ring's request, address and data
-set_max_delay -ignore_clock_latency 941 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks clk]
 # asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # asynchronous reset pins
 # each reset pin feeds only the first flop of its two-flop synchronizer, so one core period bounds its wire
-set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 # the pins change at any time, so they have no hold check
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
