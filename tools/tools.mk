@@ -15,6 +15,9 @@ SYNTH_LIBS = $(foreach vt,$(SYNTH_VT),\
     $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib \
     $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 
+# the constraints that synthesis reads: the 1.0625 GHz grade by default
+SYNTH_SDC ?= constraints/func.sdc
+
 SYNTH_RTL = $(sort $(wildcard rtl/*.v))
 NMA_BUILD ?= build/nma
 SYNTH_DIR = $(NMA_BUILD)/synth
@@ -29,10 +32,10 @@ EQUIV_RUN = eqcheck --config
 
 synth: $(SYNTH_DIR)/nma.v
 
-$(SYNTH_DIR)/nma.v: $(SYNTH_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
+$(SYNTH_DIR)/nma.v: $(SYNTH_RTL) $(SYNTH_SDC) constraints/func.sdc tools/synth.tcl tools/tools.mk
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) nma $(SYNTH_DIR) constraints/func.sdc $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_RUN) nma $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
 NETLIST ?= $(SYNTH_DIR)/nma.v
