@@ -15,7 +15,7 @@ FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC) flow/floorplan.tcl flow/libraries.t
     flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
 PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl
 
-.PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image loop-paths
+.PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image loop-paths path-classes
 .PHONY: FORCE
 
 floorplan: $(NMA_BUILD)/1_floorplan.odb
@@ -66,6 +66,18 @@ loop-paths: $(LOOP_DB)
 	NMA_CHECK_DB=$(LOOP_DB) NMA_LOOP_SPEF=$(LOOP_SPEF) $(PNR_RUN) scripts/loop_paths.tcl > $(NMA_BUILD)/logs/loop_paths.log 2>&1 \
 	    || { tail -n 20 $(NMA_BUILD)/logs/loop_paths.log; exit 1; }
 	@grep -A 3 -E '^loop:' $(NMA_BUILD)/logs/loop_paths.log | grep -E 'loop:|slack|^u_' | head -n 8
+
+# setup slack at the slow corner by class of path, placed or routed
+# the database is no prerequisite, so that a report never starts a layout run
+CLASS_DB ?= $(NMA_BUILD)/5_final.odb
+CLASS_SPEF ?= $(if $(findstring 5_final,$(CLASS_DB)),$(NMA_BUILD)/5_final.spef)
+CLASS_STAGE = $(basename $(notdir $(CLASS_DB)))
+
+path-classes:
+	@mkdir -p $(NMA_BUILD)/logs $(NMA_BUILD)/reports
+	NMA_CHECK_DB=$(CLASS_DB) NMA_CHECK_SPEF=$(CLASS_SPEF) $(PNR_RUN) scripts/path_classes.tcl \
+	    > $(NMA_BUILD)/logs/path_classes_$(CLASS_STAGE).log 2>&1 || { tail -n 20 $(NMA_BUILD)/logs/path_classes_$(CLASS_STAGE).log; exit 1; }
+	@cat $(NMA_BUILD)/reports/path_classes_$(CLASS_STAGE).txt
 
 # bump feed points for the grid analysis, from the floorplan's M9 straps
 power-sources: $(NMA_BUILD)/1_floorplan.odb
