@@ -6,7 +6,10 @@ concrete cases through it. The first review covered ordinary operation, limits a
 the budgets (DR-01 to DR-16). The second covered the pipeline's release, stall and reset rules
 (DR-17 to DR-20). The third covered the decoder leg of the bypass, which was added after RTL freeze,
 with fills and replays in the same cycle, split and poisoned fills, write port conflicts and core
-resets during a fill (DR-21 to DR-28). Each row gives the failing case, its severity, the fix now in
+resets during a fill (DR-21 to DR-28). The fourth and fifth covered the 1.2 GHz grade, whose
+plan moves the line-open state behind the decoder's east register. The fourth reviewed a first form
+of the change, in which the walk started from the OPEN state a cycle later, and the fifth the form
+that was built, in which the walk starts from the east register (DR-29 to DR-40). Each row gives the failing case, its severity, the fix now in
 the plan or the reason for none, and the test or run that covers it. Bench runs are named by their
 plusargs in ``design.json``, and the protocol models are described in the protocol document.
 
@@ -213,3 +216,83 @@ plusargs in ``design.json``, and the protocol models are described in the protoc
      - minor
      - The row says that the read may miss either sector.
      - none, wording
+   * - DR-29
+     - ``mrq_up`` falling after a line had opened would drop its second sector inside the decoder or
+       its copies, and the parked requests would then use stale data.
+     - serious
+     - The plan states that ``mrq_up`` is low only from the first edge of a core reset, which
+       returns every entry to INVALID, until the drain ends, so no sector of a FILLING or OPEN entry
+       is ever dropped.
+     - ``+test=core_reset``, ``make bench-east`` (reset with the sector in the east register),
+       pipeline protocol model
+   * - DR-30
+     - The plan said that the held row gives the poison bit read at P1 or P2, so a request waiting at
+       P3 behind a full-sector WRITE to a poisoned sector would still read as poisoned.
+     - serious
+     - The bit is overwritten together with the held row while the request waits. The RTL already
+       did so, and only the plan's wording changed.
+     - ``+test=decoder`` (full-sector write on a poisoned fill sector, read behind it),
+       ``make bench-east`` (poisoned second sector)
+   * - DR-31
+     - A request found poisoned at P3 could have been read as a P4 bypass source.
+     - minor
+     - Only a request that changes its sector becomes a source, and a poisoned one changes nothing.
+     - ``+test=ecc``
+   * - DR-32
+     - A full-sector WRITE to a poisoned sector met two rules, one that stops it and one that clears
+       the bit.
+     - minor
+     - A full-sector WRITE is never stopped by the bit. It takes its credit, sends the sector and
+       clears the bit.
+     - ``+test=decoder``, ``+test=ecc``
+   * - DR-33
+     - The plan did not say how the credit counters and the drained writes behave across a core
+       reset.
+     - minor
+     - The counters are cleared, and the scheduler takes the drained writes while ``mrq_up`` is low
+       and grants all its credits again once it rises.
+     - ``+test=core_reset``
+   * - DR-34
+     - An entry whose sector was refused would stay FILLING with no way out.
+     - minor
+     - Sectors are refused only while the core reset has every entry INVALID (DR-29).
+     - ``+test=core_reset``
+   * - DR-35
+     - "No OPEN entry waiting" was undefined. Read as a list count above zero, it held back the walk
+       of a second line opening right behind the first.
+     - minor
+     - An entry waits while it is OPEN and its list holds requests that the walk has not yet given to
+       P1.
+     - ``make bench-east`` (lines opening 0 to 2 cycles apart), pipeline protocol model
+   * - DR-36
+     - A walk started from the east register might not be taken by P1 in its cycle, for example with
+       every response slot taken, and its slot was not said to be held.
+     - minor
+     - A walk that has started holds its slot until P1 takes the request, whichever way it started.
+     - ``+test=stalls``, ``make bench-east``
+   * - DR-37
+     - Which resets gate the east register was not stated, so a one-cycle reset might leave a stale
+       arrival mark, or a refused sector be taken a cycle later.
+     - minor
+     - The east register's valid bit is loaded only while the decoder takes sectors and cleared by
+       its resets, and an entry's arrival marks are cleared when it is allocated.
+     - ``make bench-east`` (entry reused after a reset)
+   * - DR-38
+     - The one-cycle path from the east register to the walk's SRAM addresses crosses the die and had
+       no budget.
+     - note
+     - The budget table has the row.
+     - sign-off ``slack`` at both grades, ``make path-classes`` (SRAM writes and addresses)
+   * - DR-39
+     - Closing at 833 ps rested on the loop and the ``rsp_ready`` enable, which release 1.0's layout
+       missed at that period, with no stated fallback.
+     - note
+     - The trial fast-1 built the layout for 833 ps and both closed without a change of structure
+       (loop +59.7 ps, ``rsp_ready`` 335 of 423 ps inside).
+     - run fast-1
+   * - DR-40
+     - Decoding and encoding a sector in the same cycle would both need the data SRAM's write port.
+     - note
+     - Unchanged from release 1.0: a fill always has the port, and a P7 write that loses it drains
+       through the register file (DR-01).
+     - ``+test=workload``, ``+test=bypass``

@@ -12,9 +12,17 @@ structure, the budgets and the floorplan.
 Levels, clocks and modes
 ------------------------
 
-The design is one flat level, ``nma``, with sign-off configuration ``signoff/nma.toml``. At about
-50,000 cells a flat layout takes minutes, so a partition would add budgets and views without
-shortening any run.
+The design is one flat level. It ships in two speed grades, which differ only in the period of
+``clk``: ``nma`` at 1.0625 GHz (941 ps), with sign-off configuration ``signoff/nma.toml``, and
+``nma_fast`` at 1.2 GHz (833 ps), with ``signoff/nma_fast.toml``. At about 50,000 cells a flat
+layout takes minutes, so a partition would add budgets and views without shortening any run.
+
+One layout serves both grades. It is built with the 833 ps constraints (``constraints/func_fast.sdc``
+and ``constraints/shift_fast.sdc``, which set the period and then read ``func.sdc`` and
+``shift.sdc``) and signed off under both configurations. The top level then gets one GDS, one
+abstract and one pair of timing models whichever grade it runs, and the hold margin is repaired
+once. The cost is that the 1.0625 GHz grade carries the faster grade's cells, which adds to its
+power and leakage.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +33,7 @@ shortening any run.
      - Value
    * - ``clk``
      - core clock
-     - 941 ps in ``func``, 10 ns in ``shift``
+     - 941 ps (``nma``) or 833 ps (``nma_fast``) in ``func``, 10 ns in ``shift``
    * - ``ring_clk``
      - ring clock
      - 5 ns in ``func``, 10 ns in ``shift``, asynchronous to ``clk``
@@ -161,12 +169,18 @@ no window in the register file. The entry becomes FILLING, the request is parked
 queued. When no entry, request slot, response slot or fetch queue place is free, P1 holds its
 request and ``req_ready`` falls.
 
-The entry becomes OPEN at the edge where the second of its two fill sectors transfers on ``rdd_``,
-four cycles before that sector leaves the decoder, and its list is replayed one request per cycle,
-ahead of new requests. The fill always has the data SRAM's write port, and each sector is written in
-the cycle in which it leaves the decoder. The list count includes replayed requests that have not yet
-left P1, so a new request to the line parks behind them. Writes are written through, so an eviction
-only invalidates the entry.
+The entry becomes OPEN at the edge after the second of its two fill sectors transfers on ``rdd_``,
+when that sector leaves the east register, three cycles before it leaves the decoder. Its list is
+replayed one request per cycle, ahead of new requests. An entry waits for the walk while it is OPEN
+and its list still holds requests that the walk has not given to P1. The replay walk starts in the
+east register's cycle. When no entry waits, the walk takes the entry that the east register
+completes, with its head slot, straight from the register's ``rdd_id`` and ``rdd_sector`` copies.
+Otherwise the waiting entry with the lowest index goes first, and the new line follows from its OPEN
+state like any other. A walk that has started holds its slot until P1 takes the request, whichever
+way it started. The fill always has the data SRAM's write port, and each sector is written in
+the cycle in which it leaves the decoder. The list count includes replayed requests that have not
+yet left P1, so a new request to the line parks behind them. Writes are written through, so an
+eviction only invalidates the entry.
 
 .. list-table::
    :header-rows: 1
@@ -176,10 +190,10 @@ only invalidates the entry.
      - Second fill sector
      - First parked request
    * - r
-     - transfers on ``rdd_``, the entry becomes OPEN at the end of the cycle
+     - transfers on ``rdd_`` into the east register
      -
    * - r+1
-     - east register
+     - east register, the entry becomes OPEN at the end of the cycle
      - the walk gives the head slot's address to the metadata and pending-write SRAMs
    * - r+2
      - syndromes
@@ -194,13 +208,27 @@ only invalidates the entry.
      -
      - response at the west port
 
-The entry's state is a flop that the ``rdd_`` inputs set through a decode of ``rdd_id``, and the
-replay walk starts from it in the next cycle. With nothing else in its way, the first request
-waiting on a fill is therefore answered seven cycles after the later sector transfers, and the
-requests behind it follow one per cycle. Each sector's poison bit is written when the sector leaves
-the decoder. A request that reads the poison bits at P1, or again at P2 while it
-waits there, in the cycle in which its sector leaves the decoder takes the bit from the decoder's
-output instead.
+Every ``rdd_`` pin reaches a flop at the edge. The entry's state is a flop that the east register
+sets through a decode of its id. With nothing else in its way, the first request waiting on a fill is
+therefore answered seven cycles after the later sector transfers, and the requests behind it follow
+one per cycle. Each sector's poison bit is written when the sector leaves the decoder. A request that
+reads the poison bits at P1, or again at P2 while it waits there, in the cycle in which its sector
+leaves the decoder takes the bit from the decoder's output instead.
+
+``mrq_up`` is low only from the first edge of a core reset until the drain after it ends, and that
+first edge returns every entry to INVALID. A sector in the east register or the decoder is therefore
+never dropped for an entry that is FILLING or OPEN. The east register's valid bit is loaded only
+while the decoder takes sectors, and the same resets as the decoder's stages clear it, so a sector
+that the decoder drops opens no entry. The marks of the sectors that have arrived are cleared when
+the entry is allocated, so none is left from an earlier fill of the same entry.
+
+Release 1.0 set the entry's state straight from the ``rdd_`` pins at the edge where the sector
+transferred. That path used 400 of the 441 ps inside at 941 ps, and the rule below that every input
+pin reaches a flop at the edge does not allow it at either grade. Starting the walk
+from the east register keeps the cycle relation of release 1.0, because nothing but the walk reads
+the OPEN state of an entry whose list is not empty, and the miss answer does not move. The walk
+chooses between a waiting line and the east register's line by the waiting entries' state alone, so
+the register's id only selects a head slot and stays off the priority choice.
 
 Bypass
 ~~~~~~
@@ -231,9 +259,11 @@ They are pipeline registers that hold a sector on its way into the data SRAM, no
 register file, so the 60 um bound of the register file does not apply to them, and they stand
 outside its regions.
 
-The poison bit at P3 comes with the data. A source in P4 to P8 or in the register file was
-written by a request, so it gives a clean sector. The decoder leg gives its fill's poison bit, and
-the held row gives the bit that the request read at P1 or P2. A full-sector WRITE clears the bit of
+The poison bit at P3 comes with the data. Only a request that changes its sector becomes a source in
+P4 to P8 or in the register file, and a poisoned request changes nothing, so these sources give a
+clean sector. The decoder leg gives its fill's poison bit, and the held row gives the bit that the
+request read at P1 or P2. While the request waits at P3, the bit is overwritten together with the
+held row, so it is the bit of the newest source seen so far. A full-sector WRITE clears the bit of
 its sector at the edge where it leaves P3. When the fill of that sector sets the bit at the same
 edge, the clear wins, because the WRITE is the later of the two.
 
@@ -267,8 +297,15 @@ Write credits
 A request that will send a sector takes its ``wrd_`` credit when it leaves P3. A WRITE or an
 atomic operation waits at P3 until a credit is available, but one that turns out to be poisoned or
 unsupported at P3 leaves without taking it and sends nothing. The decision uses the poison bit
-selected at P3, including the one from the decoder leg. The sector then goes out from P8 without any
-further wait.
+selected at P3, including the one from the decoder leg. A full-sector WRITE is never stopped by the
+bit, because it replaces the whole sector: it takes its credit, sends the sector and clears the bit.
+The sector then goes out from P8 without any further wait.
+
+The ``wrd_`` and ``mrq_`` credit counters are cleared by the core reset and count up again from the
+credits that the scheduler grants after ``mrq_up`` rises. The up to three writes that leave P6 to P8
+after the reset's first edge use credits that were taken before it. The scheduler takes them while
+``mrq_up`` is low and grants all its credits again once it rises, so no credit is lost or counted
+twice.
 
 Core reset
 ~~~~~~~~~~
@@ -283,31 +320,53 @@ which completes every write that it receives. The decoder and its two copies tak
 Timing budgets
 --------------
 
+Every port is registered at its edge. The only logic between an input pin and its flop is the load
+enable that ``rsp_ready`` drives, because a response transfers when ``rsp_valid`` and ``rsp_ready``
+are both high at an edge. The outside budgets are absolute, so the inside shrinks with the period.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
-   * - Path
-     - Budget at SS, 0.63 V, 100 C
+   * - Path, at SS, 0.63 V, 100 C
+     - ``nma``, 941 ps
+     - ``nma_fast``, 833 ps
    * - period less setup uncertainty
-     - 941 - 30 = 911 ps
-   * - ``req_`` and ``rsp_`` ports
-     - 380 ps outside, so 531 ps inside from the pin to its flop
-   * - ``mrq_``, ``rdd_`` and ``wrd_`` ports
-     - 470 ps outside, so 441 ps inside
-   * - ``ring_`` ports
-     - 2.25 ns outside on a 5 ns clock, so 2.72 ns inside
-   * - crossings and reset inputs
-     - bounded at 941 ps by ``set_max_delay``
+     - 911 ps
+     - 803 ps
+   * - ``req_`` and ``rsp_`` ports, 380 ps outside
+     - 531 ps inside from the pin to its flop
+     - 423 ps inside
+   * - ``mrq_``, ``rdd_`` and ``wrd_`` ports, 470 ps outside
+     - 441 ps inside
+     - 333 ps inside
+   * - ``ring_`` ports, 2.25 ns outside on a 5 ns clock
+     - 2.72 ns inside
+     - 2.72 ns inside
+   * - crossings and reset inputs, bounded by ``set_max_delay``
+     - 941 ps
+     - 833 ps
    * - SRAM read to held row
      - 218 ps access, 240 ps derated, registered at the end of P2
-   * - ``rdd_valid``, ``rdd_id`` and ``rdd_sector`` to the entry states
-     - 441 ps inside, for the wire from the east edge and a 6-bit decode into 64 flops
+     - the same
+   * - east register to the walk's head slot and the metadata and pending-write SRAM addresses
+     - one cycle, across the die from the east edge to the open-line table
+     - 803 ps
+   * - ``rsp_ready`` to the west output register's load enable
+     - 531 ps inside, over 270 flops and the queue's read pointer
+     - 423 ps inside
    * - decoder output to the operand registers
      - one cycle, off the lane loop, through the select below the register file
+     - the same
 
 Port delays count from the mean clock arrival at the registers, because the neighbouring blocks
 balance to the same spine.
+
+Release 1.0's layout at 941 ps, timed at 833 ps, misses by about 50 ps on the single-cycle loop from
+the lane result through the bypass into the operand registers, and the ``rsp_ready`` load enable
+took 438 ps inside. Both are left to the layout built with the 833 ps constraints, which sizes them
+for that period, and the RTL changes only where a report of that layout asks for it. The loop stays
+one cycle, so dependent integer atomics still issue on consecutive cycles.
 
 Floorplan
 ---------
@@ -483,3 +542,9 @@ The decoder leg changed the RTL after freeze, in commit ff3c376, because require
 decoder as the third leg of the bypass and the frozen design left it out. The change was reviewed
 as a plan first (DR-21 to DR-28 in the design review). It adds the two copies of the decoder's
 output, 530 flops, and keeps the outline and the pin order.
+
+The 1.2 GHz grade changed the RTL after release 1.0, because the trial layout at 833 ps (run fast-1)
+had its worst sign-off path from the ``rdd_`` pins into the entry states, the one path that broke
+the pin-to-flop rule. The open-line table now takes each arrival from the decoder's east register.
+The change was reviewed as a plan first (DR-29 to DR-40). It adds no register and keeps the outline,
+the pin order and every cycle relation at the ports.
