@@ -76,8 +76,10 @@ module nma #(parameter LANES = 4) (
   // sent before it saw mrq_up fall
   wire fill_rst = rst | ~mrq_up;
 
-  // a line opens as its second sector transfers, four cycles before the sector leaves the decoder
-  wire arrive_valid = rdd_valid & ~fill_rst;
+  // a line opens as its second sector leaves the east register; its replay starts in that cycle
+  wire arrive_valid;
+  wire [5:0] arrive_entry;
+  wire arrive_sector;
 
   // driven by the chains stitched after placement
   assign scan_out = 16'd0;
@@ -261,8 +263,8 @@ module nma #(parameter LANES = 4) (
     .fetch_id(fetch_id),
     .fetch_ready(fetch_ready),
     .arrive_valid(arrive_valid),
-    .arrive_entry(rdd_id),
-    .arrive_sector(rdd_sector),
+    .arrive_entry(arrive_entry),
+    .arrive_sector(arrive_sector),
     .fill_valid(fill_valid),
     .fill_entry(fill_entry),
     .fill_sector(fill_sector),
@@ -313,6 +315,9 @@ module nma #(parameter LANES = 4) (
     .rdd_sector(rdd_sector),
     .rdd_data(rdd_data),
     .correct_enable(correct_enable),
+    .arrive_valid(arrive_valid),
+    .arrive_entry(arrive_entry),
+    .arrive_sector(arrive_sector),
     .fill_valid(fill_valid),
     .fill_entry(fill_entry),
     .fill_sector(fill_sector),

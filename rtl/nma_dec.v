@@ -7,6 +7,9 @@ module nma_dec (
   input rdd_sector,
   input [287:0] rdd_data,
   input correct_enable,
+  output arrive_valid,
+  output [5:0] arrive_entry,
+  output arrive_sector,
   output reg fill_valid,
   output reg [5:0] fill_entry,
   output reg fill_sector,
@@ -81,6 +84,11 @@ module nma_dec (
     in_sector <= rdd_sector;
     in_data <= rdd_data;
   end
+
+  // the open-line table takes each sector's arrival from the east register
+  assign arrive_valid = in_valid & ~rst;
+  assign arrive_entry = in_id;
+  assign arrive_sector = in_sector;
 
   // d1 syndromes
   wire [31:0] syndrome;

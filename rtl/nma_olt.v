@@ -186,6 +186,14 @@ module nma_olt (
     p2_poison <= p2_hold ? held_poison : p1_poison;
   end
 
+  // arrival of a line's second sector from the east register
+  reg [63:0] arriving;
+
+  always @(*) begin
+    for (i = 0; i < 64; i = i + 1)
+      arriving[i] = arrive_valid & (arrive_entry == i[5:0]) & (arrive_sector ? filled0[i] : filled1[i]);
+  end
+
   // entry state
   always @(posedge clk) begin
     for (i = 0; i < 64; i = i + 1) begin
@@ -208,7 +216,7 @@ module nma_olt (
         poison0[i] <= 1'b0;
         poison1[i] <= 1'b0;
       end else begin
-        if (arrive_valid & (arrive_entry == i[5:0]) & (arrive_sector ? filled0[i] : filled1[i]))
+        if (arriving[i])
           open[i] <= 1'b1;
         if (arrive_valid & (arrive_entry == i[5:0]) & ~arrive_sector)
           filled0[i] <= 1'b1;
@@ -255,7 +263,10 @@ module nma_olt (
     end
   endgenerate
 
-  // replay start, lowest entry first
+  // replay start, lowest open entry first
+  // a line whose second sector is in the east register opens at the end of the cycle, but its replay starts in the
+  // cycle itself from the register's id when no open line waits, which keeps the decode of the id off the
+  // priority choice
   wire [63:0] replay_ready = valid & open & pending;
   reg [5:0] start_entry;
 
@@ -266,9 +277,12 @@ module nma_olt (
         start_entry = i[5:0];
   end
 
-  assign replay_start_valid = |replay_ready;
-  assign replay_start_entry = start_entry;
-  assign replay_start_slot = heads[6*start_entry +: 6];
+  wire open_waiting = |replay_ready;
+  wire arrive_start = |(arriving & valid & pending);
+
+  assign replay_start_valid = open_waiting | arrive_start;
+  assign replay_start_entry = open_waiting ? start_entry : arrive_entry;
+  assign replay_start_slot = open_waiting ? heads[6*start_entry +: 6] : heads[6*arrive_entry +: 6];
 
   // LRU update at P2
   always @(posedge clk) begin
