@@ -31,3 +31,14 @@ bench-sim:
 	  timeout 600 $(SIM_RUN) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass $$args"; else echo "FAIL $$args ($$log)"; fail=1; fi; \
 	done; exit $$fail
+
+# directed testbench of the fill arrival through the east register, beside the top-level testbench
+EAST_RUN = poppy sim $(EAST_FILES) $(EAST_RTL) -v $(BENCH_CELLS) --top $(EAST_TOP) --threads $(EAST_THREADS) --build-threads $(EAST_THREADS) --cache $(EAST_BUILD)/poppy/cache
+
+.PHONY: bench-east
+
+bench-east:
+	@mkdir -p $(EAST_BUILD)/poppy; log=$(EAST_BUILD)/poppy/bench_east.log; \
+	timeout 1800 $(EAST_RUN) +period_ns=$(BENCH_PERIOD_NS) $(EAST_ARGS) > $$log 2>&1; \
+	grep -E '^(PASS|FAIL|BENCH)' $$log; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass bench-east"; else echo "FAIL bench-east ($$log)"; exit 1; fi
