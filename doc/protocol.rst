@@ -24,10 +24,10 @@ held low until the drained writes have left and fill sectors refused while
 ``mrq_up`` is low, were applied to that RTL afterwards.
 
 The decoder leg was added to the pipeline model when the plan moved the
-opening of an entry to the transfer of its second fill sector. The RTL of the
-open-line table still opens an entry in the cycle after its second sector is
-written, and its operand select has no decoder source, so it must change to
-the rules that the model now checks.
+opening of an entry to the transfer of its second fill sector. The east
+register stage was added when every ``rdd_`` pin had to reach a flop at the
+edge, so that the entry now opens one edge later, as its second sector leaves
+the east register, and the replay walk may start from that register.
 
 Checked properties
 ------------------
@@ -159,11 +159,11 @@ request takes effect, which is where a write or atomic takes its ``wrd_``
 credit. Eviction is a step of its own that may take any entry the victim rule
 allows, so every LRU order is covered.
 
-A fill sector arrives in this model when it transfers on ``rdd_``, which is
-where the entry now opens, and the model has no decode latency. Opening at the
-transfer instead of the write therefore left its rules as they were. Its data
-step at the arrival stands for the decoder leg, whose timing the pipeline
-model checks.
+A fill sector arrives in this model when it leaves the east register, which is
+where the entry opens, and the model has no decode latency. A message may
+arrive at any later step, so the east register only adds delay that the model
+already allows, and its rules stay as they were. Its data step at the arrival
+stands for the decoder leg, whose timing the pipeline model checks.
 
 A core reset clears the block, loses every fill sector and credit return in
 flight and makes the scheduler drop its fetch and keep its credits. An
@@ -190,14 +190,33 @@ two entries, the ``wrd_`` credit counter, the response queue and the count of
 edges since the last reset edge.
 
 A fill sector enters the east register at the edge where it transfers on
-``rdd_``, and when it is the second sector of its fetch that edge sets the
-entry OPEN. The sector moves through the syndrome and error location stages
-into the decoder output, where it is four cycles after its transfer. In that
-cycle it holds the write port of the data SRAM, and the edge at its end writes
-the sector and its poison bit and loads copy 1. Copy 2 takes copy 1 at the next
-edge. The replay walk reads the head slot in the cycle after the entry turned
-OPEN, so the first parked request is in P1 two cycles after the transfer and
-reaches P3 in the cycle in which the second sector is in the decoder output.
+``rdd_``. The edge at the end of the register's cycle marks the sector as
+received and, when it is the second sector of its fetch, sets the entry OPEN.
+The sector moves through the syndrome and error location stages into the
+decoder output, where it is four cycles after its transfer. In that cycle it
+holds the write port of the data SRAM, and the edge at its end writes the
+sector and its poison bit and loads copy 1. Copy 2 takes copy 1 at the next
+edge.
+
+The replay walk keeps to one entry until its list is empty, and a new walk
+starts only in a cycle in which no replay is in P1. It takes the OPEN entry
+with a list that has the lowest index. When there is none, it takes the entry
+whose second sector is in the east register, if that entry has a list, and
+reads its head slot in the register's cycle. The first parked request is then
+in P1 two cycles after the transfer and reaches P3 in the cycle in which the
+second sector is in the decoder output, as before the east register. An entry
+that cannot start in that cycle starts later from its OPEN state. A replayed
+request in P1 goes on to P2 without a second tag compare as soon as P2 and a
+response slot are free.
+
+With one fetch credit, returned with the second sector, the second sectors of
+two fetches are at least two cycles apart. Setting ``HELD_FETCHES`` to 2 lets
+the scheduler take a second fetch once it has sent the first sector of the
+first, and the credit then returns with that sector. The sectors of the two
+fetches interleave, so two entries can open at consecutive edges, and the
+second then finds the walk busy with the first while its own second sector is
+in the east register. To keep that run short, the scheduler sends a sector in
+every cycle in which it holds two fetches.
 
 P2 holds the data SRAM output of the read issued at the end of P1, or of the
 read that P2 issues again at the end of every cycle that it waits. A row read
@@ -251,29 +270,47 @@ Results
      - 3,489,350
      - 14 s on four threads
    * - pipeline model
-     - 6,792,568
-     - 29,540,569
-     - 180 s on four threads
+     - 6,687,864
+     - 29,209,561
+     - 208 s on four threads
+   * - pipeline model, ``HELD_FETCHES`` at 2
+     - 7,224,952
+     - 31,301,593
+     - 316 s on four threads, past the limit
 
-The figures come from one ``make model`` run on four threads while the
-machine carried other work. On two threads the pipeline model took 357 s,
-past the limit, so ``MODEL_THREADS`` is 4. Before the decoder leg it had
-1,427,764 states.
+The first two rows come from one ``make model`` run on four threads with the
+east register stage, for the commit that adds it. The third row is a run of
+the same model by hand without the time limit, so ``make model`` keeps one
+held fetch. Before the east register stage the pipeline model had 6,792,568
+states in 180 s, and before the decoder leg it had 1,427,764. On two threads
+it took 357 s before the east register stage, past the limit, so
+``MODEL_THREADS`` is 4.
 
-Neither model found an error against the plan. The decoder leg has no cycle to
-spare. The data SRAM read covers the fill writes made up to three cycles
-before P3, and the decoder output and its two copies cover the three cycles
-after. Leaving out copy 2, or starting the replay walk at the edge where the
-entry opens, fails the new property in a few thousand states.
+A replayed request in P1 used to pass the tag compare again, so it parked
+behind the rest of its list. Two requests parked on one line then changed
+places at every edge and were never answered, and the deadlock check did not
+report it because the state kept changing. The figures before the east
+register stage therefore did not cover the replay of a second parked request.
+
+With the scheduler sending a sector in every cycle while it holds two fetches
+the two-fetch run took 316 s. Without that limit it passed 24 million states
+in four minutes with its queue still growing.
+
+Neither model found an error against the plan or the east register stage. The
+decoder leg has no cycle to spare. The data SRAM read covers the fill writes
+made up to three cycles before P3, and the decoder output and its two copies
+cover the three cycles after. Before the east register stage, leaving out
+copy 2, or starting the replay walk in the cycle in which the second sector
+transfers, failed the new property in a few thousand states.
 
 The poison bit that P1 and a waiting P2 take from the decoder output is never
 needed. A request reaches P3 two cycles after its last poison read at the
 earliest, so a sector that left the decoder in the cycle of that read is still
-in copy 2, and the leg's poison bit overrides the held one. With that path
-removed the model explored the same 6,792,568 states without an error. The
-plan can drop the path. The model keeps it, because the plan states it. The
-read that P2 repeats while it waits is still needed for the data, as the
-broken rules below show.
+in copy 2, and the leg's poison bit overrides the held one. Before the east
+register stage, with that path removed the model explored the same 6,792,568
+states without an error. The plan can drop the path. The model keeps it,
+because the plan states it. The read that P2 repeats while it waits is still
+needed for the data, as the broken rules below show.
 
 Decisions
 ---------
@@ -287,9 +324,15 @@ The models needed these decisions, and the RTL must follow them:
   read's data and an atomic's old value are those of that cycle.
 * A request takes a response slot when it moves from P1 to P2. A request that
   parks at P1 takes none.
-* An entry becomes OPEN at the edge where its second fill sector transfers.
-  A replay enters P1 only when the entry was OPEN before the edge, so the
-  first replay is in P1 two cycles after that transfer.
+* An entry becomes OPEN at the edge where its second fill sector leaves the
+  east register. The replay walk may start in that register's cycle, from the
+  register's entry and the other sector's received mark, only when no OPEN
+  entry with a list is waiting and no replay is in P1. The first replay is
+  therefore in P1 two cycles after the transfer, as it was when the entry
+  opened at the transfer.
+* A replayed request in P1 goes to P2 without a second tag compare. The model
+  before the east register sent it through the tag compare again, which
+  parked it behind the rest of its list.
 * Both fill sectors hold the data SRAM's write port, each in the cycle in
   which it leaves the decoder.
 * The copies of the decoder output are matched by entry and sector, and so is
@@ -360,8 +403,9 @@ Fill sector in copy 2 (``leg_copy2``)
 
 Fill sector in the decoder output (``leg_open``)
    An atomic misses on sector 0, and the scheduler sends sector 1 in cycle t
-   and sector 0 in cycle t+1. The entry opens at the end of cycle t+1, and the
-   atomic is in P3 in cycle t+5, when sector 0 leaves the decoder. It must be
+   and sector 0 in cycle t+1. The walk starts in cycle t+2 from the east
+   register, the entry opens at the end of that cycle, and the atomic is in P3
+   in cycle t+5, when sector 0 leaves the decoder. It must be
    answered in cycle t+8 with the fill data. A replay that starts one cycle
    early returns the stale row.
 
@@ -379,7 +423,8 @@ Broken rules
 Each property was seen to fail once on a copy of a model with one rule broken.
 The copies are not kept in the repository. Every pipeline row was run again on
 the model with the decoder leg. Two of them now fail the new property first,
-because the request in question reaches P3 before the fill data does.
+because the request in question reaches P3 before the fill data does. Only the
+last row was run on the model with the east register stage.
 
 .. list-table::
    :header-rows: 1
@@ -469,15 +514,20 @@ because the request in question reaches P3 before the fill data does.
    * - the core reset leaves the decoder registers and copies
      - pipeline
      - decoder sector belongs to its entry
+   * - the walk starts from the east register without the other sector's
+       received mark
+     - pipeline
+     - pipeline request matches its entry
 
-Two rules were not seen to fail when broken at the committed size. Without the
-register file reservation the pipeline model explored 6,796,024 states and
-found no error, because two outstanding requests never need more than the two
-entries while the write port is taken. The reservation is therefore checked
-only at one entry, as listed above. With P8 left out of the victim rule the
-model explored 6,792,568 states without an error, because a fetch for the
-evicted line cannot leave before the write in P8 has left on ``wrd_``. The
-rule keeps P8, since that margin is a single cycle.
+Two rules were not seen to fail when broken at the committed size, on the
+model before the east register stage. Without the register file reservation
+the pipeline model explored 6,796,024 states and found no error, because two
+outstanding requests never need more than the two entries while the write
+port is taken. The reservation is therefore checked only at one entry, as
+listed above. With P8 left out of the victim rule the model explored
+6,792,568 states without an error, because a fetch for the evicted line
+cannot leave before the write in P8 has left on ``wrd_``. The rule keeps P8,
+since that margin is a single cycle.
 
 What the models leave out
 -------------------------
@@ -495,10 +545,15 @@ the seven cycles from the later fill sector to the first response are not
 checked by it.
 
 The scheduler of the pipeline model returns the fetch credit in the cycle in
-which it sends the second sector. A later return would only delay the next
-fetch, which the scheduler can also do by holding the fetch before it sends a
-sector, and with two lines the fetch queue never fills. The message model
-keeps the delayed return.
+which it sends the second sector, or the first with ``HELD_FETCHES`` at 2. A
+later return would only delay the next fetch, which the scheduler can also do
+by holding the fetch before it sends a sector, and with two lines the fetch
+queue never fills. The message model keeps the delayed return.
+
+The intake and the replay share P1 in the pipeline model, so a new request
+that cannot leave P1 holds off a walk. In the RTL the walk takes P1 ahead of
+the intake, so a line whose walk the model delays starts there from its OPEN
+state instead of from the east register.
 
 With two lines and two entries a miss always finds an entry, because each line
 takes at most one. A miss that waits at P1 for a victim is therefore not

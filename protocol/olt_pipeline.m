@@ -20,6 +20,10 @@ const
   ISSUE_READS: false;
   OPERATIONS: ISSUE_READS ? 3 : 2;
 
+  -- set to 2 to let the scheduler take a second fetch after the first sector of the first, so
+  -- that two entries can open at consecutive edges
+  HELD_FETCHES: 1;
+
   -- cycles that a register file window stays readable after its data SRAM write
   RF_HOLD: 2;
 
@@ -70,6 +74,7 @@ type
     entry: Entry;
     held: Held;
     changed: boolean;
+    replayed: boolean;
   end;
 
   OpenLine: record
@@ -100,7 +105,6 @@ type
   end;
 
   HeldFetch: record
-    valid: boolean;
     entry: Entry;
     line: Line;
     sent: array [Sector] of boolean;
@@ -133,8 +137,9 @@ var
   wrd_credits: 0..WRD_CREDITS;
   recovery: 0..RECOVERY;
 
-  -- scheduler
-  held: HeldFetch;
+  -- scheduler, fetches in the order taken
+  held_count: 0..HELD_FETCHES;
+  held: array [0..HELD_FETCHES-1] of HeldFetch;
   memory: array [Line] of Row;
   wrd_owed: 0..WRD_CREDITS;
 
@@ -405,14 +410,24 @@ begin
   rf[slot].hold := RF_HOLD;
 end;
 
-procedure clear_held();
+procedure clear_held(i: 0..HELD_FETCHES-1);
 begin
-  held.valid := false;
-  undefine held.entry;
-  undefine held.line;
+  undefine held[i].entry;
+  undefine held[i].line;
   for k: Sector do
-    held.sent[k] := false;
+    held[i].sent[k] := false;
   endfor;
+end;
+
+procedure remove_held(h: 0..HELD_FETCHES-1);
+begin
+  for i: 0..HELD_FETCHES-1 do
+    if i >= h & i + 1 < held_count then
+      held[i] := held[i+1];
+    endif;
+  endfor;
+  held_count := held_count - 1;
+  clear_held(held_count);
 end;
 
 procedure evict(e: Entry);
@@ -454,7 +469,10 @@ begin
   response_count := 0;
   undefine responses;
   response_reserved := 0;
-  clear_held();
+  held_count := 0;
+  for i: 0..HELD_FETCHES-1 do
+    clear_held(i);
+  endfor;
 end;
 
 startstate "idle"
@@ -477,6 +495,17 @@ begin
   draining := false;
 end;
 
+-- the sector in the east register is the second of its fetch
+function completes(): boolean;
+begin
+  if !decoder[EAST].valid then
+    return false;
+  endif;
+  alias target: table[decoder[EAST].entry] do
+    return target.state != INVALID & target.sectors[1 - decoder[EAST].sector] & target.count > 0;
+  endalias;
+end;
+
 procedure edge(incoming: Decoded);
 var
   port_busy: boolean;
@@ -492,6 +521,8 @@ var
   f: 0..ENTRIES;
   s: 0..SLOTS;
   replay: 0..ENTRIES;
+  walking: boolean;
+  walk_entry: 0..ENTRIES;
   written: 0..LINES;
   was_open: array [Entry] of boolean;
   sram_next: array [Entry] of Row;
@@ -537,10 +568,15 @@ begin
   p1_moves := false;
   p1_parks := false;
   p1_misses := false;
+  walking := false;
   if p[1].valid then
     e := find_entry(p[1].request.line);
     s := free_slot();
-    if e < ENTRIES then
+    if p[1].replayed then
+      walking := true;
+      walk_entry := e;
+      p1_moves := (!p[2].valid | p2_moves) & response_count + response_reserved < RESPONSE_DEPTH;
+    elsif e < ENTRIES then
       if table[e].state = OPEN & table[e].count = 0 then
         p1_moves := (!p[2].valid | p2_moves) & response_count + response_reserved < RESPONSE_DEPTH;
       else
@@ -660,6 +696,7 @@ begin
     p[2].held.row := sram[e];
     p[2].held.present := filled[e];
     p[2].held.poison := poison_read(e);
+    undefine p[2].replayed;
     response_reserved := response_reserved + 1;
     clear_stage(1);
   elsif p1_parks | p1_misses then
@@ -679,18 +716,31 @@ begin
     clear_stage(1);
   endif;
 
-  -- replay walk: the slot is read in the cycle after the entry opens, then P1
+  -- replay walk
+  -- a walk keeps to one entry until its list is empty, and a new one starts only while no replay
+  -- is in P1. It takes the lowest OPEN entry with a list, or else the entry whose second sector is
+  -- in the east register, which opens only at the end of this cycle.
   if !p[1].valid then
     replay := ENTRIES;
-    for r: Entry do
-      if replay = ENTRIES & was_open[r] & table[r].count > 0 then
-        replay := r;
+    if walking then
+      if table[walk_entry].count > 0 then
+        replay := walk_entry;
       endif;
-    endfor;
+    else
+      for r: Entry do
+        if replay = ENTRIES & was_open[r] & table[r].count > 0 then
+          replay := r;
+        endif;
+      endfor;
+      if replay = ENTRIES & completes() then
+        replay := decoder[EAST].entry;
+      endif;
+    endif;
     if replay < ENTRIES then
       s := table[replay].list[0];
       p[1].valid := true;
       p[1].request := slots[s];
+      p[1].replayed := true;
       slot_used[s] := false;
       undefine slots[s];
       for i: 0..SLOTS-2 do
@@ -702,20 +752,21 @@ begin
       undefine table[replay].list[table[replay].count];
     elsif p[0].valid then
       p[1] := p[0];
+      p[1].replayed := false;
       clear_stage(0);
     endif;
   endif;
 
   -- fetch queue to mrq_
   if fetch_count > 0 & mrq_credits > 0 then
-    assert !held.valid "scheduler receives a fetch beyond its credits";
+    assert held_count < HELD_FETCHES "scheduler receives a fetch beyond its credits";
     mrq_credits := mrq_credits - 1;
-    held.valid := true;
-    held.entry := fetch_queue[0];
-    held.line := table[fetch_queue[0]].line;
+    held[held_count].entry := fetch_queue[0];
+    held[held_count].line := table[fetch_queue[0]].line;
     for k: Sector do
-      held.sent[k] := false;
+      held[held_count].sent[k] := false;
     endfor;
+    held_count := held_count + 1;
     for i: 0..FETCH_DEPTH-2 do
       if i + 1 < fetch_count then
         fetch_queue[i] := fetch_queue[i+1];
@@ -733,18 +784,24 @@ begin
   endif;
   decoder[OUTPUT] := decoder[LOCATION];
   decoder[LOCATION] := decoder[SYNDROME];
+
+  -- the east register marks its sector, and the entry opens at the end of the register's cycle
+  alias arriving: decoder[EAST] do
+    if arriving.valid then
+      alias target: table[arriving.entry] do
+        assert target.state = FILLING & !target.sectors[arriving.sector] "fill sector for an entry that is not waiting for it";
+        target.sectors[arriving.sector] := true;
+        if target.sectors[0] & target.sectors[1] then
+          target.state := OPEN;
+        endif;
+      endalias;
+    endif;
+  endalias;
   decoder[SYNDROME] := decoder[EAST];
   clear_decoder(EAST);
 
-  -- the entry opens at the edge where its second sector transfers
+  -- a sector that transfers on rdd_ only enters the east register
   if incoming.valid then
-    alias target: table[incoming.entry] do
-      assert target.state = FILLING & !target.sectors[incoming.sector] "fill sector for an entry that is not waiting for it";
-      target.sectors[incoming.sector] := true;
-      if target.sectors[0] & target.sectors[1] then
-        target.state := OPEN;
-      endif;
-    endalias;
     decoder[EAST] := incoming;
   endif;
 
@@ -780,28 +837,30 @@ begin
   retire(r.line);
 end;
 
-procedure send_sector(k: Sector; poisoned: boolean; var sector: Decoded);
+procedure send_sector(h: 0..HELD_FETCHES-1; k: Sector; poisoned: boolean; var sector: Decoded);
 begin
   sector.valid := true;
-  sector.entry := held.entry;
+  sector.entry := held[h].entry;
   sector.sector := k;
-  sector.line := held.line;
+  sector.line := held[h].line;
   undefine sector.row;
   undefine sector.poison;
   if k = 0 then
-    sector.row := memory[held.line];
+    sector.row := memory[held[h].line];
     sector.poison := poisoned;
-    assert sector.row = reference[held.line] "fill carries stale data";
-    reference_poison[held.line] := poisoned;
+    assert sector.row = reference[held[h].line] "fill carries stale data";
+    reference_poison[held[h].line] := poisoned;
   endif;
-  held.sent[k] := true;
 
-  -- the fetch credit returns with the second sector, since a later return only delays
-  -- the next fetch, which the scheduler can also do by holding it
-  if held.sent[0] & held.sent[1] then
-    clear_held();
+  -- the fetch credit returns with the second sector, or with the first when the scheduler has
+  -- room for another fetch, since a later return only delays the next fetch
+  if held[h].sent[1 - k] = (HELD_FETCHES = 1) then
     assert mrq_credits < MRQ_CREDITS "mrq credit counter overflows";
     mrq_credits := mrq_credits + 1;
+  endif;
+  held[h].sent[k] := true;
+  if held[h].sent[0] & held[h].sent[1] then
+    remove_held(h);
   endif;
 end;
 
@@ -821,13 +880,15 @@ begin
 end;
 
 -- inputs of one cycle, then its clock edge
+-- the scheduler sends a sector in every cycle in which it holds two fetches, to keep the run short
 -- eviction of any entry that the victim rule allows covers every LRU order
 -- request choice 0 is an idle port
-ruleset q: Choice; k: FillChoice; ev: 0..ENTRIES; wc: boolean; stall: 0..(RESPONSE_STALLS ? 1 : 0) do
+ruleset q: Choice; k: FillChoice; h: 0..HELD_FETCHES-1; ev: 0..ENTRIES; wc: boolean; stall: 0..(RESPONSE_STALLS ? 1 : 0) do
   rule "cycle"
     (wc -> wrd_owed > 0)
-    & ((k = SECTOR0_CLEAN | k = SECTOR0_POISONED) -> (held.valid & !held.sent[0]))
-    & (k = SECTOR1 -> (held.valid & !held.sent[1]))
+    & (k = NO_SECTOR -> (h = 0 & held_count < 2))
+    & ((k = SECTOR0_CLEAN | k = SECTOR0_POISONED) -> (h < held_count & !held[h].sent[0]))
+    & (k = SECTOR1 -> (h < held_count & !held[h].sent[1]))
     & (stall = 1 -> response_count > 0)
     & (q > 0 -> (!draining & !p[0].valid & recovery < RECOVERY & outstanding[0] + outstanding[1] < OUTSTANDING))
     & (ev < ENTRIES -> evictable(ev))
@@ -846,9 +907,9 @@ ruleset q: Choice; k: FillChoice; ev: 0..ENTRIES; wc: boolean; stall: 0..(RESPON
     undefine sector;
     sector.valid := false;
     switch k
-      case SECTOR0_CLEAN: send_sector(0, false, sector);
-      case SECTOR0_POISONED: send_sector(0, true, sector);
-      case SECTOR1: send_sector(1, false, sector);
+      case SECTOR0_CLEAN: send_sector(h, 0, false, sector);
+      case SECTOR0_POISONED: send_sector(h, 0, true, sector);
+      case SECTOR1: send_sector(h, 1, false, sector);
     endswitch;
     if q > 0 then
       operation := (q - 1) % OPERATIONS + 3 - OPERATIONS;
@@ -953,7 +1014,7 @@ invariant "decoder sector belongs to its entry"
 -- a stalled state with a request outstanding has no move but the idle edge, which the
 -- verifier reports as a deadlock; the idle state leaves by letting requests resume
 rule "resume requests"
-  draining & recovery = 0 & response_count = 0 & fetch_count = 0 & !held.valid
+  draining & recovery = 0 & response_count = 0 & fetch_count = 0 & held_count = 0
   & (forall l: Line do outstanding[l] = 0 end)
   & (forall i: RfIndex do !(rf[i].valid & rf[i].pending) end)
 ==>
