@@ -15,6 +15,11 @@ earlier layout, built at c977e33, and was not measured again on this one.
 Views
 -----
 
+The block comes in two speed grades, ``nma`` with ``clk`` at 941 ps (1.0625 GHz) and ``nma_fast``
+with ``clk`` at 833 ps (1.2 GHz). Both grades use one layout, built with the constraints of the faster
+grade, so the GDS, abstract, netlist, parasitics and timing models are one set. Only the constraints
+handed to the top level differ between the grades.
+
 ``make handoff`` builds every view from the final layout database (``5_final.odb``) of whatever
 layout is current, into ``build/nma/handoff/``. ``make views`` rebuilds the abstract and the two
 timing models and copies them into ``views/``, where they are committed. The sign-off command
@@ -45,11 +50,18 @@ compares the committed copies with the ones just built in every run ([[rebuilt]]
      - parasitics of the final layout
      - ``flow/handoff_view.tcl``, with the kit's one set of extraction rules
    * - ``nma_func_ss.sdc``, ``nma_func_ff.sdc``
-     - constraints of the ``func`` mode, with the clock arrivals of one corner written in
+     - constraints of the ``func`` mode of grade ``nma``, with the clock arrivals of one corner
+       written in
      - ``flow/handoff_sdc.tcl`` from ``constraints/func.sdc``
    * - ``nma_shift_ss.sdc``, ``nma_shift_ff.sdc``
      - the same for the ``shift`` mode
      - ``flow/handoff_sdc.tcl`` from ``constraints/shift.sdc``
+   * - ``nma_fast_func_ss.sdc``, ``nma_fast_func_ff.sdc``
+     - constraints of the ``func`` mode of grade ``nma_fast``
+     - ``flow/handoff_sdc.tcl`` from ``constraints/func_fast.sdc``
+   * - ``nma_fast_shift_ss.sdc``, ``nma_fast_shift_ff.sdc``
+     - the same for the ``shift`` mode
+     - ``flow/handoff_sdc.tcl`` from ``constraints/shift_fast.sdc``
    * - ``pin_order.txt``
      - edge, place and layer of every pin, checked against the order fixed at RTL freeze
      - ``flow/pin_order.tcl``
@@ -66,7 +78,14 @@ a procedure of the sign-off command that the top level does not have. The hand-o
 the arrivals of the final layout written in as numbers, for one corner each, so they stand alone. An
 input's latest arrival and an output's hold count from the late arrival, and the others from the
 early one, as the derates give them. Each file names the commit and the database that it was
-resolved from.
+resolved from. The constraints of ``nma_fast`` set the core period to 833 ps and then read those of
+``nma``. Their hand-off files hold that setting followed by the whole of the shared file, so they
+too stand alone. The arrivals are resolved for each grade from its own constraints.
+
+The timing models are written once, from the functional constraints of ``nma``, and serve both
+grades. Written from those of ``nma_fast``, they differ only in the points of some tables, not in
+the timing that they give. The top level reads them with the constraints of the grade that it
+builds.
 
 Pins and clocks
 ---------------
@@ -167,8 +186,10 @@ Port timing
 -----------
 
 Every port budget counts from the mean clock arrival at the registers. The outside budget is what
-the neighbour may use from its own register, which stands at the same mean time. The inside budget
-is the period less the setup uncertainty (30 ps) less the outside budget. The used and hold figures
+the neighbour may use from its own register, which stands at the same mean time, and is the same
+for both grades. The inside budget is the period less the setup uncertainty (30 ps) less the
+outside budget, so it shrinks at ``nma_fast`` to 423 ps on the west edge and 333 ps on the east
+edge. ``make check-views`` checks the budgets of both grades. The used and hold figures
 are those of ``make check-views`` on the committed models (hand-off), with a sharp clock edge, a
 40 ps transition at the inputs and 10 fF on the outputs. The inside time used is the worst of every
 port of the interface. Hold at FF is the least margin over the 10 ps hold uncertainty, with no
@@ -182,7 +203,7 @@ outside delay.
      - Edge
      - Clock
      - Outside at SS
-     - Inside at SS
+     - Inside at SS (``nma``)
      - Used at SS
      - Worst port at SS
      - Hold at FF
@@ -225,9 +246,24 @@ output comes from a flop, except ``rsp_ready``, which drives the load enable of 
 register.
 
 The models' setup and hold checks include the block's 5% derates, and 10% on the register file
-macros. Their clock-to-output arcs and clock tree paths do not, so the top level must derate the
-``nma`` instance's delays as it derates its own cells, and must not derate its checks. The check
-above does the same. Read with the hand-off constraints, output paths showed up to 34 ps less
+macros. Their clock-to-output arcs and clock tree paths do not, and the model writer has no setting
+that puts them in: models written with and without the derates in the session differ only in
+their checks. The top level must therefore derate the delays of every ``nma`` instance by 1.05
+late and 0.95 early, and must not derate its checks, which would count the derate twice:
+
+.. code-block:: tcl
+
+   set_timing_derate -late -cell_delay 1.05 [get_cells $nma_instances]
+   set_timing_derate -early -cell_delay 0.95 [get_cells $nma_instances]
+
+Note that ``-cell_check`` is left out. ``make check-views`` holds each model to the layout it was
+written from. At each corner it times the block with its own parasitics and derates, an ideal edge
+at the clock pin, no transition at the inputs and 10 fF on the outputs
+(``port_timing_ss.txt`` and ``_ff.txt`` in the hand-off folder). Every clock-to-output arc,
+multiplied by 1.05 for the latest and by 0.95 for the earliest arrival, and every setup and hold
+check must come within 2 ps of those figures. The arcs are read at the 10 fF plus the output pin's
+own capacitance, which is the wire from the last cell, as the top level adds it. The budgets above
+use the same derated arcs. Read with the hand-off constraints, output paths showed up to 34 ps less
 slack at SS than with the sign-off constraints, and input paths the same within 2 ps, on the layout
 of signoff-3. That comparison was not repeated on the layout of signoff-5. Sign-off counts the
 output delays from a reference register that shares the block's clock trunk with the launching
@@ -410,10 +446,11 @@ Clementine-NMA interface, section Register ring.
 What the views leave out
 ------------------------
 
-* The paths between ``clk`` and ``ring_clk`` stay inside the block. They are bounded at 941 ps by
-  ``set_max_delay``, with no hold check, and have no arc in the models.
+* The paths between ``clk`` and ``ring_clk`` stay inside the block. They are bounded at the core
+  period of the grade (941 or 833 ps) by ``set_max_delay``, with no hold check, and have no arc in
+  the models.
 * ``rst_n`` and ``ring_rst_n`` appear in the models with a setup check against their clocks. They
-  are asynchronous, so the top level times them with the same 941 ps bound and no hold check.
+  are asynchronous, so the top level times them with the same bound and no hold check.
 * The models are of the ``func`` mode. The ``shift`` mode is timed at the top level from the
   netlist, the parasitics and the hand-off ``shift`` constraints.
 * The register file macros have typical timing only, derated by 10%, and no layout. Every path and

@@ -2,9 +2,12 @@ HANDOFF_DIR ?= $(NMA_BUILD)/handoff
 NMA_HANDOFF = $(HANDOFF_DIR)
 export NMA_HANDOFF
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,nma.gds nma.lef nma_ss.lib nma_ff.lib nma.v nma_ss.spef nma_ff.spef \
-    nma_func_ss.sdc nma_func_ff.sdc nma_shift_ss.sdc nma_shift_ff.sdc pin_order.txt)
-COMMITTED_VIEWS = views/nma.lef views/nma_ss.lib views/nma_ff.lib
+# one layout serves both speed grades, so only the constraints are written for each grade
+GRADES = nma nma_fast
+HANDOFF_SDC = $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF_DIR)/$(grade)_$(mode)_$(corner).sdc)))
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,nma.gds nma.lef nma_ss.lib nma_ff.lib nma.v nma_ss.spef nma_ff.spef pin_order.txt) \
+    $(HANDOFF_SDC)
+CHECK_VIEWS_INPUTS = $(foreach corner,ss ff,$(HANDOFF_DIR)/insertion_$(corner).txt $(HANDOFF_DIR)/port_timing_$(corner).txt)
 
 PIN_ORDER_FILE ?= flow/pin_order.txt
 PIN_ORDER_DB ?= $(NMA_BUILD)/2_place.odb
@@ -15,10 +18,10 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 # renews the committed copies of the abstract and the timing models from the current layout, and checks them
-views: $(addprefix $(HANDOFF_DIR)/,nma.lef nma_ss.lib nma_ff.lib insertion_ss.txt insertion_ff.txt)
+views: $(addprefix $(HANDOFF_DIR)/,nma.lef nma_ss.lib nma_ff.lib) $(CHECK_VIEWS_INPUTS)
 	@mkdir -p views
 	cp $(filter %.lef %.lib,$^) views/
-	$(CHECK_VIEWS)
+	$(check_views)
 
 # the first line of a committed view says where it comes from, in place of the writer's own line, which carries
 # its version
@@ -51,41 +54,72 @@ $(HANDOFF_DIR)/model.sdc: constraints/func.sdc
 	@if grep -q set_driving_cell $@.new; then echo "handoff: set_driving_cell left in $@"; exit 1; fi
 	mv $@.new $@
 
-$(HANDOFF_DIR)/nma_%.lib $(HANDOFF_DIR)/nma_%.spef $(HANDOFF_DIR)/insertion_%.txt: $(NMA_BUILD)/5_final.odb $(HANDOFF_DIR)/model.sdc \
-    flow/handoff_view.tcl flow/handoff_corner.tcl
+$(HANDOFF_DIR)/nma_%.lib $(HANDOFF_DIR)/nma_%.spef $(HANDOFF_DIR)/insertion_%.txt $(HANDOFF_DIR)/port_timing_%.txt: \
+    $(NMA_BUILD)/5_final.odb $(HANDOFF_DIR)/model.sdc flow/handoff_view.tcl flow/handoff_corner.tcl
 	@mkdir -p $(NMA_BUILD)/logs
 	NMA_VIEW=$* $(PNR_RUN) flow/handoff_view.tcl > $(NMA_BUILD)/logs/6_handoff_$*.log 2>&1 \
 	    || { tail -n 30 $(NMA_BUILD)/logs/6_handoff_$*.log; exit 1; }
 	$(call mark_generated,$(HANDOFF_DIR)/nma_$*.lib,/*,*/)
 	@grep -E '^handoff:' $(NMA_BUILD)/logs/6_handoff_$*.log
 
-# mode constraints, one file for each mode and corner
+# mode constraints, one file for each grade, mode and corner
 # the sign-off constraints count the port delays from the mean clock arrival, which a procedure of the sign-off command
 # measures; the top level has no such procedure, so the arrivals are resolved here and written into the constraints
-HANDOFF_ARRIVALS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF_DIR)/arrival_$(mode)_$(corner).txt))
+HANDOFF_ARRIVALS = $(patsubst $(HANDOFF_DIR)/%.sdc,$(HANDOFF_DIR)/arrival_%.txt,$(HANDOFF_SDC))
 .SECONDARY: $(HANDOFF_ARRIVALS)
 
-$(HANDOFF_DIR)/arrival_%.txt: $(HANDOFF_DIR)/nma_ss.spef $(HANDOFF_DIR)/nma_ff.spef flow/handoff_arrival.tcl \
-    flow/handoff_corner.tcl constraints/func.sdc constraints/shift.sdc
+# grade, constraint suffix of the grade, mode and corner
+define resolve_arrivals
 	@mkdir -p $(NMA_BUILD)/logs
-	NMA_MODE=$(word 1,$(subst _, ,$*)) NMA_VIEW=$(word 2,$(subst _, ,$*)) $(PNR_RUN) flow/handoff_arrival.tcl \
-	    > $(NMA_BUILD)/logs/6_handoff_arrival_$*.log 2>&1 \
-	    || { tail -n 30 $(NMA_BUILD)/logs/6_handoff_arrival_$*.log; exit 1; }
-	@grep -E '^handoff:' $(NMA_BUILD)/logs/6_handoff_arrival_$*.log
+	NMA_GRADE=$(1) NMA_MODE=$(3) NMA_MODE_SDC=constraints/$(3)$(2).sdc NMA_VIEW=$(4) $(PNR_RUN) flow/handoff_arrival.tcl \
+	    > $(NMA_BUILD)/logs/6_handoff_arrival_$(1)_$(3)_$(4).log 2>&1 \
+	    || { tail -n 30 $(NMA_BUILD)/logs/6_handoff_arrival_$(1)_$(3)_$(4).log; exit 1; }
+	@grep -E '^handoff:' $(NMA_BUILD)/logs/6_handoff_arrival_$(1)_$(3)_$(4).log
+endef
 
-$(HANDOFF_DIR)/nma_%.sdc: $(HANDOFF_DIR)/arrival_%.txt constraints/func.sdc constraints/shift.sdc flow/handoff_sdc.tcl
-	tclsh flow/handoff_sdc.tcl constraints/$(word 1,$(subst _, ,$*)).sdc $< \
-	    $(word 2,$(subst _, ,$*)) \
+define resolve_sdc
+	tclsh flow/handoff_sdc.tcl constraints/$(3)$(2).sdc $< $(4) \
 	    "at commit $$(git describe --always --dirty) from 5_final.odb (sha1 $$(sha1sum $(NMA_BUILD)/5_final.odb | cut -c1-12))" \
 	    $@
+endef
 
-# own check of the committed views against the frozen outline, the pin order and the port budgets
-CHECK_VIEWS = python3 scripts/check_views.py --lef views/nma.lef --pins $(PIN_ORDER_FILE) \
-    --slow views/nma_ss.lib --slow-insertion $(HANDOFF_DIR)/insertion_ss.txt \
-    --fast views/nma_ff.lib --fast-insertion $(HANDOFF_DIR)/insertion_ff.txt
+ARRIVAL_INPUTS = $(HANDOFF_DIR)/nma_ss.spef $(HANDOFF_DIR)/nma_ff.spef flow/handoff_arrival.tcl flow/handoff_corner.tcl
 
-check-views: $(COMMITTED_VIEWS) $(HANDOFF_DIR)/insertion_ss.txt $(HANDOFF_DIR)/insertion_ff.txt $(PIN_ORDER_FILE)
-	$(CHECK_VIEWS)
+# the 1.0625 GHz grade
+$(HANDOFF_DIR)/arrival_nma_%.txt: $(ARRIVAL_INPUTS) constraints/func.sdc constraints/shift.sdc
+	$(call resolve_arrivals,nma,,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+$(HANDOFF_DIR)/nma_%.sdc: $(HANDOFF_DIR)/arrival_nma_%.txt constraints/func.sdc constraints/shift.sdc flow/handoff_sdc.tcl
+	$(call resolve_sdc,nma,,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+# the 1.2 GHz grade, whose constraints set its period and then read those of the first grade
+# make takes these rules ahead of the ones above, because their stems are shorter
+$(HANDOFF_DIR)/arrival_nma_fast_%.txt: $(ARRIVAL_INPUTS) constraints/func_fast.sdc constraints/shift_fast.sdc \
+    constraints/func.sdc constraints/shift.sdc
+	$(call resolve_arrivals,nma_fast,_fast,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+$(HANDOFF_DIR)/nma_fast_%.sdc: $(HANDOFF_DIR)/arrival_nma_fast_%.txt constraints/func_fast.sdc constraints/shift_fast.sdc \
+    constraints/func.sdc constraints/shift.sdc flow/handoff_sdc.tcl
+	$(call resolve_sdc,nma_fast,_fast,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+# own check of the committed views against the frozen outline, the pin order, the port budgets of each grade and the
+# block's own derated port timing
+# CHECKED_VIEWS=$(HANDOFF_DIR) checks the views just built in place of the committed ones
+CHECKED_VIEWS ?= views
+CHECK_VIEWS = python3 scripts/check_views.py --lef $(CHECKED_VIEWS)/nma.lef --pins $(PIN_ORDER_FILE) \
+    --slow $(CHECKED_VIEWS)/nma_ss.lib --slow-insertion $(HANDOFF_DIR)/insertion_ss.txt \
+    --slow-timing $(HANDOFF_DIR)/port_timing_ss.txt \
+    --fast $(CHECKED_VIEWS)/nma_ff.lib --fast-insertion $(HANDOFF_DIR)/insertion_ff.txt \
+    --fast-timing $(HANDOFF_DIR)/port_timing_ff.txt
+
+# core clock period of each grade in ps, as its constraints set it
+define check_views
+	$(CHECK_VIEWS) --grade nma --period 941
+	$(CHECK_VIEWS) --grade nma_fast --period 833
+endef
+
+check-views: $(addprefix $(CHECKED_VIEWS)/,nma.lef nma_ss.lib nma_ff.lib) $(CHECK_VIEWS_INPUTS) $(PIN_ORDER_FILE)
+	$(check_views)
 
 # pin order
 # writes the pin order of database $(1) into $(2), and fails where it differs from the committed order

@@ -23,9 +23,21 @@ foreach clock {clk ring_clk} {
     lappend resolved "set ${clock}_arrival_early [dict get $arrivals $clock early]"
 }
 
-set file [open $source]
-set lines [split [string trimright [read $file] \n] \n]
-close $file
+# a grade's constraints set its period and then read a shared file beside them, which goes in whole
+proc constraint_lines {path} {
+    set file [open $path]
+    set lines {}
+    foreach line [split [string trimright [read $file] \n] \n] {
+        if {[regexp {^\s*source\s+\[file join \[file dirname \[file normalize \[info script\]\]\] (\S+)\]\s*$} $line -> name]} {
+            lappend lines {*}[constraint_lines [file join [file dirname $path] $name]]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $file
+    return $lines
+}
+set lines [constraint_lines $source]
 
 # port delays move by the arrival
 # an input's latest data and an output's earliest hold count from the late arrival, the others from the early one
@@ -59,7 +71,7 @@ foreach line $lines {
 }
 
 set text [join $output \n]
-foreach word {at_mean_arrival mean_clock_arrival sdc.tcl "\{*\}\$"} {
+foreach word {at_mean_arrival mean_clock_arrival sdc.tcl "\{*\}\$" "info script"} {
     if {[string first $word $text] >= 0} {
         error "handoff sdc: '$word' is left in the constraints of $source"
     }

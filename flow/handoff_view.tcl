@@ -21,4 +21,28 @@ write_arrivals $handoff/insertion_$view.txt "insertion from the pin at $process"
 # leakage at this corner
 file mkdir $::env(NMA_BUILD)/reports
 report_power -digits 3 > $::env(NMA_BUILD)/reports/handoff_power_$view.txt
-puts "handoff: nma_$view.spef and nma_$view.lib written at the $process corner"
+
+# derated port timing of the block, which the model's arcs are held to
+# every input gets a zero delay from the edge at the clock pin, as the model's checks count, so a check is the period
+# less the slack from the pin, and a hold the negative of the hold slack
+set core_inputs [get_ports -filter "direction == input" {req_* rsp_* mrq_* rdd_* wrd_*}]
+set ring_inputs [get_ports ring_in_*]
+set_input_delay -clock clk 0 $core_inputs
+set_input_delay -clock ring_clk 0 $ring_inputs
+set output [open $handoff/port_timing_$view.txt w]
+foreach {clock ports} [list clk $core_inputs ring_clk $ring_inputs] {
+    set period [get_property [get_clocks $clock] period]
+    foreach port $ports {
+        set pin [sta::get_port_pin $port]
+        puts $output [format "%s input %s setup %.2f hold %.2f" [get_full_name $port] $clock \
+            [expr {$period - [get_property $pin slack_max]}] [expr {-[get_property $pin slack_min]}]]
+    }
+}
+foreach port [get_ports -filter "direction == output" {req_* rsp_* mrq_* rdd_* wrd_* ring_out_*}] {
+    set pin [sta::get_port_pin $port]
+    set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    puts $output [format "%s output late %.2f early %.2f" [get_full_name $port] $late $early]
+}
+close $output
+puts "handoff: nma_$view.spef, nma_$view.lib and port_timing_$view.txt written at the $process corner"

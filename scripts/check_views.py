@@ -5,7 +5,7 @@ import sys
 
 DIE_WIDTH = 167.616
 DIE_HEIGHT = 140.400
-PERIODS = {"clk": 941.0, "ring_clk": 5000.0}
+RING_PERIOD = 5000.0
 SETUP_UNCERTAINTY = 30.0
 HOLD_UNCERTAINTY = 10.0
 BUDGETS = [
@@ -24,6 +24,10 @@ LOAD = 10.0
 # derates with its own cells, so those arcs are derated here
 LATE_DERATE = 1.05
 EARLY_DERATE = 0.95
+
+# the derated arcs and the checks are held to the block's own derated timing at an ideal clock edge, no input
+# transition and the same load
+TIMING_TOLERANCE = 2.0
 
 
 class Fault(Exception):
@@ -261,7 +265,7 @@ def lookup(table, templates, variables):
     return sum(values[i * columns + j] * wi * wj for i, wi in weights(*axes[0]) for j, wj in weights(*axes[1]))
 
 
-def arcs(path):
+def arcs(path, transition=TRANSITION):
     library = read_liberty(path)
     if library.get("time_unit") != "1ps" or library.get("capacitive_load_unit") != ["1", "fF"]:
         raise Fault(f"{path}: times are not in ps or loads not in fF")
@@ -269,19 +273,22 @@ def arcs(path):
     cells = [cell for cell in library.find("cell") if cell.names == ["nma"]]
     if len(cells) != 1:
         raise Fault(f"{path}: no cell nma")
-    variables = {"related_pin_transition": CLOCK_TRANSITION, "constrained_pin_transition": TRANSITION,
-                 "input_net_transition": CLOCK_TRANSITION, "total_output_net_capacitance": LOAD}
+    variables = {"related_pin_transition": CLOCK_TRANSITION, "constrained_pin_transition": transition,
+                 "input_net_transition": CLOCK_TRANSITION}
 
     # {pin: (direction, {(timing_type, related pin): [values]})}
     found = {}
     pins = cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]
     for pin in pins:
+        # an output's own capacitance is the wire from its last cell, which the top level adds to the load
+        load = LOAD + float(pin.attributes.get("capacitance", 0.0))
         timings = {}
         for timing in pin.find("timing"):
             key = (timing.get("timing_type"), timing.attributes.get("related_pin", ""))
             for table in timing.groups:
                 if table.kind in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall"):
-                    timings.setdefault(key, []).append(lookup(table, templates, variables))
+                    value = lookup(table, templates, variables | {"total_output_net_capacitance": load})
+                    timings.setdefault(key, []).append(value)
         found[pin.names[0]] = (pin.get("direction"), timings)
     return found
 
@@ -291,13 +298,13 @@ def arrivals(path):
     for clock, late, early in re.findall(r"^(\w+) \{late ([-\d.]+) early ([-\d.]+) mean", read(path), re.M):
         found[f"{clock}_arrival_late"] = float(late)
         found[f"{clock}_arrival_early"] = float(early)
-    missing = [clock for clock in PERIODS if f"{clock}_arrival_late" not in found]
+    missing = [clock for clock in ("clk", "ring_clk") if f"{clock}_arrival_late" not in found]
     if missing:
         raise Fault(f"{path}: no arrival of {' '.join(missing)}")
     return found
 
 
-def check_budgets(slow, slow_arrivals, fast, fast_arrivals, order):
+def check_budgets(slow, slow_arrivals, fast, fast_arrivals, order, periods):
     faults = []
     lines = []
     for name in sorted(order.keys() - slow.keys()):
@@ -307,7 +314,7 @@ def check_budgets(slow, slow_arrivals, fast, fast_arrivals, order):
     for name in sorted((slow.keys() | fast.keys()) - order.keys()):
         faults.append(f"model pin {name} is not in the pin order")
     for group, prefixes, clock, outside in BUDGETS:
-        inside = PERIODS[clock] - SETUP_UNCERTAINTY - outside
+        inside = periods[clock] - SETUP_UNCERTAINTY - outside
         late = slow_arrivals[f"{clock}_arrival_late"]
         early = slow_arrivals[f"{clock}_arrival_early"]
         fast_late = fast_arrivals[f"{clock}_arrival_late"]
@@ -352,6 +359,57 @@ def check_budgets(slow, slow_arrivals, fast, fast_arrivals, order):
     return faults, lines
 
 
+def port_timing(path):
+    found = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        words = line.split()
+        if len(words) == 7 and words[1] == "input" and words[3] == "setup" and words[5] == "hold":
+            found[words[0]] = ("input", words[2], float(words[4]), float(words[6]))
+        elif len(words) == 6 and words[1] == "output" and words[2] == "late" and words[4] == "early":
+            found[words[0]] = ("output", None, float(words[3]), float(words[5]))
+        else:
+            raise Fault(f"{path}:{number}: not 'port input clock setup S hold H' or 'port output late L early E'")
+    if not found:
+        raise Fault(f"{path}: no ports")
+    return found
+
+
+def check_timing(corner, model, timing):
+    faults = []
+    worst = {}
+    for name in sorted(timing.keys() - model.keys()):
+        faults.append(f"{name} has timing at {corner} but no pin in the model")
+    for name in sorted(timing.keys() & model.keys()):
+        direction, clock, first, second = timing[name]
+        arcs_of_pin = model[name][1]
+        if direction == "input":
+            # the layout's checks hold the clock's uncertainty, which the models leave to the top level
+            first -= SETUP_UNCERTAINTY
+            second -= HOLD_UNCERTAINTY
+            setup = arcs_of_pin.get(("setup_rising", clock))
+            hold = arcs_of_pin.get(("hold_rising", clock))
+            if not setup or not hold:
+                faults.append(f"input {name} has no setup or hold check from {clock} at {corner}")
+                continue
+            pairs = (("setup", max(setup), first), ("hold", max(hold), second))
+        else:
+            delay = [value for (kind, _), values in arcs_of_pin.items() if kind == "rising_edge" for value in values]
+            if not delay:
+                faults.append(f"output {name} has no clock-to-output arc at {corner}")
+                continue
+            pairs = (("late arrival", max(delay) * LATE_DERATE, first), ("early arrival", min(delay) * EARLY_DERATE, second))
+        for kind, modelled, measured in pairs:
+            difference = modelled - measured
+            if abs(difference) > abs(worst.get(kind, (0.0, ""))[0]):
+                worst[kind] = (difference, name)
+            if abs(difference) > TIMING_TOLERANCE:
+                faults.append(f"{name} {kind} at {corner} is {modelled:.1f} ps in the derated model and {measured:.1f} ps "
+                              f"in the layout, {difference:+.1f} ps")
+    lines = [f"{corner} {kind}: the derated model is within {difference:+.1f} ps of the layout ({name})"
+             for kind, (difference, name) in sorted(worst.items())]
+    return faults, lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -359,23 +417,34 @@ def main():
     parser.add_argument("--fast", required=True, help="liberty at FF")
     parser.add_argument("--slow-insertion", required=True, help="register arrivals from the clock pins at SS")
     parser.add_argument("--fast-insertion", required=True, help="register arrivals from the clock pins at FF")
+    parser.add_argument("--slow-timing", required=True, help="derated port timing of the layout at SS")
+    parser.add_argument("--fast-timing", required=True, help="derated port timing of the layout at FF")
     parser.add_argument("--pins", required=True)
+    parser.add_argument("--grade", required=True, help="speed grade, for the report")
+    parser.add_argument("--period", required=True, type=float, help="period of clk in ps")
     arguments = parser.parse_args()
+    periods = {"clk": arguments.period, "ring_clk": RING_PERIOD}
     try:
         order = read_pin_order(arguments.pins)
         faults, count = check_lef(arguments.lef, order)
         budget_faults, lines = check_budgets(arcs(arguments.slow), arrivals(arguments.slow_insertion),
-                                             arcs(arguments.fast), arrivals(arguments.fast_insertion), order)
+                                             arcs(arguments.fast), arrivals(arguments.fast_insertion), order, periods)
+        for corner, model, timing in (("SS", arguments.slow, arguments.slow_timing),
+                                      ("FF", arguments.fast, arguments.fast_timing)):
+            timing_faults, timing_lines = check_timing(corner, arcs(model, 0.0), port_timing(timing))
+            budget_faults += timing_faults
+            lines += timing_lines
     except (Fault, ValueError, IndexError, KeyError, ZeroDivisionError) as error:
         print(f"check-views: cannot read the views: {error}")
         return 1
     faults += budget_faults
+    print(f"check-views: {arguments.grade}, clk at {arguments.period:.0f} ps")
     print(f"check-views: {arguments.lef} has {count} signal pins against {len(order)} in {arguments.pins}")
     for line in lines:
         print(f"check-views: {line}")
     for fault in faults:
         print(f"check-views: FAIL {fault}")
-    print(f"check-views: {'FAIL' if faults else 'pass'}, {len(faults)} faults")
+    print(f"check-views: {arguments.grade} {'FAIL' if faults else 'pass'}, {len(faults)} faults")
     return 1 if faults else 0
 
 
