@@ -2,6 +2,11 @@ THREADS ?= 8
 NMA_THREADS ?= $(THREADS)
 export THREADS
 SIGNOFF_CONFIG = signoff/nma.toml
+SIGNOFF_FAST_CONFIG = signoff/nma_fast.toml
+
+# one layout serves both grades, built and synthesized with the 1.2 GHz grade's constraints
+NMA_SDC = constraints/func_fast.sdc
+SYNTH_SDC = constraints/func_fast.sdc
 
 .DEFAULT_GOAL := place
 
@@ -11,6 +16,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include protocol/model.mk
 include tools/check.mk
+include bench/east.mk
 include tools/sim.mk
 include tools/units.mk
 
@@ -25,14 +31,15 @@ CI_PROCESS_KB ?= 6291456
 
 ci:
 	ulimit -v $(CI_PROCESS_KB); signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_JOBS)
+	$(MAKE) bench-east
 	$(MAKE) place
 	$(MAKE) check-floorplan rf-distance vt-share
 	$(MAKE) equiv NETLIST=$(NMA_BUILD)/2_place.v
 	$(MAKE) early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 early: $(NMA_BUILD)/2_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(NMA_BUILD)/2_place.def --out build/ci/early
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $(NMA_BUILD)/2_place.def --out build/ci/early
 
 # the project's own checks on the final layout and netlist
 own-checks: $(NMA_BUILD)/5_final.odb
@@ -41,7 +48,7 @@ own-checks: $(NMA_BUILD)/5_final.odb
 	$(MAKE) scan-shift reset-xcheck
 	$(MAKE) check-views
 
-# everything from a clean checkout to GDS and the hand-off views, then the whole sign-off
+# everything from a clean checkout to GDS and the hand-off views, then the whole sign-off of both grades
 # SIGNOFF_FLAGS takes --record for a run that renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -49,3 +56,4 @@ signoff:
 	$(MAKE) gds handoff
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)

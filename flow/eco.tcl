@@ -34,11 +34,24 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
-# hold is repaired only where it fails, since a margin on routed wires only adds buffers; at a margin of 0 the repair
-# also padded 490 ends that met hold
-if {[sta::worst_slack_cmd min] < 0} {
-    repair_hold -hold_margin -0.1
+# hold margin for the top level
+# a top's flat timing reads hold inside a block 4 to 6 ps worse than the block alone, so every end within 6 ps is
+# repaired here, and only those, in both modes at once: with scan_en free the shift paths are timed too
+set hold_target 6.0
+unset_case_analysis [get_ports scan_en]
+set near_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_target]]
+set guarded_ends [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_target + 4.0}]]]
+puts "eco: $near_ends ends within $hold_target ps of hold and $guarded_ends within [expr {$hold_target + 4.0}] ps, worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+if {$guarded_ends > 0} {
+    # four more picoseconds cover the difference between this estimate and sign-off's, which read a register file pin
+    # 1.9 ps and an input port 2.4 ps worse; without -hold_missed_only the repair also padded ends that met the
+    # margin, 1,403 buffers for 35 ends
+    repair_hold -hold_margin [expr {$hold_target + 4.0}] -hold_missed_only
 }
+puts "eco: worst hold after repair [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+set_case_analysis 0 [get_ports scan_en]
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -1,6 +1,8 @@
 NMA_BUILD ?= build/nma
 NMA_NETLIST ?= $(NMA_BUILD)/synth/nma.v
-NMA_SDC ?= constraints/func.sdc
+# one layout serves both grades, so it is built with the 833 ps constraints, which read func.sdc
+NMA_SDC ?= constraints/func_fast.sdc
+NMA_SDC_FILES = $(sort $(NMA_SDC) constraints/func.sdc)
 NMA_THREADS ?= 8
 NMA_VT ?= $(or $(SYNTH_VT),RVT LVT)
 FLOW_HOME ?= /opt/orfs/flow
@@ -11,9 +13,9 @@ CORE_HEIGHT ?= 136.080
 
 export NMA_BUILD NMA_NETLIST NMA_SDC NMA_THREADS NMA_VT FLOW_HOME CORE_WIDTH CORE_HEIGHT
 
-FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC_FILES) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
-PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC_FILES) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl
 
 .PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image loop-paths path-classes
 .PHONY: FORCE
@@ -89,10 +91,10 @@ layout-image: $(NMA_BUILD)/2_place.odb
 	    || { tail -n 20 $(NMA_BUILD)/logs/image.log; exit 1; }
 
 # clock tree, routing, ECO and finishing
-CTS_INPUTS = $(NMA_BUILD)/2_place.odb $(NMA_SDC) flow/cts.tcl flow/corners.tcl
-ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC) flow/route.tcl flow/corners.tcl flow/overflow.tcl
-ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC) flow/eco.tcl flow/corners.tcl flow/overflow.tcl
-FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC) flow/finish.tcl flow/corners.tcl
+CTS_INPUTS = $(NMA_BUILD)/2_place.odb $(NMA_SDC_FILES) flow/cts.tcl flow/corners.tcl
+ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC_FILES) flow/route.tcl flow/corners.tcl flow/overflow.tcl
+ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC_FILES) flow/eco.tcl flow/corners.tcl flow/overflow.tcl
+FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC_FILES) flow/finish.tcl flow/corners.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_INPUTS = $(NMA_BUILD)/5_final.def flow/gds.py
 
