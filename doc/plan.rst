@@ -366,7 +366,29 @@ Release 1.0's layout at 941 ps, timed at 833 ps, misses by about 50 ps on the si
 the lane result through the bypass into the operand registers, and the ``rsp_ready`` load enable
 took 438 ps inside. Both are left to the layout built with the 833 ps constraints, which sizes them
 for that period, and the RTL changes only where a report of that layout asks for it. The loop stays
-one cycle, so dependent integer atomics still issue on consecutive cycles.
+one cycle, so dependent integer atomics still issue on consecutive cycles. The trial layouts at
+833 ps (runs fast-1 and fast-2) settled each class of path as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Class
+     - Fix at 833 ps
+   * - east inputs
+     - the line-open state is set from the decoder's east register (Open lines and ordering), so
+       every ``rdd_`` pin reaches a flop at the edge
+   * - west ports
+     - none, the layout built for 833 ps sizes the ``rsp_ready`` enable tree
+   * - single-cycle loop and operand select
+     - none, the register file slices and the placement at 833 ps close them
+   * - SRAM reads and addresses
+     - the walk's priority choice stays on the entry state flops, so the east register's id only
+       selects a head slot
+   * - decoder, encoder and open-line table
+     - none
+   * - crossings and reset inputs
+     - bounded at the grade's own period
 
 Floorplan
 ---------
@@ -543,7 +565,7 @@ decoder as the third leg of the bypass and the frozen design left it out. The ch
 as a plan first (DR-21 to DR-28 in the design review). It adds the two copies of the decoder's
 output, 530 flops, and keeps the outline and the pin order.
 
-The 1.2 GHz grade changed the RTL after release 1.0, because the trial layout at 833 ps (run fast-1)
+The 1.2 GHz grade changed the RTL after release 1.0, in commit 65150a0, because the trial layout at 833 ps (run fast-1)
 had its worst sign-off path from the ``rdd_`` pins into the entry states, the one path that broke
 the pin-to-flop rule. The open-line table now takes each arrival from the decoder's east register.
 The change was reviewed as a plan first (DR-29 to DR-40). It adds no register and keeps the outline,
