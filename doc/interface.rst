@@ -24,7 +24,7 @@ goes into a flop at its edge, and every output comes from a flop. The one except
    * - ``clk``
      - in
      - 1
-     - core clock, 1.0625 GHz (941 ps)
+     - core clock, 1.0625 GHz (941 ps) in grade ``nma`` or 1.2 GHz (833 ps) in grade ``nma_fast``
    * - ``rst_n``
      - in
      - 1

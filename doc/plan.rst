@@ -2,7 +2,7 @@ Clementine-NMA implementation plan
 ==================================
 
 Clementine-NMA is the near-memory atomic and ECC data path of one DDR5 subchannel of a CXL
-memory-expansion controller. It is hardened once in ASAP7 at 1.0625 GHz and placed four times by the
+memory-expansion controller. It is hardened once in ASAP7, for 1.0625 GHz and 1.2 GHz, and placed four times by the
 controller's top level. Requests from the transaction layer enter on the west edge. Line fetches and
 write-through sectors leave for the DRAM scheduler on the east edge, and fill sectors return there. A
 200 MHz register ring and the clocks enter on the south edge at the south-west corner. The ports,
