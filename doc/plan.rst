@@ -2,12 +2,12 @@ Clementine-NMA implementation plan
 ==================================
 
 Clementine-NMA is the near-memory atomic and ECC data path of one DDR5 subchannel of a CXL
-memory-expansion controller. It is hardened once in ASAP7, for 1.0625 GHz and 1.2 GHz, and placed four times by the
-controller's top level. Requests from the transaction layer enter on the west edge. Line fetches and
-write-through sectors leave for the DRAM scheduler on the east edge, and fill sectors return there. A
-200 MHz register ring and the clocks enter on the south edge at the south-west corner. The ports,
-operations and registers are specified in the interface document. This document gives the
-structure, the budgets and the floorplan.
+memory-expansion controller. It is hardened once in ASAP7, for 1.0625 GHz and 1.2 GHz, and placed
+four times by the controller's top level. Requests from the transaction layer enter on the west
+edge. Line fetches and write-through sectors leave for the DRAM scheduler on the east edge, and fill
+sectors return there. A 200 MHz register ring and the clocks enter on the south edge at the
+south-west corner. The ports, operations and registers are specified in the interface document.
+This document gives the structure, the budgets and the floorplan.
 
 Levels, clocks and modes
 ------------------------
