@@ -48,7 +48,12 @@ if {$guarded_ends > 0} {
     # four more picoseconds cover the difference between this estimate and sign-off's, which read a register file pin
     # 1.9 ps and an input port 2.4 ps worse; without -hold_missed_only the repair also padded ends that met the
     # margin, 1,403 buffers for 35 ends
+    # the port buffers are kept as they are: the repair once resized one into a delay cell, which then drove 88 um
+    # of wire at 0.342 ns against the 0.32 ns limit
+    set port_buffers [get_cells -quiet {input* output*}]
+    set_dont_touch $port_buffers
     repair_hold -hold_margin [expr {$hold_target + 4.0}] -hold_missed_only
+    unset_dont_touch $port_buffers
 }
 puts "eco: worst hold after repair [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 set_case_analysis 0 [get_ports scan_en]

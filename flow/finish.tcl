@@ -51,3 +51,12 @@ foreach corner {slow fast} {
     report_checks -corner $corner -path_delay min_max -group_path_count 1 -format end -digits 1
 }
 puts "final: $build/5_final.odb, 5_final.def and 5_final.v written before extraction"
+
+# electrical limits on the extracted wires
+# a pin over its slew or load limit here stopped sign-off, so the stage fails on it
+set report [open $reports/5_final_electrical.txt]
+set violations [regexp -all {VIOLATED} [read $report]]
+close $report
+if {$violations > 0} {
+    error "final: $violations pins over their slew, load or fanout limits, see $reports/5_final_electrical.txt"
+}
