@@ -97,8 +97,15 @@ Sign-off then read a register file write pin at +5.2 ps that the flow had at +7.
 repair aimed at 8 ps an input port at +5.7 ps (``req_data[22]`` to ``u_intake.edge_request[54]``)
 that the flow had at +8.1. The repair now aims at 10 ps, so the ends that sign-off reads within 6 ps
 are all covered. The flow then counted 20 ends within 6 ps and 236 within 10 ps, and repaired the
-236 with 217 buffers and 26 resized cells. Sign-off reads +7.2 ps at FF in both modes, the same
+236 with 217 buffers and 26 resized cells. Sign-off read +7.2 ps at FF in both modes, the same
 figure for both grades, since hold does not depend on the period.
+
+The whole sign-off of that layout (8923337) then failed ``electrical``: the repair had resized the
+buffer of ``req_addr[14]`` into a delay cell, which drove 88 um of wire to a new hold buffer at
+0.342 ns against the 0.32 ns limit. The flow's own final report showed the same two pins, but no
+stage read it. The port buffers are now kept out of the hold repair, which pads that path near its
+flop instead (241 buffers and 2 resized cells in all), and the final stage fails on any pin over a
+slew, load or fanout limit (0ca8254).
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +122,11 @@ figure for both grades, since hold does not depend on the period.
      - 1,379
      - 104.0
      - 
-   * - this layout, final
-     - 1,596
-     - 116.7
-     - +7.2
+   * - this layout, final (0ca8254)
+     - 1,620
+     - 118.3
+     - see signoff-6
 
-By class (``make hold-buffers``, final): 626 at input ports, 251 before register file pins, 571 on
-scan paths across clock gate branches and 71 within one, 49 on functional paths across branches, 16
-in the ring and 12 more. The workload power of the buffers is given in the sign-off record.
+By class (``make hold-buffers``, final): 647 at input ports, 251 before register file pins, 571 on
+scan paths across clock gate branches and 71 within one, 49 on functional paths across branches, 17
+in the ring and 14 more. The workload power of the buffers is given in the sign-off record.
