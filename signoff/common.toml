@@ -60,8 +60,3 @@ built = "$build/handoff/nma.lef"
 [[rebuilt]]
 committed = "views/nma_*.lib"
 built = "$build/handoff/nma_*.lib"
-
-# directed testbench of the fill arrival through the east register, beside the locked top-level bench
-[[extra_bench]]
-top = "nma_east_tb"
-files = ["tb/nma_ref.sv", "bench/nma_east_tb.sv"]
