@@ -924,6 +924,7 @@ module nma_east_tb;
     logic [29:0] busy;
     logic [29:0] fresh;
     logic later_sector;
+    logic other_sector;
     int tags_busy [$];
     int tags_new [$];
     logic sectors_new [$];
@@ -942,11 +943,13 @@ module nma_east_tb;
     busy = fresh_line();
     fresh = fresh_line();
     later_sector = 1'(shift % 2);
+    // negated outside the pattern below, because Verilator stores a negation in it unmasked (ff for 1, fe for 0)
+    other_sector = !later_sector;
     if (error_symbols > 0)
       inject(fresh, later_sector, bad_symbols(error_symbols));
 
     // the new line's first request to its later sector, then one to each sector
-    sectors_new = '{later_sector, later_sector, !later_sector};
+    sectors_new = '{later_sector, later_sector, other_sector};
     if (lower_new)
       foreach (sectors_new[i])
         tags_new.push_back(issue(list_request(fresh, sectors_new[i], i)));
@@ -969,7 +972,7 @@ module nma_east_tb;
     earlier_new = later_new - 1 - earlier_at;
     while (earlier_new == base || earlier_new == later_busy)
       earlier_new--;
-    plan_sector(fresh, !later_sector, earlier_new);
+    plan_sector(fresh, other_sector, earlier_new);
     plan_sector(fresh, later_sector, later_new);
     wait_quiet();
 
