@@ -8,3 +8,7 @@ sdc = ["constraints/func_fast.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift_fast.sdc"]
+
+# the workload run clocks clk at the grade's period; the bench takes the first +period_ns it is given
+[power]
+workload = "test=workload +period_ns=0.833"
