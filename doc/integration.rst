@@ -6,11 +6,15 @@ same hardened block with the same views, and is clocked from the chip's spine at
 corner. This document gives what the top level needs beyond the interface specification
 (Clementine-NMA interface).
 
-Figures name the run that gave them. Those marked *signoff-5* come from that run, a whole
-``make signoff`` from a clean checkout of afb8969 that ended in SIGNOFF PASS, from the project's own
-checks in it and from ``runs/signoff.csv``. Those marked *hand-off* come from ``make handoff`` on the
-same layout, whose DEF is the one that signoff-5 read. A figure marked *signoff-3* comes from the
-earlier layout, built at c977e33, and was not measured again on this one.
+Figures name the run that gave them. Those marked *signoff-6* come from that run, a whole
+``make signoff`` from a clean checkout of 7505541, whose layout is that of 0ca8254. They come from
+the sign-off report of ``nma``, which ended in SIGNOFF PASS, and from the project's own checks in
+the run, which passed. The sign-off of ``nma_fast`` on the same layout followed in the same run.
+Its power and drop checks were run again on that build with the workload at 833 ps (c0fdd41), and
+the figures marked *signoff-6, nma_fast* come from those runs. Those
+marked *hand-off* come from ``make handoff`` in the same run, on the layout that signoff-6 read. A
+figure marked *signoff-3* comes from an earlier layout, built at c977e33, and was not measured again
+on this one.
 
 Views
 -----
@@ -117,7 +121,9 @@ mean insertion delay, and the neighbouring blocks balance to the same spine, so 
 the registers of every block to the same mean time. The figures below are the delays from the
 ``clk`` pin to the registers. *From the pin* takes a sharp edge at the pin, as the timing
 models do. *Behind the driver* adds the BUFx4 that the constraints put on every input, as sign-off
-measures it. Late and early are the mean derated arrivals.
+measures it. Late and early are the mean derated arrivals. The period does not enter these delays,
+so they hold for both grades, and the hand-off constraints of ``nma`` and ``nma_fast`` carry the
+same arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -128,59 +134,59 @@ measures it. Late and early are the mean derated arrivals.
      - FF
      - Run
    * - ``clk`` mean insertion from the pin
-     - 242.6 ps
-     - 154.0 ps
+     - 241.5 ps
+     - 153.1 ps
      - hand-off
    * - ``clk`` late and early from the pin
-     - 262.1, 223.1 ps
-     - 165.6, 142.3 ps
+     - 261.1, 221.9 ps
+     - 164.7, 141.5 ps
      - hand-off
    * - ``clk`` mean arrival behind the driver
-     - 269.8 ps
-     - 164.0 ps
-     - signoff-5
+     - 267.2 ps
+     - 162.8 ps
+     - signoff-6, ``nma``
    * - the same in the hand-off constraints
-     - 271.7 ps
-     - 164.7 ps
+     - 268.8 ps
+     - 163.2 ps
      - hand-off
    * - ``clk`` late and early in the hand-off constraints
-     - 293.2, 250.1 ps
-     - 177.0, 152.3 ps
+     - 290.3, 247.3 ps
+     - 175.5, 151.0 ps
      - hand-off
    * - ``clk`` skew over every register
-     - 27.4 ps
+     - 32.7 ps
      -
-     - signoff-5
+     - signoff-6, ``nma``
    * - spread of the port registers about the mean
-     - 12.2 ps
-     - 10.8 ps
-     - signoff-5
+     - 13.3 ps
+     - 9.7 ps
+     - signoff-6, ``nma``
    * - ``ring_clk`` mean insertion from the pin (87 registers)
-     - 41.8 ps
-     - 25.5 ps
+     - 43.0 ps
+     - 26.1 ps
      - hand-off
    * - ``ring_clk`` late and early from the pin
-     - 45.6, 38.0 ps
-     - 27.5, 23.4 ps
+     - 46.8, 39.1 ps
+     - 28.1, 24.0 ps
      - hand-off
    * - ``ring_clk`` mean arrival behind the driver
-     - 54.1 ps
-     - 30.9 ps
-     - signoff-5
+     - 52.7 ps
+     - 30.5 ps
+     - signoff-6, ``nma``
    * - the same in the hand-off constraints
-     - 54.5 ps
-     - 31.0 ps
+     - 53.2 ps
+     - 30.7 ps
      - hand-off
    * - ``ring_clk`` late and early in the hand-off constraints
-     - 59.7, 49.4 ps
-     - 33.6, 28.5 ps
+     - 58.3, 48.0 ps
+     - 33.2, 28.1 ps
      - hand-off
 
-The largest clock pin slew was 23.8 ps at TT (signoff-5). The models give the earliest and latest
-register of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``, as a function of the
-edge's slew at the pin. ``scripts/clock_report.tcl`` measured 307.9 ps of late derated insertion and
-31.5 ps of skew on the same layout (signoff-5), against the specification's limits of 350 and 80 ps.
-A slow edge at the pin adds to every figure, as those tables show.
+The largest clock pin slew was 23.3 ps at TT (signoff-6, ``nma``). The models give the earliest
+and latest register of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``, as a
+function of the edge's slew at the pin. ``scripts/clock_report.tcl`` measured 305.9 ps of late
+derated insertion and 40.2 ps of skew on the final layout (signoff-6), against the specification's
+limits of 350 and 80 ps. A slow edge at the pin adds to every figure, as those tables show.
 
 Port timing
 -----------
@@ -189,21 +195,22 @@ Every port budget counts from the mean clock arrival at the registers. The outsi
 the neighbour may use from its own register, which stands at the same mean time, and is the same
 for both grades. The inside budget is the period less the setup uncertainty (30 ps) less the
 outside budget, so it shrinks at ``nma_fast`` to 423 ps on the west edge and 333 ps on the east
-edge. ``make check-views`` checks the budgets of both grades. The used and hold figures
-are those of ``make check-views`` on the committed models (hand-off), with a sharp clock edge, a
-40 ps transition at the inputs and 10 fF on the outputs. The inside time used is the worst of every
-port of the interface. Hold at FF is the least margin over the 10 ps hold uncertainty, with no
-outside delay.
+edge. ``make check-views`` checks the budgets of both grades. The used and hold figures are those
+of ``make check-views`` in signoff-6, on the committed models, with a sharp clock edge, a 40 ps
+transition at the inputs and 10 fF on the outputs. The period enters neither, so they are the same
+for both grades. The inside time used is the worst of every port of the interface. Hold at FF is the
+least margin over the 10 ps hold uncertainty, with no outside delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 8 10 10 10 18 16
+   :widths: 15 8 9 10 9 9 9 16 15
 
    * - Ports
      - Edge
      - Clock
      - Outside at SS
-     - Inside at SS (``nma``)
+     - Inside at SS, ``nma``
+     - Inside at SS, ``nma_fast``
      - Used at SS
      - Worst port at SS
      - Hold at FF
@@ -212,25 +219,28 @@ outside delay.
      - ``clk``
      - 380 ps
      - 531 ps
-     - 437.6 ps
+     - 423 ps
+     - 399.1 ps
      - ``rsp_ready``
-     - 16.9 ps
+     - 18.5 ps (``req_opcode[0]``)
    * - ``rdd_``, ``mrq_``, ``wrd_``
      - east
      - ``clk``
      - 470 ps
      - 441 ps
-     - 399.7 ps
-     - ``rdd_id[1]``
-     - 23.3 ps
+     - 333 ps
+     - 304.5 ps
+     - ``wrd_addr[0]``
+     - 16.6 ps (``rdd_id[3]``)
    * - ``ring_in_``, ``ring_out_``
      - south
      - ``ring_clk``
      - 2,250 ps
      - 2,720 ps
-     - 189.7 ps
-     - ``ring_out_data[11]``
-     - 16.5 ps
+     - 2,720 ps
+     - 186.6 ps
+     - ``ring_out_data[10]``
+     - 28.5 ps (``ring_in_data[4]``)
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - south
      - chain's clock
@@ -239,11 +249,14 @@ outside delay.
      -
      -
      -
+     -
 
-Sign-off gave 137.0 ps of output setup slack at SS (``wrd_addr[2]``) and 50.6 ps of output hold
-slack at FF (``rsp_data[39]``) in signoff-5. Every input goes into a flop at its edge and every
-output comes from a flop, except ``rsp_ready``, which drives the load enable of the response
-register.
+The sign-off of ``nma`` gave 184.2 ps of output setup slack at SS (``wrd_addr[0]``) and 46.6 ps of
+output hold slack at FF (``rsp_data[156]``) in signoff-6, and that of ``nma_fast`` 76.3 ps of output
+setup slack at SS on the same port. The clock figures of both grades' sign-offs are equal, since the
+layout and the arrivals are one. Every input goes into a flop at its edge
+and every output comes from a flop, except ``rsp_ready``, which drives the load enable of the
+response register.
 
 The models' setup and hold checks include the block's 5% derates, and 10% on the register file
 macros. Their clock-to-output arcs and clock tree paths do not, and the model writer has no setting
@@ -261,14 +274,15 @@ written from. At each corner it times the block with its own parasitics and dera
 at the clock pin, no transition at the inputs and 10 fF on the outputs
 (``port_timing_ss.txt`` and ``_ff.txt`` in the hand-off folder). Every clock-to-output arc,
 multiplied by 1.05 for the latest and by 0.95 for the earliest arrival, and every setup and hold
-check must come within 2 ps of those figures. The arcs are read at the 10 fF plus the output pin's
-own capacitance, which is the wire from the last cell, as the top level adds it. The budgets above
-use the same derated arcs. Read with the hand-off constraints, output paths showed up to 34 ps less
-slack at SS than with the sign-off constraints, and input paths the same within 2 ps, on the layout
-of signoff-3. That comparison was not repeated on the layout of signoff-5. Sign-off counts the
-output delays from a reference register that shares the block's clock trunk with the launching
-register, and takes credit for that common path. A neighbour's register shares only the spine, so
-the hand-off figures are the nearer to what the top level will see.
+check must come within 2 ps of those figures. In signoff-6 they came within 0.6 ps. The arcs are
+read at the 10 fF plus the output pin's own capacitance, which is the wire from the last cell, as
+the top level adds it. The budgets above use the same derated arcs. Read with the hand-off
+constraints, output paths showed up to 34 ps less slack at SS than with the sign-off constraints,
+and input paths the same within 2 ps, on the layout of signoff-3. That comparison was not repeated
+on a later layout. Sign-off counts the output delays from a reference register that shares the
+block's clock trunk with the launching register, and takes credit for that common path. A
+neighbour's register shares only the spine, so the hand-off figures are the nearer to what the top
+level will see.
 
 Resets
 ------
@@ -321,9 +335,12 @@ running and the registers unchanged.
 Power
 -----
 
-Power was measured by sign-off on the testbench's sustained workload, in ``func`` at TT, with
-``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-5). The register file macros have only a
-typical, abstract model, so every figure that includes them is an estimate.
+Power was measured by sign-off of ``nma`` on the testbench's sustained workload, in ``func`` at TT,
+with ``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-6). The sign-off of ``nma_fast`` gave
+114.8 mW on the same workload with ``clk`` at 0.833 ns, of which 79.1 mW are the macros' estimates,
+8.3 mW the clock tree, 16.1 mW the registers, 11.3 mW the logic and 1.34 mW leakage (signoff-6,
+nma_fast). The register file macros have only a typical,
+abstract model, so every figure that includes them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -333,20 +350,22 @@ typical, abstract model, so every figure that includes them is an estimate.
      - Value
      - Run
    * - total on the workload, TT
-     - 103.3 mW
-     - signoff-5
+     - 104.1 mW
+     - signoff-6
    * - register file macros (estimate)
      - 72.4 mW
-     - signoff-5
+     - signoff-6
    * - clock network
-     - 7.3 mW
-     - signoff-5
+     - 7.4 mW
+     - signoff-6
    * - registers
      - 14.3 mW
-     - signoff-5
+     - signoff-6
    * - combinational cells
-     - 9.2 mW
-     - signoff-5
+     - 10.0 mW
+     - signoff-6
+
+Both grades have the one layout, so they have the same leakage.
 
 .. list-table::
    :header-rows: 1
@@ -356,13 +375,13 @@ typical, abstract model, so every figure that includes them is an estimate.
      - Leakage
      - Run
    * - SS, 0.63 V, 100 C
-     - 2.18 mW
+     - 2.41 mW
      - hand-off
    * - TT
-     - 1.30 mW
-     - signoff-5
+     - 1.34 mW
+     - signoff-6
    * - FF
-     - 1.25 mW
+     - 1.27 mW
      - hand-off
 
 Of each figure, 1.16 mW is the register file macros' estimate, which their typical model gives at
@@ -396,8 +415,9 @@ The bump sites form a 25 um checkerboard centred on the die, 7 columns by 5 rows
 and to VSS otherwise (17 sites), so each rail has a bump every 50 um. Each site is a 16 um pad over
 the M9 straps of its rail, and the analysis feeds every such strap under the pad
 (``signoff/power.toml``, written by ``make power-sources``). The static drop from the bumps to the
-cells was 1.35% (9.48 mV) on VDD and 1.26% (8.79 mV) on VSS, against the specification's limit of
-2% (signoff-5).
+cells was 1.35% (9.47 mV) on VDD and 1.26% (8.79 mV) on VSS at ``nma``, against the
+specification's limit of 2% (signoff-6). At ``nma_fast``, whose workload runs at 833 ps, it was
+1.49% (10.4 mV) on VDD and 1.38% (9.68 mV) on VSS (signoff-6, nma_fast).
 That is the whole drop on the die below the bumps, since the block's straps are the chip's grid
 there.
 
@@ -429,7 +449,7 @@ Both clocks shift at 100 MHz (10 ns) with ``scan_en`` high, and the longest chai
 cycles to load. Every scan flop has only an inverted output, so the value seen at ``scan_out`` after
 *n* shifts is the value at ``scan_in`` inverted *n* times. The chain lengths and end flops of the
 current layout are in ``build/nma/reports/scan_chains.txt``. ``make scan-shift`` flushes every
-chain in simulation. The lengths above are those of signoff-5, in which that simulation passed on
+chain in simulation. The lengths above are those of signoff-6, in which that simulation passed on
 every chain.
 
 Register ring

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one layout run of ``nma`` that decided something. Slack is at the slow corner (SS) in
-``func`` and hold at the fast corner (FF), as the stage's own report or sign-off gave it. Overflow is
+Each row is one layout run that decided something. Slack is at the slow corner (SS) in ``func``,
+at 941 ps up to release-1 and at 833 ps from fast-1 on unless the row says otherwise, and hold is at
+the fast corner (FF), as the stage's own report or sign-off gave it. Overflow is
 the global router's overflow after repair, counted against the capacity less the 25% that the flow
 holds back on M2 to M7, and DRC is the router's count after detailed routing. Area is
 the standard-cell area without the macros (2,294 um2). Figures that rest on the register file macros
@@ -142,6 +143,56 @@ are estimates, because the macros have typical timing only.
      - 0
      - 10,703
      - `release-1 <release-1.rst>`__
+   * - fast-1
+     - f8b7998
+     - GDS at 833 ps, sign-off timing
+     - +18.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     -
+     - `fast-1 <fast-1.rst>`__
+   * - fast2
+     - 65150a0 (a first form)
+     - global route at 833 ps
+     - +7.0
+     - 0
+     -
+     - 2
+     -
+     -
+     - `fast-2 <fast-2.rst>`__
+   * - fast3
+     - 65150a0 (a second form)
+     - GDS at 833 ps
+     - -30.2
+     - -1,644
+     - +8.4
+     - 0
+     - 0
+     -
+     - `fast-2 <fast-2.rst>`__
+   * - fast4
+     - 65150a0
+     - sign-off timing at 833 ps
+     - +22.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     -
+     - `fast-2 <fast-2.rst>`__
+   * - signoff-6
+     - 7505541 (layout of 0ca8254)
+     - whole sign-off of both grades from a clean checkout, recorded; PASS for nma, power and drop of nma_fast run again
+     - +130.5 at 941, +22.5 at 833
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 10,965
+     - `signoff-6 <signoff-6.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

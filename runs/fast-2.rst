@@ -113,19 +113,27 @@ slew, load or fanout limit (0ca8254).
    * - Layout
      - Hold buffers
      - Area (um2)
+     - Workload power at 941 ps (mW)
      - Hold at FF, sign-off (ps)
    * - release 1.0 (signoff-5)
      - 1,398
      - 106.0
+     - 0.25
      - +3.0
    * - this layout before the margin (``4_route.odb``)
      - 1,379
      - 104.0
+     - 0.255
      - 
    * - this layout, final (0ca8254)
      - 1,620
      - 118.3
-     - see signoff-6
+     - 0.276
+     - +7.0 (signoff-6)
+
+The power is the sum of the buffers' figures in signoff-6's power check (``power/instances.tsv``,
+TT, ``func``, the workload at 941 ps). For the layout before the margin it sums the 1,379 buffers
+that ``4_route.odb`` already held, as they stand in the final layout.
 
 By class (``make hold-buffers``, final): 647 at input ports, 251 before register file pins, 571 on
 scan paths across clock gate branches and 71 within one, 49 on functional paths across branches, 17
