@@ -193,6 +193,16 @@ are estimates, because the macros have typical timing only.
      - 0
      - 10,965
      - `signoff-6 <signoff-6.rst>`__
+   * - release-2
+     - fb583e3
+     - release bars of both grades, tagged v1.1
+     - +130.5 at 941, +22.5 at 833
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 10,965
+     - `release-2 <release-2.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

@@ -17,13 +17,13 @@ takes the unit of the cells that it feeds, or else of its driver.
 
 ## Release
 
-Release 1.1 is commit «REL», tagged `v1.1`. It ships both grades from one layout, built with the
+Release 1.1 is commit fb583e3, tagged `v1.1`. It ships both grades from one layout, built with the
 1.2 GHz grade's constraints. On a clean checkout of 7505541 with an empty build folder, `make
 signoff` built the layout and the hand-off views, passed every project check, and ended in SIGNOFF
 PASS for `nma` and in SIGNOFF FAIL for `nma_fast` on power and drop alone, whose workload still ran
 at 941 ps (run signoff-6). After the fix (c0fdd41) those two checks passed on the same build and were
-recorded. `signoff run` with `--release` then passed every release bar for each level on «REL» (run
-release-2, «RELTIME»). Release 1.0 (commit fdd5a16, tag `v1.0`, runs signoff-5 and release-1)
+recorded. `signoff run` with `--release` then passed every release bar for each level on fb583e3 (run
+release-2, 07:25 to 08:56 UTC on 2026-12-21). Release 1.0 (commit fdd5a16, tag `v1.0`, runs signoff-5 and release-1)
 shipped `nma` alone. The records are in `runs/`.
 
 ## Targets and results
@@ -36,7 +36,7 @@ at each grade's own period; the other figures are of the one layout and hold for
 |---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 0 ps | +130.5 ps in `func` (a lane's FP adder), +660.7 ps in `shift`, TNS 0 | +22.5 ps in `func` (the same path), +552.7 ps in `shift`, TNS 0 |
 | hold at FF, 10 ps uncertainty | 0 ps, and 6 ps for the top level's flat timing | +7.0 ps in both modes (+21.8 ps at SS) | +7.0 ps in both modes (+21.8 ps at SS) |
-| single-cycle loop into the operand registers, routed (`make path-classes`) | one cycle | +39.2 ps at 833 ps (fast4, the same flow before the hold margin) | the same |
+| single-cycle loop into the operand registers, routed, the flow's extraction (`make path-classes`) | one cycle | +147.2 ps (`operand_q[99]` to `operand_q[86]`) | +39.2 ps on the same path |
 | clock insertion delay at SS | 350 ps | 267.2 ps by sign-off's extraction, 305.9 ps by `scripts/clock_report.tcl` (late, derated) | the same |
 | clock skew at SS | 80 ps | 32.7 ps by sign-off, 40.2 ps by `scripts/clock_report.tcl` | the same |
 | west ports `req_`, `rsp_` | 380 ps outside | met; `rsp_ready` uses 399.1 of 531 ps inside in the timing model | met; 399.1 of 423 ps |
