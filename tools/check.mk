@@ -49,7 +49,7 @@ scan-shift: cell-models
 	@echo "scan shift of $(CHECK_NETLIST)"
 	$(call check_run,$(CHECK_BUILD)/scan_shift.log,^(chain [0-9]|scan shift:),scan shift: pass,\
 	    --top scan_shift_tb scripts/scan_shift.sv $(SIM_NETLIST) \
-	    +chains=$(CHECK_CHAINS) +scan_flops=$$(grep -cE '^ *SDFHx[0-9]+_ASAP7_75t_[A-Z]+ ' $(CHECK_NETLIST)))
+	    +chains=$(CHECK_CHAINS) +scan_flops=$$(grep -E '^ *SDFHx[0-9]+_ASAP7_75t_[A-Z]+ ' $(CHECK_NETLIST) | grep -vc ' spare_'))
 
 reset-xcheck: cell-models
 	@echo "reset xcheck of the rtl"
