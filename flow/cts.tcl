@@ -28,7 +28,7 @@ set sink_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        if {[[[$inst findITerm CLK] getNet] getName] eq "ring_clk"} {
+        if {[[[$inst findITerm CLK] getNet] getName] eq "ring_clk" || [string match spare_* [$inst getName]]} {
             continue
         }
         lassign [centre $inst] x y

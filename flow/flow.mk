@@ -15,9 +15,10 @@ export NMA_BUILD NMA_NETLIST NMA_SDC NMA_THREADS NMA_VT FLOW_HOME CORE_WIDTH COR
 
 FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC_FILES) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
-PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC_FILES) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC_FILES) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl \
+    flow/spares.tcl flow/units.tcl
 
-.PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image loop-paths path-classes
+.PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image loop-paths path-classes spares spares-faults spare-trial
 .PHONY: FORCE
 
 floorplan: $(NMA_BUILD)/1_floorplan.odb
@@ -92,7 +93,8 @@ layout-image: $(NMA_BUILD)/2_place.odb
 
 # clock tree, routing, ECO and finishing
 CTS_INPUTS = $(NMA_BUILD)/2_place.odb $(NMA_SDC_FILES) flow/cts.tcl flow/corners.tcl
-ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC_FILES) flow/route.tcl flow/corners.tcl flow/overflow.tcl
+ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC_FILES) flow/route.tcl flow/corners.tcl flow/overflow.tcl flow/decap.tcl \
+    flow/units.tcl
 ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC_FILES) flow/eco.tcl flow/corners.tcl flow/overflow.tcl
 FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC_FILES) flow/finish.tcl flow/corners.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -175,3 +177,40 @@ congestion-picture: $(NMA_BUILD)/5_final.odb $(NMA_BUILD)/5_final.def
 	@grep '^congestion:' $(NMA_BUILD)/logs/congestion_map.log
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/congestion.tcl > $(NMA_BUILD)/logs/congestion.log 2>&1 \
 	    || { tail -n 20 $(NMA_BUILD)/logs/congestion.log; exit 1; }
+
+# spare cells and decap: inventory, ties, loads and the two distances; NMA_CHECK_DB picks another stage
+spares: $(NMA_BUILD)/5_final.odb
+	@NMA_CHECK_DB=$(or $(NMA_CHECK_DB),$(NMA_BUILD)/5_final.odb) $(PNR_RUN) scripts/spares.tcl > $(NMA_BUILD)/logs/spares.log 2>&1; \
+	    status=$$?; grep '^spares:' $(NMA_BUILD)/logs/spares.log; exit $$status
+
+# the spare check on four bad inputs, each of which must fail it, and on a used spare that the used list names
+SPARE_FAULTS = $(NMA_BUILD)/spare_faults
+spares-faults: $(NMA_BUILD)/5_final.odb $(NMA_BUILD)/4_eco.odb
+	@mkdir -p $(SPARE_FAULTS)
+	NMA_FAULT_STAGE=final $(PNR_RUN) scripts/spare_faults.tcl > $(SPARE_FAULTS)/make.log 2>&1 || { tail -n 20 $(SPARE_FAULTS)/make.log; exit 1; }
+	NMA_FAULT_STAGE=eco $(PNR_RUN) scripts/spare_faults.tcl >> $(SPARE_FAULTS)/make.log 2>&1 || { tail -n 20 $(SPARE_FAULTS)/make.log; exit 1; }
+	@fail=0; \
+	for case in open_input:open_input.odb: used_gate:used_gate.odb: far_register:5_final.odb:far_register.txt \
+	    missing_decap:missing_decap.odb: used_gate_listed:used_gate.odb:used_gate.txt; do \
+	    name=$${case%%:*}; rest=$${case#*:}; db=$${rest%%:*}; used=$${rest#*:}; \
+	    if [ $$db = 5_final.odb ]; then db=$(NMA_BUILD)/5_final.odb; else db=$(SPARE_FAULTS)/$$db; fi; \
+	    used=$${used:+$(SPARE_FAULTS)/$$used}; \
+	    NMA_CHECK_DB=$$db NMA_SPARES_USED=$${used:-flow/spares_used.txt} $(PNR_RUN) scripts/spares.tcl \
+	        > $(SPARE_FAULTS)/$$name.log 2>&1; status=$$?; \
+	    verdict=$$(grep -E '^spares: (PASS|FAIL)' $(SPARE_FAULTS)/$$name.log | tail -n 1); \
+	    if [ $$name = used_gate_listed ]; then want=0; else want=1; fi; \
+	    if [ $$want = 1 ] && [ $$status -ne 0 ] && echo "$$verdict" | grep -q FAIL; then \
+	        echo "spares-faults: $$name fails as it must: $$(grep -B 1 '^spares: FAIL, ' $(SPARE_FAULTS)/$$name.log | head -n 1)"; \
+	    elif [ $$want = 0 ] && [ $$status -eq 0 ] && echo "$$verdict" | grep -q PASS; then \
+	        echo "spares-faults: $$name passes as it must"; \
+	    else echo "spares-faults: $$name gave '$$verdict' (exit $$status), see $(SPARE_FAULTS)/$$name.log"; fail=1; fi; \
+	done; exit $$fail
+
+# delay that a one-gate metal fix adds, tried with the nearest spare NAND2 on the worst path into each class
+SPARE_TRIALS = SL:u_exec.lane* SL:u_exec.u_opsel* SL:u_exec.u_rf* R:u_olt.* R:u_rsp.* R:u_dec.* R:u_exec.lane*
+spare-trial: $(NMA_BUILD)/5_final.odb
+	@for trial in $(SPARE_TRIALS); do \
+	    NMA_SDC=$(NMA_SDC) NMA_TRIAL_VT=$${trial%%:*} NMA_TRIAL_TO="$${trial#*:}" $(PNR_RUN) scripts/spare_trial.tcl \
+	        > $(NMA_BUILD)/logs/spare_trial.log 2>&1 || { tail -n 20 $(NMA_BUILD)/logs/spare_trial.log; exit 1; }; \
+	    grep '^spare_trial:' $(NMA_BUILD)/logs/spare_trial.log; \
+	done

@@ -17,6 +17,8 @@ legend = {
     "macro": ("SRAM macros", 0x505050),
     "region": ("register file region", 0x000000),
     "trunk": ("clock trunk", 0x000000),
+    "decap": ("decap cells", 0x1f3b73),
+    "spare": ("spare cell clusters", 0xff00ff),
 }
 
 layout = pya.Layout()
@@ -33,17 +35,19 @@ for line in open(shapes):
         top.shapes(layers["die"]).insert(box)
     elif kind == "cell":
         top.shapes(layers[name]).insert(box)
-    elif kind in ("macro", "region"):
+    elif kind in ("macro", "region", "decap"):
         top.shapes(layers[kind]).insert(box)
+    elif kind == "spare":
+        top.shapes(layers["spare"]).insert(box.enlarged(0.6, 1.2))
     elif kind == "buffer":
         top.shapes(layers["trunk"]).insert(pya.DBox(box.center(), box.center()).enlarged(1.8, 1.8))
     else:
         top.shapes(layers["trunk"]).insert(box)
 
-# legend under the die, four entries to a column
+# legend under the die, five entries to a column
 for index, (name, (title, colour)) in enumerate(legend.items()):
-    x = die.left + 2 + [0, 38, 76, 112][index // 4]
-    y = die.bottom - 5 - 6 * (index % 4)
+    x = die.left + 2 + [0, 37, 75, 123][index // 5]
+    y = die.bottom - 5 - 6 * (index % 5)
     top.shapes(layers[name]).insert(pya.DBox(x, y - 1.6, x + 3.2, y + 1.6))
     text = pya.DText(title, pya.DTrans(x + 5, y), 3.0, 2)
     text.valign = pya.VAlign.VAlignCenter
@@ -67,6 +71,6 @@ for name, layer in layers.items():
     properties.width = {"region": 2, "trunk": 3}.get(name, 1)
     view.insert_layer(view.end_layers(), properties)
 
-area = pya.DBox(die.left - 2, die.bottom - 27, die.right + 2, die.top + 2)
+area = pya.DBox(die.left - 2, die.bottom - 33, die.right + 2, die.top + 2)
 view.zoom_box(area)
 view.save_image_with_options(image, 800, round(800 * area.height() / area.width()), 0, 2, 0, area, False)

@@ -26,6 +26,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# spare cells
+# created after global placement and its buffer removal, at fixed places that legalization then clears
+source [file dirname [info script]]/spares.tcl
+
 # legal placement
 detailed_placement
 optimize_mirroring

@@ -57,6 +57,10 @@ check_antennas -report_file $reports/4_antenna_global.txt
 if {$tracks > 0} {
     error "route: global routing left $tracks tracks of overflow in $gcells gcells, see $reports/4_congestion_repaired.rpt"
 }
+# decap
+# before detailed routing, so that the router sees the cells
+source [file dirname [info script]]/decap.tcl
+
 detailed_route -output_drc $reports/4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_antennas -report_file $reports/4_antenna.txt
 

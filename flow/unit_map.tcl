@@ -23,7 +23,7 @@ set unit_patterns {
 set cells {}
 set named {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [string match spare_* [$inst getName]]} {
         continue
     }
     lappend cells $inst
@@ -88,6 +88,25 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         puts $shapes "macro [$inst getName] [microns [$inst getBBox]]"
     }
+}
+# spare clusters as one outline each, and decap
+set clusters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_} [$inst getName] -> cluster]} {
+        set box [$inst getBBox]
+        if {[dict exists $clusters $cluster]} {
+            lassign [dict get $clusters $cluster] x0 y0 x1 y1
+            dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    } elseif {[string match DECAP* [[$inst getMaster] getName]]} {
+        puts $shapes "decap [$inst getName] [microns [$inst getBBox]]"
+    }
+}
+dict for {cluster corners} $clusters {
+    puts $shapes "spare $cluster [join [lmap value $corners {format %.3f [expr {$value / double($dbu)}]}]]"
 }
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {

@@ -305,7 +305,8 @@ rule "scan: 16 chains, each on one clock, the ring flops alone on one, none endi
     set problems {}
     set scan_flops {}
     foreach inst $cells {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        # spare flops stand outside the chains until a change stitches them in
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             dict set scan_flops [$inst getName] [clock_port [$inst findITerm CLK]]
         }
     }

@@ -1,0 +1,129 @@
+source [file dirname [info script]]/units.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set row_origin [$core yMin]
+set row_height [[$db findMaster INVx2_ASAP7_75t_R] getHeight]
+set site [expr {round(0.054 * $dbu)}]
+
+# cells by row
+set occupants {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set first [expr {max(0, ([$box yMin] - $row_origin) / $row_height)}]
+    set last [expr {([$box yMax] - $row_origin + $row_height - 1) / $row_height - 1}]
+    for {set row $first} {$row <= $last} {incr row} {
+        dict lappend occupants $row [list [$box xMin] [$box xMax] $inst]
+    }
+}
+
+# zones
+# each clock buffer's own row and the rows above and below it, 2 um to either side, and the 10 um tiles where the
+# lanes' registers are the majority
+set reach [expr {round(2.0 * $dbu)}]
+set clock_zones {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master] || [$inst findITerm Y] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set row [expr {([$box yMin] - $row_origin) / $row_height}]
+    foreach zone_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        dict lappend clock_zones $zone_row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+    }
+}
+set bin [expr {round(2.0 * $dbu)}]
+set registers [register_bins [register_places $block] $bin]
+set tile [expr {round(10.0 * $dbu)}]
+set lane_tiles {}
+for {set x [expr {[$core xMin] + $tile / 2}]} {$x < [$core xMax]} {incr x $tile} {
+    for {set y [expr {[$core yMin] + $tile / 2}]} {$y < [$core yMax]} {incr y $tile} {
+        if {[majority_unit $registers $bin $x $y [expr {$tile / 2}]] eq "lanes"} {
+            dict set lane_tiles [expr {($x - [$core xMin]) / $tile}],[expr {($y - [$core yMin]) / $tile}] 1
+        }
+    }
+}
+
+# decap
+# one cell in each free gap of a zone, the widest that leaves a site at each end for later buffers, with the
+# threshold voltage of its west neighbour so that the implant runs on; locked, because the decap cells have the
+# fillers' class and a filler removal would take them too
+set sizes {10 6 4 2}
+set widths {}
+foreach size $sizes {
+    dict set widths $size [[$db findMaster DECAPx${size}_ASAP7_75t_R] getWidth]
+}
+set inserted [open $::env(NMA_BUILD)/reports/decap_inserted.txt w]
+set count 0
+set area 0.0
+set zone_counts {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set index [expr {([$box yMin] - $row_origin) / $row_height}]
+    set pieces {}
+    if {[dict exists $occupants $index]} {
+        foreach piece [dict get $occupants $index] {
+            if {[lindex $piece 1] > [$box xMin] && [lindex $piece 0] < [$box xMax]} {
+                lappend pieces $piece
+            }
+        }
+    }
+    set pieces [lsort -integer -index 0 $pieces]
+    set edge [$box xMin]
+    set west ""
+    foreach piece [concat $pieces [list [list [$box xMax] [$box xMax] ""]]] {
+        lassign $piece start end inst
+        set gap [expr {$start - $edge}]
+        if {$gap > 0} {
+            set middle [expr {($edge + $start) / 2}]
+            set zone ""
+            if {[dict exists $clock_zones $index]} {
+                foreach span [dict get $clock_zones $index] {
+                    lassign $span x0 x1
+                    if {$edge < $x1 && $start > $x0} {
+                        set zone clock
+                    }
+                }
+            }
+            if {$zone eq "" && [dict exists $lane_tiles [expr {($middle - [$core xMin]) / $tile}],[expr {([$box yMin] - [$core yMin]) / $tile}]]} {
+                set zone lanes
+            }
+            if {$zone ne ""} {
+                set vt R
+                if {$west ne "" && [regexp {_ASAP7_75t_(R|L|SL)$} [[$west getMaster] getName] -> west_vt]} {
+                    set vt $west_vt
+                }
+                foreach size $sizes {
+                    set width [dict get $widths $size]
+                    if {$width + 2 * $site <= $gap} {
+                        set x [expr {$edge + $site * (($gap - $width) / 2 / $site)}]
+                        set master [$db findMaster DECAPx${size}_ASAP7_75t_$vt]
+                        set cell [odb::dbInst_create $block $master decap_$count]
+                        $cell setOrient [$row getOrient]
+                        $cell setLocation $x [$box yMin]
+                        $cell setPlacementStatus LOCKED
+                        puts $inserted "decap_$count [$master getName] $zone $x [$box yMin]"
+                        incr count
+                        dict incr zone_counts $zone
+                        set area [expr {$area + double($width) * $row_height / $dbu / $dbu}]
+                        break
+                    }
+                }
+            }
+        }
+        set edge [expr {max($edge, $end)}]
+        if {$inst ne ""} {
+            set west $inst
+        }
+    }
+}
+close $inserted
+global_connect
+puts [format "decap: %d cells, %.1f um2, %s" $count $area [join [lmap {zone number} $zone_counts {string cat "$number by the $zone"}] ", "]]
