@@ -42,3 +42,24 @@ bench-east:
 	timeout 1800 $(EAST_RUN) +period_ns=$(BENCH_PERIOD_NS) $(EAST_ARGS) > $$log 2>&1; \
 	grep -E '^(PASS|FAIL|BENCH)' $$log; \
 	if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass bench-east"; else echo "FAIL bench-east ($$log)"; exit 1; fi
+
+# directed testbench of the open-line table's victim order, beside the top-level testbench
+AGE_RUN = poppy sim $(AGE_FILES) $(AGE_RTL) -v $(BENCH_CELLS) --top $(AGE_TOP) --threads $(AGE_THREADS) --build-threads $(AGE_THREADS) --cache $(AGE_BUILD)/poppy/cache
+
+.PHONY: bench-age bench-age-verilator
+
+bench-age:
+	@mkdir -p $(AGE_BUILD)/poppy; log=$(AGE_BUILD)/poppy/bench_age.log; \
+	timeout 600 $(AGE_RUN) +period_ns=$(BENCH_PERIOD_NS) $(AGE_ARGS) > $$log 2>&1; \
+	grep -E '^(PASS|FAIL|BENCH|\[)' $$log | tail -40; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "pass bench-age"; else echo "FAIL bench-age ($$log)"; exit 1; fi
+
+$(AGE_BUILD)/verilator/V$(AGE_TOP): $(AGE_FILES) $(AGE_RTL)
+	@mkdir -p $(AGE_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(AGE_TOP) -Mdir $(AGE_BUILD)/verilator $(AGE_FILES) $(AGE_RTL) -v $(BENCH_CELLS) -j $(AGE_THREADS) > $(AGE_BUILD)/verilator.log 2>&1
+
+bench-age-verilator: $(AGE_BUILD)/verilator/V$(AGE_TOP)
+	@log=$(AGE_BUILD)/verilator/bench_age.log; \
+	$< +period_ns=$(BENCH_PERIOD_NS) $(AGE_ARGS) > $$log 2>&1; \
+	grep -E '^(PASS|FAIL|BENCH|\[)' $$log | tail -40; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then echo "pass bench-age-verilator"; else echo "FAIL bench-age-verilator ($$log)"; exit 1; fi
