@@ -17,6 +17,7 @@ include flow/handoff.mk
 include protocol/model.mk
 include tools/check.mk
 include bench/east.mk
+include bench/age.mk
 include tools/sim.mk
 include tools/units.mk
 
@@ -31,12 +32,13 @@ CI_PROCESS_KB ?= 6291456
 
 ci:
 	ulimit -v $(CI_PROCESS_KB); signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_JOBS)
-	$(MAKE) bench-east
+	$(MAKE) bench-east bench-age
 	$(MAKE) place
 	$(MAKE) check-floorplan rf-distance vt-share
+	$(MAKE) spares SPARES_DB=$(NMA_BUILD)/2_place.odb SPARES_DECAP=
 	$(MAKE) equiv NETLIST=$(NMA_BUILD)/2_place.v
 	$(MAKE) early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 early: $(NMA_BUILD)/2_place.odb
 	signoff run $(SIGNOFF_FAST_CONFIG) --early $(NMA_BUILD)/2_place.def --out build/ci/early
@@ -46,6 +48,7 @@ own-checks: $(NMA_BUILD)/5_final.odb
 	$(MAKE) check-floorplan
 	$(MAKE) rf-distance vt-share clock-report pin-order NMA_CHECK_DB=$(NMA_BUILD)/5_final.odb PIN_ORDER_DB=$(NMA_BUILD)/5_final.odb
 	$(MAKE) scan-shift reset-xcheck
+	$(MAKE) spares
 	$(MAKE) check-views
 
 # everything from a clean checkout to GDS and the hand-off views, then the whole sign-off of both grades
