@@ -145,3 +145,34 @@ pin-order: $(PIN_ORDER_DB)
 # rewrites the committed order, only where the pins are meant to move
 pin-order-file: $(PIN_ORDER_DB)
 	NMA_PIN_DB=$(PIN_ORDER_DB) NMA_PIN_ORDER=flow/pin_order.txt $(PNR_RUN) flow/pin_order.tcl
+
+# port slack under the hand-off constraints against the sign-off ones, on the final layout, for every grade, mode and
+# corner
+# the sessions run one at a time with four threads each, since every one holds the whole layout
+HANDOFF_COMPARE_DIR = $(NMA_BUILD)/reports/handoff_compare
+HANDOFF_COMPARE_THREADS ?= 4
+
+# grade, mode, corner, constraint set and its file
+define compare_session
+	NMA_VIEW=$(3) NMA_SDC=$(5) NMA_THREADS=$(HANDOFF_COMPARE_THREADS) \
+	    NMA_COMPARE_OUTPUT=$(HANDOFF_COMPARE_DIR)/$(1)_$(2)_$(3)_$(4).txt $(PNR_RUN) scripts/handoff_compare.tcl \
+	    > $(NMA_BUILD)/logs/handoff_compare_$(1)_$(2)_$(3)_$(4).log 2>&1 \
+	    || { tail -n 20 $(NMA_BUILD)/logs/handoff_compare_$(1)_$(2)_$(3)_$(4).log; exit 1; }
+	@grep -E '^handoff_compare:' $(NMA_BUILD)/logs/handoff_compare_$(1)_$(2)_$(3)_$(4).log
+
+endef
+
+.PHONY: handoff-compare
+
+# the hand-off constraints are not rebuilt here, so a set resolved from another database is refused
+handoff-compare:
+	@mkdir -p $(HANDOFF_COMPARE_DIR) $(NMA_BUILD)/logs
+	rm -f $(HANDOFF_COMPARE_DIR)/*.txt
+	@database=$$(sha1sum $(NMA_BUILD)/5_final.odb | cut -c1-12); \
+	for file in $(HANDOFF_SDC); do \
+	    grep -q "(sha1 $$database)" $$file || { echo "handoff-compare: $$file was not resolved from this 5_final.odb"; exit 1; }; \
+	done
+	$(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,ss ff,\
+	    $(call compare_session,$(grade),$(mode),$(corner),signoff,constraints/$(mode)$(if $(filter nma_fast,$(grade)),_fast).sdc)\
+	    $(call compare_session,$(grade),$(mode),$(corner),handoff,$(HANDOFF_DIR)/$(grade)_$(mode)_$(corner).sdc))))
+	python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_DIR)
