@@ -178,10 +178,13 @@ congestion-picture: $(NMA_BUILD)/5_final.odb $(NMA_BUILD)/5_final.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/congestion.tcl > $(NMA_BUILD)/logs/congestion.log 2>&1 \
 	    || { tail -n 20 $(NMA_BUILD)/logs/congestion.log; exit 1; }
 
-# spare cells and decap: inventory, ties, loads and the two distances; NMA_CHECK_DB picks another stage
-spares: $(NMA_BUILD)/5_final.odb
-	@NMA_CHECK_DB=$(or $(NMA_CHECK_DB),$(NMA_BUILD)/5_final.odb) $(PNR_RUN) scripts/spares.tcl > $(NMA_BUILD)/logs/spares.log 2>&1; \
-	    status=$$?; grep '^spares:' $(NMA_BUILD)/logs/spares.log; exit $$status
+# spare cells and decap: inventory, ties, loads and the two distances
+# SPARES_DB picks another stage, and one before the decap stage also needs SPARES_DECAP= (empty)
+SPARES_DB ?= $(NMA_BUILD)/5_final.odb
+SPARES_DECAP ?= $(NMA_BUILD)/reports/decap_inserted.txt
+spares: $(SPARES_DB)
+	@NMA_CHECK_DB=$(SPARES_DB) NMA_DECAP_INSERTED=$(SPARES_DECAP) $(PNR_RUN) scripts/spares.tcl \
+	    > $(NMA_BUILD)/logs/spares.log 2>&1; status=$$?; grep '^spares:' $(NMA_BUILD)/logs/spares.log; exit $$status
 
 # the spare check on four bad inputs, each of which must fail it, and on a used spare that the used list names
 SPARE_FAULTS = $(NMA_BUILD)/spare_faults

@@ -337,6 +337,30 @@ if {$decap_list eq ""} {
     }
 }
 
+# utilization of the core, with and without the spares, the decap and the fillers
+set areas {logic 0.0 spares 0.0 decap 0.0 fillers 0.0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set area [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    if {[string match spare_* [$inst getName]]} {
+        dict set areas spares [expr {[dict get $areas spares] + $area}]
+    } elseif {[string match DECAP* [$master getName]]} {
+        dict set areas decap [expr {[dict get $areas decap] + $area}]
+    } elseif {[string match FILLER* [$master getName]]} {
+        dict set areas fillers [expr {[dict get $areas fillers] + $area}]
+    } else {
+        dict set areas logic [expr {[dict get $areas logic] + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set sum 0.0
+foreach {part label} {logic "cells, taps and macros" spares "with the spares" decap "with the decap" fillers "with the fillers"} {
+    set sum [expr {$sum + [dict get $areas $part]}]
+    puts [format "spares: utilization %.1f%% %s" [expr {100.0 * $sum / $core_area}] $label]
+}
+
 foreach failure [lrange $failures 0 19] {
     puts "spares: $failure"
 }
