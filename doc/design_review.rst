@@ -9,7 +9,8 @@ with fills and replays in the same cycle, split and poisoned fills, write port c
 resets during a fill (DR-21 to DR-28). The fourth and fifth covered the 1.2 GHz grade, whose
 plan moves the line-open state behind the decoder's east register. The fourth reviewed a first form
 of the change, in which the walk started from the OPEN state a cycle later, and the fifth the form
-that was built, in which the walk starts from the east register (DR-29 to DR-40). Each row gives the failing case, its severity, the fix now in
+that was built, in which the walk starts from the east register (DR-29 to DR-40). The sixth covered
+the spare cells and decap of release 1.2 (DR-41 to DR-46). Each row gives the failing case, its severity, the fix now in
 the plan or the reason for none, and the test or run that covers it. Bench runs are named by their
 plusargs in ``design.json``, and the protocol models are described in the protocol document.
 
@@ -296,3 +297,52 @@ plusargs in ``design.json``, and the protocol models are described in the protoc
      - Unchanged from release 1.0: a fill always has the port, and a P7 write that loses it drains
        through the register file (DR-01).
      - ``+test=workload``, ``+test=bypass``
+   * - DR-41
+     - Spare flops with every input tied, the clock included, are unclocked registers whose D, SE and
+       SI pins have no setup check, so the sign-off's unconstrained check fails in both modes at both
+       grades.
+     - serious
+     - Each spare flop is clocked by a free-running branch of its domain's clock (``ring_clk`` in the
+       one cluster by the ring node), with D, SE and SI tied. The flops are not dont_touch, so the
+       tree builder takes them as sinks. The spare check exempts the flop's clock pin and checks that
+       it reaches ``clk`` or ``ring_clk``.
+     - sign-off ``constrained`` and ``clocks`` at both grades on the new base, ``make spares``
+   * - DR-42
+     - A one-gate fix with an RVT spare near the lanes' paths adds about 40 to 50 ps against
+       +22.5 ps at 833 ps, while it would pass at 941 ps, so the grades could no longer share a layout
+       after such a fix.
+     - serious
+     - SLVT spares over the lanes, the operand select, the register file and the execute pipeline.
+       The plan gives the added delay of a one-gate fix from ``make spare-trial`` (up to 52 ps with an
+       SLVT spare, up to 117 ps with an RVT one), the slack a fix needs at each grade, and the classes
+       of path that have it. A fix on a path without it is not metal-only at 1.2 GHz, as the
+       integration notes say.
+     - run spare-1 (slack by class of path against that figure)
+   * - DR-43
+     - The kit's DECAP cells have the FILLER cells' LEF class, so a filler removal in a routed ECO
+       round deletes every unlocked decap, and a later metal-only change shows them as removed base
+       cells.
+     - serious
+     - Decap is inserted before detailed routing and LOCKED. Fill uses the FILLER cells only and
+       comes after the ECO stage, and no stage removes fillers from the whole block. The spare check
+       compares the decap with the list that the decap stage wrote, by zone.
+     - run spare-1 (decap by zone after routing, after the ECO stage and at the end),
+       ``make spares-faults`` (a missing decap)
+   * - DR-44
+     - A change that uses spares keeps their names, so their inputs are no longer tied and the spare
+       check fails on every later change.
+     - minor
+     - The check reads ``flow/spares_used.txt`` and checks only the spares that it does not name.
+     - ``make spares-faults`` (a used spare, failing unlisted and passing listed)
+   * - DR-45
+     - Spares created before global placement are stripped by its buffer removal and by timing repair.
+     - minor
+     - Spares are created after global placement, with the gates, tie cells and tie nets dont_touch,
+       and placed FIRM.
+     - ``make spares`` (the inventory after routing equals the one written at creation)
+   * - DR-46
+     - The floorplan check counts cells, taps and macros, so spares raise it over the plan's own
+       figure, and two utilization figures disagree.
+     - minor
+     - Each utilization figure states whether it counts spares, decap and fillers.
+     - run spare-1 (utilization with and without them)

@@ -463,6 +463,99 @@ count of *k*. Each copy passes a beat on two edges after it arrives. The header 
 register map (CTRL, POLICY, CORRECTED and UNCORRECTABLE at 0x00 to 0x03) are specified in
 Clementine-NMA interface, section Register ring.
 
+Spare cells and decap
+---------------------
+
+The base layers hold 98 clusters of spare cells and 5,318 decap cells, so that a later functional fix
+can be made on metal and via layers alone. Their plan, sizes and rules are in the implementation
+plan, section Spare cells and decap. Every spare instance is named ``spare_N_ROLE`` and stands in the
+hand-off netlist and DEF with its inputs tied and its outputs open. The cluster sites are listed in
+``build/nma/reports/spares_created.txt`` and drawn in the layout picture, and the decap cells are the
+instances named ``decap_N``.
+
+A metal-only change may alter the signal wires on M2 to M7 and the vias V1 to V6 between them. The
+cells and every layer up to M1 stay, with the fillers, the decap and the tie cells, and so do the
+power grid's straps and vias on M2 to M9. The sign-off's ``[frozen]`` check with ``base_layers``
+kept judges such a change. A change that uses spares lists them in ``flow/spares_used.txt``, and
+``make spares`` then checks only the rest. The spare flops come clocked and tied, outside the scan
+chains. A flop that takes a register's place must be stitched into a chain by the same change, or
+its chain loses one position.
+
+A one-gate fix adds up to 55 ps to a path with an SLVT spare in the execute pipeline and up to
+120 ps with an RVT spare elsewhere (plan, section Metal-only fixes). At 941 ps every class of path
+has at least that much on its worst path, so any one-gate fix can be metal-only in ``nma``. At
+833 ps most classes do not, and a fix there is metal-only in ``nma_fast`` only where the path's own
+slack exceeds the figure. Otherwise the change needs new base layers for the 1.2 GHz grade, or it
+ships in ``nma`` alone.
+
+.. list-table:: Worst setup slack by class of path at SS, final layout of run spare-1
+   :header-rows: 1
+   :widths: 28 14 14 22 22
+
+   * - Class
+     - 941 ps
+     - 833 ps
+     - One-gate fix at 941 ps
+     - One-gate fix at 833 ps
+   * - loop
+     - 154.7 ps
+     - 46.7 ps
+     - yes
+     - not on the worst paths
+   * - operand select
+     - 145.8 ps
+     - 37.8 ps
+     - yes
+     - not on the worst paths
+   * - decoder and encoder
+     - 137.6 ps
+     - 29.6 ps
+     - yes
+     - not on the worst paths
+   * - open-line table
+     - 141.2 ps
+     - 33.2 ps
+     - yes
+     - not on the worst paths
+   * - SRAM writes
+     - 142.2 ps
+     - 34.2 ps
+     - yes
+     - not on the worst paths
+   * - SRAM reads
+     - 317.5 ps
+     - 209.5 ps
+     - yes
+     - yes
+   * - west inputs
+     - 127.9 ps
+     - 19.9 ps
+     - yes
+     - not on the worst paths
+   * - west outputs
+     - 256.6 ps
+     - 148.6 ps
+     - yes
+     - yes
+   * - east inputs
+     - 198.1 ps
+     - 90.1 ps
+     - yes
+     - not on the worst paths
+   * - east outputs
+     - 160.7 ps
+     - 52.7 ps
+     - yes
+     - not on the worst paths
+   * - other
+     - 129.4 ps
+     - 21.4 ps
+     - yes
+     - not on the worst paths
+
+A fix on a port's path also uses up inside time of the port budget. ``make path-classes`` gives the table for the current layout, at 833 ps by default and
+at 941 ps with ``NMA_SDC=constraints/func.sdc``.
+
 What the views leave out
 ------------------------
 

@@ -551,6 +551,174 @@ a shift from one gated tree into another meets the skew between them and needs a
 chain ends on the first stage of a synchronizer. A shift takes 1,056 cycles of the 10 ns shift clock
 at most.
 
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+The base layers carry spare cells and decap, so that a later functional fix can be made on the metal
+and via layers alone. The spares are added by the layout and never appear in the RTL or the
+synthesized netlist. Every spare instance is named ``spare_N_ROLE``, where N numbers the cluster.
+
+A cluster holds 15 cells in two rows, 4.1 um wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Cell
+     - Count
+     - Use
+   * - SDFHx1, RVT
+     - 2
+     - spare flops, clocked, with D, SE and SI tied low
+   * - TIELOx1
+     - 2
+     - one for the flops' inputs, one for the gates' inputs
+   * - INVx2
+     - 2
+     - inverters, and the select inverter of a multiplexer
+   * - BUFx4
+     - 1
+     - buffer
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - two-input gates
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - complex gates
+   * - XOR2x1
+     - 1
+     - parity and compare fixes
+   * - AO22x1
+     - 1
+     - a multiplexer with one of the inverters, since the kit has none
+
+The gates and tie cells take RVT, the threshold voltage that most of the design uses (47,684 of
+the 59,744 synthesized cells), except in clusters over the execute pipeline (lanes, operand select,
+register file and the pipeline registers between them), where they take SLVT. A one-gate fix there
+must fit into the 833 ps loop. The flops are RVT everywhere, like the design's own.
+
+Sites
+^^^^^
+
+``flow/spares.tcl`` places the clusters after global placement and before legalization, so that the
+buffer removal at the start of global placement cannot take them. Detailed placement then moves the
+logic off them. The sites lie on two staggered grids. A grid of pitch p has its sites every 2p along
+rows of sites p apart, offset by p from one row to the next, so that no point is more than p from a
+site in x plus y. The 11.5 um grid serves the execute pipeline, the decoder, the encoder and the
+open-line table, and the 15 um grid the rest. Each grid site takes the grid whose units hold the most
+registers within 8 um of it. Afterwards, every 1 um bin that holds a cell and lies more than 12 um
+from every cluster gets a cluster of its own. That leaves 3 um for legalization and the size of a
+cluster.
+
+A site is moved to the nearest legal place within 8 um, on whole rows, clear of the macros' 2 um
+halos, the pin channels (which have no rows), the soft blockages under the macro pin edges, the
+clock gate square and the taps, with four sites of room at each end. A cluster lies wholly inside a
+register file slice's region, and then joins its group, or wholly outside it. The cells are FIRM, so
+no later stage moves them.
+
+The flops of a cluster where the ring node's registers are the majority within 6 um are clocked by
+``ring_clk``, and all others by ``clk``. Both are free-running branches. The flops are not
+dont_touch, because the tree builder stops at a dont_touch sink, and they are not on a scan chain
+until a change stitches them in. The gates, the tie cells and the two tie nets are dont_touch, and
+every spare output is left open.
+
+.. list-table:: Spares of the release 1.2 layout
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 98: 62 on the 11.5 um grid, 12 on the 15 um grid, 24 added to cover cells
+   * - SLVT clusters
+     - 28 (lanes 8, operand select 6, register file 7, execute 7)
+   * - Clusters on ``ring_clk``
+     - 1
+   * - Spare cells
+     - 1,470, 200.0 um2, 1.81% of the 11,026 um2 of other standard cells
+   * - Worst register to a free spare flop of its clock
+     - 14.0 um (limit 20 um)
+   * - Worst cell to a free spare gate
+     - 12.0 um (limit 15 um)
+
+Distances are measured in x plus y between cell centres on the final layout.
+
+Decap
+^^^^^
+
+``flow/decap.tcl`` puts one DECAPx10, x6, x4 or x2 cell into each free gap of a row in two kinds of
+zones. The first is the row of each clock buffer and the rows above and below it, within 2 um of the
+buffer. The second is every 10 um tile where the lanes' registers are the majority. Each cell is the
+widest that leaves a site free at both ends of the gap, for buffers that later repairs add, and it
+takes the threshold voltage of its west neighbour, so that the implant runs on. The decap goes in
+after the repaired global route and before detailed routing, so that the router sees it, and it is
+LOCKED. The kit's decap cells have the fillers' LEF class, so a filler removal would take them too.
+Fillers (the FILLER cells only) come after the routed ECO stage, and no stage removes fillers from
+the whole block. The release 1.2 layout has 5,318 decap cells of 986.8 um2, 4,428 beside the clock
+buffers and 890 in the lanes' tiles.
+
+Metal-only fixes
+^^^^^^^^^^^^^^^^
+
+``make spare-trial`` puts the nearest free spare NAND2 into the middle net of the worst path into a
+class, with both inputs on the old net, and compares the arrival at the old load pin on placement
+estimates. The added delay covers the extra wire on the old driver, the gate and its two legs at SS
+with the 5% derate.
+
+.. list-table:: One-gate fix, final layout of release 1.2
+   :header-rows: 1
+   :widths: 30 18 16 18 18
+
+   * - Path into
+     - Spare
+     - Distance
+     - Added delay
+     - Class
+   * - lanes
+     - NAND2 SLVT
+     - 9.3 um
+     - 51.9 ps
+     - loop, other
+   * - operand select
+     - NAND2 SLVT
+     - 9.3 um
+     - 27.3 ps
+     - operand select
+   * - register file
+     - NAND2 SLVT
+     - 4.7 um
+     - 28.4 ps
+     - other
+   * - open-line table
+     - NAND2 RVT
+     - 7.0 um
+     - 49.4 ps
+     - open-line table
+   * - response queue
+     - NAND2 RVT
+     - 10.0 um
+     - 112.1 ps
+     - west inputs
+   * - decoder
+     - NAND2 RVT
+     - 3.2 um
+     - 78.8 ps
+     - decoder and encoder
+   * - lanes
+     - NAND2 RVT
+     - 26.9 um
+     - 117.4 ps
+     - loop, other
+
+A one-gate fix is therefore taken to need 55 ps of setup slack with an SLVT spare in the execute
+pipeline and 120 ps with an RVT spare elsewhere. At 941 ps every class of path has at least
+127.9 ps, so any one-gate fix can be metal-only. At 833 ps only the west outputs (148.6 ps), the SRAM
+reads (209.5 ps) and the scan paths have that much on their worst paths. A fix on a path of the
+loop, the operand select, the decoder and encoder, the open-line table, the SRAM writes, the
+response queue or the ports' input paths is metal-only at 1.2 GHz only where that path's own slack
+exceeds the figure, which ``make path-classes`` and a timing report of the path show. The integration
+notes list this by class.
+
 RTL freeze
 ----------
 
