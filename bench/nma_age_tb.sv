@@ -162,6 +162,7 @@ module nma_age_tb;
   longint last_use [logic [29:0]];
   fetch_t fetch_expect [$];
   int chosen_entry [logic [29:0]];
+  longint fetch_edge [logic [29:0]];
   int free_claims;
   longint last_miss_edge = -100;
   bit last_miss_evicted;
@@ -380,6 +381,7 @@ module nma_age_tb;
       fail($sformatf("fetch of line %h came before that of line %h", mrq_addr, fetch_expect[i].addr));
     f = fetch_expect[found];
     fetch_expect.delete(found);
+    fetch_edge[f.addr] = cycle;
     if (f.exact ? cycle != f.due : cycle < f.due)
       fail($sformatf("fetch of line %h at edge %0d, expected at edge %0d%s", mrq_addr, cycle, f.due,
                      f.exact ? "" : " or later"));
@@ -699,6 +701,83 @@ module nma_age_tb;
     report("victim order after a known order of use", errors_before);
   endtask
 
+  // a hit and then a miss wait at P1 while the response port is stalled and every response slot is
+  // taken; returns the edges from the first response after the stall to the fetch, and the entry taken
+  task automatic stalled_miss(int first, int second, int held, output longint delay, output int taken);
+    request_t hit;
+    request_t miss;
+    logic [29:0] lines [2];
+    logic [29:0] evicted;
+    longint release_edge;
+    int fillers;
+    touch_all(first, second);
+    cycles(4 + random_below(4));
+    lines[0] = entry_line[first];
+    lines[1] = entry_line[second];
+
+    loose_timing = 1;
+    rsp_ready = 0;
+    fillers = 0;
+    for (int e = 63; e >= 0 && fillers < 8; e--)
+      if (e != first && e != second && e != held) begin
+        void'(issue(make(entry_line[e], 1'(e), 0, OP_READ, '0, '0)));
+        fillers++;
+      end
+    hit = make(entry_line[held], 0, 0, OP_READ, '0, '0);
+    miss = mixed_request(fresh_line(), 0);
+    void'(issue(hit));
+    void'(issue(miss));
+    wait_accepted();
+    cycles(6 + random_below(4));
+    rsp_ready = 1;
+    release_edge = cycle + 1;
+    wait_quiet();
+    loose_timing = 0;
+
+    taken = chosen_entry.exists(miss.addr) ? chosen_entry[miss.addr] : -1;
+    delay = fetch_edge.exists(miss.addr) ? fetch_edge[miss.addr] - release_edge : -1;
+    if (trace)
+      $display("[%0d] stalled miss behind a hit to entry %0d: entry %0d, fetch %0d edges after the release", cycle,
+               held, taken, delay);
+
+    // the evicted line misses again
+    if (taken == first || taken == second) begin
+      evicted = taken == first ? lines[0] : lines[1];
+      if (entry_of.exists(evicted))
+        fail($sformatf("bench: model still holds line %h after the stalled miss", evicted));
+      void'(issue(make(evicted, 0, 0, OP_READ, '0, '0)));
+      wait_quiet();
+    end
+  endtask
+
+  // The victim is chosen a cycle ahead of the miss, from the lines with nothing in P2 to P8, so a hit that
+  // leaves P1 just before a miss can still be in that choice. When the hit is to the least recently used
+  // idle line, the choice is refused because the line is now in P2, and the miss waits one cycle for the
+  // next one. Behind a hit to any other line it takes the choice at once. The stall also leaves the hit's
+  // entry number in P2 while P2 is empty, and an age update from that empty stage would make the hit's line
+  // more recent than the second one before the choice, so the miss would not wait.
+  task automatic run_stalled_misses();
+    int pairs [4][2] = '{'{15, 50}, '{50, 15}, '{0, 9}, '{62, 3}};
+    longint base_delay;
+    longint delay;
+    int taken;
+    int errors_before;
+    errors_before = errors;
+    stalled_miss(15, 50, 33, base_delay, taken);
+    if (taken != 15)
+      fail($sformatf("bench: miss behind a hit to entry 33 predicted into entry %0d, not 15", taken));
+    foreach (pairs[i]) begin
+      stalled_miss(pairs[i][0], pairs[i][1], pairs[i][0], delay, taken);
+      if (taken != pairs[i][1])
+        fail($sformatf("bench: miss behind a hit to entry %0d predicted into entry %0d, not %0d", pairs[i][0], taken,
+                       pairs[i][1]));
+      if (delay != base_delay + 1)
+        fail($sformatf("miss behind a hit to the least recent entry %0d fetched %0d edges after the release, %s %0d",
+                       pairs[i][0], delay, "expected one more than behind a hit to another line,", base_delay));
+    end
+    report("a miss behind a stalled hit to the least recently used line", errors_before);
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     $display("open-line age bench, clock period %0.3f ns", period_ns);
@@ -722,6 +801,7 @@ module nma_age_tb;
 
     fill_table();
     run_rounds();
+    run_stalled_misses();
 
     wait_quiet();
     $display("requests %0d, responses %0d, fetches %0d (%0d evictions), wrd_ sectors %0d, fill sectors %0d, cycles %0d",
