@@ -6,15 +6,12 @@ same hardened block with the same views, and is clocked from the chip's spine at
 corner. This document gives what the top level needs beyond the interface specification
 (Clementine-NMA interface).
 
-Figures name the run that gave them. Those marked *signoff-6* come from that run, a whole
-``make signoff`` from a clean checkout of 7505541, whose layout is that of 0ca8254. They come from
-the sign-off report of ``nma``, which ended in SIGNOFF PASS, and from the project's own checks in
-the run, which passed. The sign-off of ``nma_fast`` on the same layout followed in the same run.
-Its power and drop checks were run again on that build with the workload at 833 ps (c0fdd41), and
-the figures marked *signoff-6, nma_fast* come from those runs. Those
-marked *hand-off* come from ``make handoff`` in the same run, on the layout that signoff-6 read. A
-figure marked *signoff-3* comes from an earlier layout, built at c977e33, and was not measured again
-on this one.
+Figures name the run that gave them. Those marked *signoff-7* come from that run, a whole
+``make signoff`` from a clean checkout of 77e88c1, whose layout has the spare cells and decap of
+release 1.2. They come from the sign-off reports of ``nma`` and ``nma_fast``, which both ended in
+SIGNOFF PASS, and from the project's own checks in the run, which passed. Those marked *hand-off*
+come from ``make handoff`` in the same run, on the layout that signoff-7 read, and those marked
+*spare-1* from the project's scripts on the same layout built beforehand, which came out the same.
 
 Views
 -----
@@ -134,58 +131,58 @@ same arrivals.
      - FF
      - Run
    * - ``clk`` mean insertion from the pin
-     - 241.5 ps
-     - 153.1 ps
+     - 245.9 ps
+     - 154.2 ps
      - hand-off
    * - ``clk`` late and early from the pin
-     - 261.1, 221.9 ps
-     - 164.7, 141.5 ps
+     - 265.6, 226.1 ps
+     - 165.8, 142.6 ps
      - hand-off
    * - ``clk`` mean arrival behind the driver
-     - 267.2 ps
-     - 162.8 ps
-     - signoff-6, ``nma``
+     - 271.8 ps
+     - 163.9 ps
+     - signoff-7, ``nma``
    * - the same in the hand-off constraints
-     - 268.8 ps
-     - 163.2 ps
+     - 273.5 ps
+     - 164.4 ps
      - hand-off
    * - ``clk`` late and early in the hand-off constraints
-     - 290.3, 247.3 ps
-     - 175.5, 151.0 ps
+     - 295.2, 251.9 ps
+     - 176.6, 152.2 ps
      - hand-off
    * - ``clk`` skew over every register
-     - 32.7 ps
+     - 26.4 ps
      -
-     - signoff-6, ``nma``
+     - signoff-7, ``nma``
    * - spread of the port registers about the mean
-     - 13.3 ps
-     - 9.7 ps
-     - signoff-6, ``nma``
-   * - ``ring_clk`` mean insertion from the pin (87 registers)
-     - 43.0 ps
-     - 26.1 ps
+     - 8.4 ps
+     - 9.6 ps
+     - signoff-7, ``nma``
+   * - ``ring_clk`` mean insertion from the pin (87 registers and 2 spare flops)
+     - 42.8 ps
+     - 25.9 ps
      - hand-off
    * - ``ring_clk`` late and early from the pin
-     - 46.8, 39.1 ps
-     - 28.1, 24.0 ps
+     - 46.6, 39.0 ps
+     - 28.0, 23.9 ps
      - hand-off
    * - ``ring_clk`` mean arrival behind the driver
-     - 52.7 ps
-     - 30.5 ps
-     - signoff-6, ``nma``
+     - 54.7 ps
+     - 31.2 ps
+     - signoff-7, ``nma``
    * - the same in the hand-off constraints
-     - 53.2 ps
-     - 30.7 ps
+     - 55.0 ps
+     - 31.3 ps
      - hand-off
    * - ``ring_clk`` late and early in the hand-off constraints
-     - 58.3, 48.0 ps
-     - 33.2, 28.1 ps
+     - 60.2, 49.9 ps
+     - 33.9, 28.8 ps
      - hand-off
 
-The largest clock pin slew was 23.3 ps at TT (signoff-6, ``nma``). The models give the earliest
+The largest clock pin slew was 26.3 ps at TT, at a spare flop (signoff-7, ``nma``). The models give the earliest
 and latest register of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``, as a
-function of the edge's slew at the pin. ``scripts/clock_report.tcl`` measured 305.9 ps of late
-derated insertion and 40.2 ps of skew on the final layout (signoff-6), against the specification's
+function of the edge's slew at the pin. ``scripts/clock_report.tcl`` measured 309.8 ps of late
+derated insertion and 35.5 ps of skew on the final layout (signoff-7), against the specification's
 limits of 350 and 80 ps. A slow edge at the pin adds to every figure, as those tables show.
 
 Port timing
@@ -196,7 +193,7 @@ the neighbour may use from its own register, which stands at the same mean time,
 for both grades. The inside budget is the period less the setup uncertainty (30 ps) less the
 outside budget, so it shrinks at ``nma_fast`` to 423 ps on the west edge and 333 ps on the east
 edge. ``make check-views`` checks the budgets of both grades. The used and hold figures are those
-of ``make check-views`` in signoff-6, on the committed models, with a sharp clock edge, a 40 ps
+of ``make check-views`` in signoff-7, on the committed models, with a sharp clock edge, a 40 ps
 transition at the inputs and 10 fF on the outputs. The period enters neither, so they are the same
 for both grades. The inside time used is the worst of every port of the interface. Hold at FF is the
 least margin over the 10 ps hold uncertainty, with no outside delay.
@@ -220,27 +217,27 @@ least margin over the 10 ps hold uncertainty, with no outside delay.
      - 380 ps
      - 531 ps
      - 423 ps
-     - 399.1 ps
+     - 405.4 ps
      - ``rsp_ready``
-     - 18.5 ps (``req_opcode[0]``)
+     - 21.0 ps (``rsp_ready``)
    * - ``rdd_``, ``mrq_``, ``wrd_``
      - east
      - ``clk``
      - 470 ps
      - 441 ps
      - 333 ps
-     - 304.5 ps
-     - ``wrd_addr[0]``
-     - 16.6 ps (``rdd_id[3]``)
+     - 291.1 ps
+     - ``mrq_addr[22]``
+     - 22.7 ps (``rdd_data[264]``)
    * - ``ring_in_``, ``ring_out_``
      - south
      - ``ring_clk``
      - 2,250 ps
      - 2,720 ps
      - 2,720 ps
-     - 186.6 ps
+     - 189.0 ps
      - ``ring_out_data[10]``
-     - 28.5 ps (``ring_in_data[4]``)
+     - 28.4 ps (``ring_in_data[0]``)
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - south
      - chain's clock
@@ -251,8 +248,8 @@ least margin over the 10 ps hold uncertainty, with no outside delay.
      -
      -
 
-The sign-off of ``nma`` gave 184.2 ps of output setup slack at SS (``wrd_addr[0]``) and 46.6 ps of
-output hold slack at FF (``rsp_data[156]``) in signoff-6, and that of ``nma_fast`` 76.3 ps of output
+The sign-off of ``nma`` gave 199.0 ps of output setup slack at SS (``mrq_addr[22]``) and 46.1 ps of
+output hold slack at FF (``rsp_data[138]``) in signoff-7, and that of ``nma_fast`` 91.0 ps of output
 setup slack at SS on the same port. The clock figures of both grades' sign-offs are equal, since the
 layout and the arrivals are one. Every input goes into a flop at its edge
 and every output comes from a flop, except ``rsp_ready``, which drives the load enable of the
@@ -274,12 +271,13 @@ written from. At each corner it times the block with its own parasitics and dera
 at the clock pin, no transition at the inputs and 10 fF on the outputs
 (``port_timing_ss.txt`` and ``_ff.txt`` in the hand-off folder). Every clock-to-output arc,
 multiplied by 1.05 for the latest and by 0.95 for the earliest arrival, and every setup and hold
-check must come within 2 ps of those figures. In signoff-6 they came within 0.6 ps. The arcs are
+check must come within 2 ps of those figures. In signoff-7 they came within 0.6 ps. The arcs are
 read at the 10 fF plus the output pin's own capacitance, which is the wire from the last cell, as
 the top level adds it. The budgets above use the same derated arcs. Read with the hand-off
-constraints, output paths showed up to 34 ps less slack at SS than with the sign-off constraints,
-and input paths the same within 2 ps, on the layout of signoff-3. That comparison was not repeated
-on a later layout. Sign-off counts the output delays from a reference register that shares the
+constraints, output paths show 20.9 ps less slack at SS and 14.9 ps less at FF than with the
+sign-off constraints, in setup and in hold, in both modes and at both grades, and input paths the
+same within 0.4 ps (``make handoff-compare`` on the layout of spare-1). On the layout of signoff-3
+the output difference was 34 ps at SS. Sign-off counts the output delays from a reference register that shares the
 block's clock trunk with the launching register, and takes credit for that common path. A
 neighbour's register shares only the spine, so the hand-off figures are the nearer to what the top
 level will see.
@@ -336,10 +334,11 @@ Power
 -----
 
 Power was measured by sign-off of ``nma`` on the testbench's sustained workload, in ``func`` at TT,
-with ``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-6). The sign-off of ``nma_fast`` gave
-114.8 mW on the same workload with ``clk`` at 0.833 ns, of which 79.1 mW are the macros' estimates,
-8.3 mW the clock tree, 16.1 mW the registers, 11.3 mW the logic and 1.34 mW leakage (signoff-6,
-nma_fast). The register file macros have only a typical,
+with ``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-7). The sign-off of ``nma_fast`` gave
+115.7 mW on the same workload with ``clk`` at 0.834 ns, of which 79.1 mW are the macros' estimates,
+8.7 mW the clock tree, 16.4 mW the registers, 11.5 mW the logic and 1.35 mW leakage (signoff-7,
+nma_fast). The spare cells and decap add leakage only, since nothing switches in them but the
+spare flops' clock pins. The register file macros have only a typical,
 abstract model, so every figure that includes them is an estimate.
 
 .. list-table::
@@ -350,20 +349,20 @@ abstract model, so every figure that includes them is an estimate.
      - Value
      - Run
    * - total on the workload, TT
-     - 104.1 mW
-     - signoff-6
+     - 104.8 mW
+     - signoff-7
    * - register file macros (estimate)
      - 72.4 mW
-     - signoff-6
+     - signoff-7
    * - clock network
-     - 7.4 mW
-     - signoff-6
+     - 7.7 mW
+     - signoff-7
    * - registers
-     - 14.3 mW
-     - signoff-6
+     - 14.5 mW
+     - signoff-7
    * - combinational cells
-     - 10.0 mW
-     - signoff-6
+     - 10.2 mW
+     - signoff-7
 
 Both grades have the one layout, so they have the same leakage.
 
@@ -375,13 +374,13 @@ Both grades have the one layout, so they have the same leakage.
      - Leakage
      - Run
    * - SS, 0.63 V, 100 C
-     - 2.41 mW
+     - 2.47 mW
      - hand-off
    * - TT
-     - 1.34 mW
-     - signoff-6
+     - 1.35 mW
+     - signoff-7
    * - FF
-     - 1.27 mW
+     - 1.28 mW
      - hand-off
 
 Of each figure, 1.16 mW is the register file macros' estimate, which their typical model gives at
@@ -415,9 +414,9 @@ The bump sites form a 25 um checkerboard centred on the die, 7 columns by 5 rows
 and to VSS otherwise (17 sites), so each rail has a bump every 50 um. Each site is a 16 um pad over
 the M9 straps of its rail, and the analysis feeds every such strap under the pad
 (``signoff/power.toml``, written by ``make power-sources``). The static drop from the bumps to the
-cells was 1.35% (9.47 mV) on VDD and 1.26% (8.79 mV) on VSS at ``nma``, against the
-specification's limit of 2% (signoff-6). At ``nma_fast``, whose workload runs at 833 ps, it was
-1.49% (10.4 mV) on VDD and 1.38% (9.68 mV) on VSS (signoff-6, nma_fast).
+cells was 1.36% (9.49 mV) on VDD and 1.26% (8.79 mV) on VSS at ``nma``, against the
+specification's limit of 2% (signoff-7). At ``nma_fast``, whose workload runs at 833 ps, it was
+1.49% (10.5 mV) on VDD and 1.38% (9.68 mV) on VSS (signoff-7, nma_fast).
 That is the whole drop on the die below the bumps, since the block's straps are the chip's grid
 there.
 
@@ -449,7 +448,7 @@ Both clocks shift at 100 MHz (10 ns) with ``scan_en`` high, and the longest chai
 cycles to load. Every scan flop has only an inverted output, so the value seen at ``scan_out`` after
 *n* shifts is the value at ``scan_in`` inverted *n* times. The chain lengths and end flops of the
 current layout are in ``build/nma/reports/scan_chains.txt``. ``make scan-shift`` flushes every
-chain in simulation. The lengths above are those of signoff-6, in which that simulation passed on
+chain in simulation. The lengths above are those of signoff-7, in which that simulation passed on
 every chain.
 
 Register ring

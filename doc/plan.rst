@@ -497,7 +497,8 @@ the registers at about (79, 62) um, where the tree builder balances the gated an
 below it. The 18 macro clock pins are taken off the clock net before the tree is built, and each gets
 a leaf buffer of its own below its macro on the trunk's net, so that the builder balances them with
 the registers instead of hanging them on far leaves. The 105 clock gates are sized to ICGx2 in LVT.
-``ring_clk`` has its own small tree of 87 registers. The targets at SS are 350 ps of insertion delay
+``ring_clk`` has its own small tree of 87 registers and the two spare flops beside the ring node. The
+targets at SS are 350 ps of insertion delay
 and 80 ps of skew over every register and macro clock pin, and ``scripts/clock_report.tcl`` fails
 above them.
 

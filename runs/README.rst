@@ -6,7 +6,8 @@ at 941 ps up to release-1 and at 833 ps from fast-1 on unless the row says other
 the fast corner (FF), as the stage's own report or sign-off gave it. Overflow is
 the global router's overflow after repair, counted against the capacity less the 25% that the flow
 holds back on M2 to M7, and DRC is the router's count after detailed routing. Area is
-the standard-cell area without the macros (2,294 um2). Figures that rest on the register file macros
+the standard-cell area without the macros (2,294 um2), with the spares but without the decap and fillers
+from spare-1 on. Figures that rest on the register file macros
 are estimates, because the macros have typical timing only.
 
 .. list-table::
@@ -203,6 +204,26 @@ are estimates, because the macros have typical timing only.
      - 0
      - 10,965
      - `release-2 <release-2.rst>`__
+   * - spare-1
+     - 77e88c1 (RTL of release 1.1)
+     - GDS with spare cells and decap, own checks
+     - +19.8 at 833 (flow)
+     - 0
+     - +9.3 (flow)
+     - 0
+     - 0
+     - 11,226
+     - `spare-1 <spare-1.rst>`__
+   * - signoff-7
+     - 77e88c1
+     - whole sign-off of both grades from a clean checkout, recorded, PASS for both
+     - +129.7 at 941, +21.7 at 833
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,226
+     - `signoff-7 <signoff-7.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

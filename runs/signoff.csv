@@ -5,35 +5,35 @@ nma,bench_dependent_issue_interval_cycles,1
 nma,bench_encode_sectors_per_cycle,1
 nma,bench_hit_latency_cycles,6
 nma,bench_miss_latency_cycles,12
-nma,cell_area_um2,10964.9
+nma,cell_area_um2,11226.5
 nma,core_area_um2,22221.3
 nma,die_area_um2,23533.3
 nma,excepted_endpoints,164
 nma,exceptions,14
-nma,hold_slack_ns,0.007048
+nma,hold_slack_ns,0.008108
 nma,max_delays_ns,0.941
 nma,period_ns,0.941
-nma,power_mw,104.086
-nma,setup_slack_ns,0.130491
+nma,power_mw,104.806
+nma,setup_slack_ns,0.129662
 nma,synth_cells,59744
 nma,timed_endpoints,66606
-nma,wire_length_um,608014
+nma,wire_length_um,611885
 nma_fast,bench_atomics_per_cycle,1
 nma_fast,bench_decode_sectors_per_cycle,1
 nma_fast,bench_dependent_issue_interval_cycles,1
 nma_fast,bench_encode_sectors_per_cycle,1
 nma_fast,bench_hit_latency_cycles,6
 nma_fast,bench_miss_latency_cycles,12
-nma_fast,cell_area_um2,10964.9
+nma_fast,cell_area_um2,11226.5
 nma_fast,core_area_um2,22221.3
 nma_fast,die_area_um2,23533.3
 nma_fast,excepted_endpoints,164
 nma_fast,exceptions,14
-nma_fast,hold_slack_ns,0.007048
+nma_fast,hold_slack_ns,0.008108
 nma_fast,max_delays_ns,0.833
 nma_fast,period_ns,0.833
-nma_fast,power_mw,114.847
-nma_fast,setup_slack_ns,0.022491
+nma_fast,power_mw,115.658
+nma_fast,setup_slack_ns,0.021662
 nma_fast,synth_cells,59744
 nma_fast,timed_endpoints,66606
-nma_fast,wire_length_um,608014
+nma_fast,wire_length_um,611885
