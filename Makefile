@@ -3,6 +3,7 @@ NMA_THREADS ?= $(THREADS)
 export THREADS
 SIGNOFF_CONFIG = signoff/nma.toml
 SIGNOFF_FAST_CONFIG = signoff/nma_fast.toml
+SIGNOFF_CI_CONFIG = signoff/nma_ci.toml
 
 # one layout serves both grades, built and synthesized with the 1.2 GHz grade's constraints
 NMA_SDC = constraints/func_fast.sdc
@@ -31,7 +32,7 @@ CI_JOBS ?= 4
 CI_PROCESS_KB ?= 6291456
 
 ci:
-	ulimit -v $(CI_PROCESS_KB); signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_JOBS)
+	ulimit -v $(CI_PROCESS_KB); signoff run $(SIGNOFF_CI_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_JOBS)
 	$(MAKE) bench-east bench-age
 	$(MAKE) place
 	$(MAKE) check-floorplan rf-distance vt-share

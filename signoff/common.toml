@@ -61,12 +61,3 @@ built = "$build/handoff/nma.lef"
 committed = "views/nma_*.lib"
 built = "$build/handoff/nma_*.lib"
 
-# directed testbench of the fill arrival through the east register, beside the locked top-level bench
-[[extra_bench]]
-top = "nma_east_tb"
-files = ["tb/nma_ref.sv", "bench/nma_east_tb.sv"]
-
-# directed testbench of the open-line table's victim order after a known order of use
-[[extra_bench]]
-top = "nma_age_tb"
-files = ["tb/nma_ref.sv", "bench/nma_age_tb.sv"]

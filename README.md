@@ -121,8 +121,11 @@ Open points:
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off's lock, design, bench,
-coverage and mutant checks on four jobs with 6 GiB of address space per process, the directed
-benches (`make bench-east bench-age`), the flow through placement at 833 ps, the floorplan, register
+coverage and mutant checks on four jobs with 6 GiB of address space per process, from
+`signoff/nma_ci.toml`, which leaves out the directed benches because each adds two builds of the
+whole design to those checks (a trial with them ran past 28 minutes). CI runs the directed benches in
+the project's simulator instead (`make bench-east bench-age`), and every whole sign-off runs them as
+extra benches. CI then runs the flow through placement at 833 ps, the floorplan, register
 file distance, SLVT and spare checks on the placed design, the equivalence check of the placed
 netlist against the RTL, and the early sign-off of the 1.2 GHz grade's constraints on the placed
 design.
