@@ -250,9 +250,65 @@ NAND2, 49.4 to 117.4 ps with an RVT one), every class has room for a one-gate fi
 833 ps only the SRAM reads, the west outputs and scan do on their worst paths. The plan and the
 integration notes give the rule that follows.
 
+Hand-off constraints against the sign-off's
+-------------------------------------------
+
+``make handoff-compare`` timed the final layout with the sign-off constraints and with the hand-off
+constraints of each grade, mode and corner, one corner to a session (16 sessions, 45 s). The largest
+differences, hand-off less sign-off, came out the same in both grades and both modes. The ports
+named are those of ``nma`` in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - -0.11 ps (``rdd_data[107]``)
+     - -0.09 ps (``rdd_data[0]``)
+     - -20.88 ps (``rsp_data[110]``)
+     - -20.89 ps (``req_ready``)
+   * - FF
+     - +0.39 ps (``rdd_data[16]``)
+     - +0.34 ps (``rdd_data[119]``)
+     - -14.94 ps (``scan_out[2]``)
+     - -14.89 ps (``scan_out[2]``)
+
+The sign-off constraints count the output delays from a reference register near the mean clock
+arrival and take credit for the clock path that it shares with the launching register (20.78 ps
+of reconvergence pessimism on ``rsp_data[110]`` at SS), while the hand-off constraints write the
+mean arrival in as a number. Inputs get no such credit. The comparison fails on a missing or cut
+slack file and on a port timed on one side only, which was seen once on a cut copy.
+
+Mutant check alone
+------------------
+
+``signoff run signoff/nma.toml --only mutants -j 1 --out build/signoff_mutants`` ran alone from
+10:44 to 11:20 UTC (36 minutes). The largest process reached 44.1 GB. Both whole-design proofs, the
+equivalence of the survivors and the search for differences that no output uses, were still running
+at their 15-minute limits::
+
+    note: survivors were not tried for equivalence: yosys had not finished after 15 minutes
+    note: survivors were not tried for differences that no output uses: yosys had not finished after 15 minutes
+    note: survivor 0 (all): rtl/nma_lane.v:63: u_exec.lane[3].u_lane.equal stuck at 0 in 'pair ? pair_equal : equal'
+    note: survivor 103 (control): rtl/nma_olt.v:290: u_olt.p2_valid stuck at 1 in 'for (i = 0; i < 64; i = i + 1) begin'
+
+So neither survivor is decided. In the sign-off's mutated netlist, survivor 103 turns out to be one
+age bit: ``older[15][50]`` is cleared on every edge where P2 holds entry 15 without a valid request.
+The victim order bench (``bench/nma_age_tb.sv``) first caught only a wider form, with P2 valid stuck
+for the whole matrix. Its round of a miss behind a stalled hit to the least recently used line
+(674ff5c) catches the one bit as well: the miss's fetch leaves one edge early. That was seen on the
+sign-off's mutant build, run by hand with ``+signoff_mutant=103``, and not yet in a whole mutant
+check.
+
 Not done
 --------
 
 * The one-gate fix was tried on placement estimates with the gate used as an inverter, not routed
   and extracted, and on the worst path of seven classes only.
 * No change has yet used a spare, so the ``[frozen]`` check with ``base_layers`` has not been run.
+* Neither mutant survivor is proved, for lack of memory and time.
