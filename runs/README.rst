@@ -224,6 +224,16 @@ are estimates, because the macros have typical timing only.
      - 0
      - 11,226
      - `signoff-7 <signoff-7.rst>`__
+   * - release-3
+     - 632c9af
+     - release bars of both grades, tagged v1.2
+     - +129.7 at 941, +21.7 at 833
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,226
+     - `release-3 <release-3.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

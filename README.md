@@ -23,8 +23,8 @@ pin order, the macros, the ports and every target are those of release 1.1, and 
 same netlist. On a clean checkout of 77e88c1 with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--record` built the layout and the hand-off views, passed every project check and ended
 in SIGNOFF PASS for both `nma` and `nma_fast`, renewing `runs/signoff.csv` (run signoff-7).
-Release 1.2 is the commit tagged `v1.2`, and its release runs, `signoff run` with `--release` for
-each level, are recorded as run release-3. Release 1.1 (commit fb583e3, tag `v1.1`, runs signoff-6 and release-2) had the same
+Release 1.2 is commit 632c9af, tagged `v1.2`. `signoff run` with `--release` passed every release
+bar for each level on it (run release-3, 14:41 to 15:57 UTC on 2026-12-21). Release 1.1 (commit fb583e3, tag `v1.1`, runs signoff-6 and release-2) had the same
 layout without spares and decap, and release 1.0 (commit fdd5a16, tag `v1.0`) shipped `nma` alone.
 The records are in `runs/`.
 
