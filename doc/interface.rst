@@ -356,8 +356,9 @@ leaving on ``wrd_``, even after a reset of a single cycle. The ``rdd_`` input ta
 ``mrq_up`` is low.
 
 ``ring_rst_n`` is synchronized to ``ring_clk`` the same way. A ring reset clears the ring node and
-its half of the register access. The core goes on running, and the registers keep their values. A
-ring access that was under way is lost, and the ring master sends it again.
+its half of the register access. The core goes on running, and the registers keep their values,
+except that a counter read that the core side has taken still clears the counter (see `Outcomes at
+one counter`_). A ring access that was under way is lost, and the ring master sends it again.
 
 Register ring
 -------------
@@ -401,31 +402,88 @@ access completes at once with the error bit set and changes nothing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 50 20
+   :widths: 12 16 14 10 48
 
    * - Address
      - Name
-     - Bits
+     - Access
      - Reset
+     - Bits and behaviour
    * - 0x00
      - CTRL
-     - [0] atomic_enable, [1] correct_enable, others read 0
+     - read, write
      - 0x0003
+     - [0] atomic_enable, [1] correct_enable, others read 0
    * - 0x01
      - POLICY
-     - [0] poison_data, others read 0
+     - read, write
      - 0x0000
+     - [0] poison_data, others read 0
    * - 0x02
      - CORRECTED
-     - [15:0] corrected fill sectors, saturating at 0xFFFF
+     - read and clear, write
      - 0x0000
+     - [15:0] corrected fill sectors, saturating at 0xFFFF. A read returns the count and clears it.
    * - 0x03
      - UNCORRECTABLE
-     - [15:0] poisoned fill sectors, saturating at 0xFFFF
+     - read and clear, write
      - 0x0000
+     - [15:0] poisoned fill sectors, saturating at 0xFFFF. A read returns the count and clears it.
+   * - 0x04 to 0xFF
+     - (unused)
+     - none
+     - none
+     - reads as zero, ignores a write, and answers with the error bit set
 
-A write to a counter loads the written value, and wins over a count in the same cycle. Any other
-address reads as zero, ignores a write, and answers with the error bit set.
+An access crosses from ``ring_clk`` to ``clk`` by a request and acknowledge handshake. The core side
+takes the access at the first rising edge of ``clk`` at which it sees the synchronized request with no
+access in progress. The next rising edge, called the access edge below, captures the register value
+for the response and performs a write. A read of a counter clears it at the access edge, so the count
+returned and the count cleared are the same value. A fill sector that is corrected or poisoned counts
+at the fourth rising edge of ``clk`` after it transfers on ``rdd_``, called its event edge. Release 1.2
+and earlier leave a counter unchanged on a read.
+
+Outcomes at one counter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Response
+     - Counter afterwards
+   * - read
+     - the count before the access edge
+     - 0
+   * - read whose access edge is an event edge
+     - the count before the access edge
+     - 1, so the event is kept
+   * - read at 0xFFFF, without or with an event at the access edge
+     - 0xFFFF
+     - 0 without the event, 1 with it
+   * - write, without or with an event at the access edge
+     - the written data
+     - the written value, and the event of that edge is lost
+   * - read or write while the core is in reset
+     - error bit set, data beat zero for a read
+     - unchanged by the access
+   * - core reset during a read
+     - error bit set and a data beat of zero if the core is in reset at the access edge or before
+       it, else the count before the access edge
+     - 0, cleared by the reset
+   * - ring reset during a read
+     - none, the ring master sends the read again
+     - as for a read if the node has already passed the read to the core side, which completes it,
+       else unchanged
+   * - read or write of CTRL, POLICY or an unused address
+     - as in the register table
+     - counts as before
+
+A ring reset during a read of a counter loses the counts of that read. The ring node loses the
+access, while the core side completes it and clears the counter, so the read that the ring master
+sends again returns only the counts since the access edge. Software that needs every count therefore
+reads the counters only after a ring reset has settled, once every node on the ring has left reset.
 
 Scan
 ----
