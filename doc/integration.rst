@@ -35,7 +35,8 @@ compares the committed copies with the ones just built in every run ([[rebuilt]]
      - Contents
      - Made by
    * - ``nma.gds``
-     - layout, with the kit's cells as instances and the register file macros as empty cells
+     - layout, with the kit's cells as instances and the SRAM macros (the kit's fakeregfile cells) as
+       empty cells
      - copy of the final GDS, merged from the routed DEF
    * - ``nma.lef``
      - abstract of the frozen die, signal pins on M4 (west and east) and M5 (south), obstructions
@@ -255,8 +256,8 @@ layout and the arrivals are one. Every input goes into a flop at its edge
 and every output comes from a flop, except ``rsp_ready``, which drives the load enable of the
 response register.
 
-The models' setup and hold checks include the block's 5% derates, and 10% on the register file
-macros. Their clock-to-output arcs and clock tree paths do not, and the model writer has no setting
+The models' setup and hold checks include the block's 5% derates, and 10% on the SRAM macros.
+Their clock-to-output arcs and clock tree paths do not, and the model writer has no setting
 that puts them in: models written with and without the derates in the session differ only in
 their checks. The top level must therefore derate the delays of every ``nma`` instance by 1.05
 late and 0.95 early, and must not derate its checks, which would count the derate twice:
@@ -338,8 +339,8 @@ with ``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-7). The sign-off of `
 115.7 mW on the same workload with ``clk`` at 0.834 ns, of which 79.1 mW are the macros' estimates,
 8.7 mW the clock tree, 16.4 mW the registers, 11.5 mW the logic and 1.35 mW leakage (signoff-7,
 nma_fast). The spare cells and decap add leakage only, since nothing switches in them but the
-spare flops' clock pins. The register file macros have only a typical,
-abstract model, so every figure that includes them is an estimate.
+spare flops' clock pins. The SRAM macros have only a typical, abstract model, so every figure that
+includes them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +352,7 @@ abstract model, so every figure that includes them is an estimate.
    * - total on the workload, TT
      - 104.8 mW
      - signoff-7
-   * - register file macros (estimate)
+   * - SRAM macros (estimate)
      - 72.4 mW
      - signoff-7
    * - clock network
@@ -383,7 +384,7 @@ Both grades have the one layout, so they have the same leakage.
      - 1.28 mW
      - hand-off
 
-Of each figure, 1.16 mW is the register file macros' estimate, which their typical model gives at
+Of each figure, 1.16 mW is the SRAM macros' estimate, which their typical model gives at
 every corner (hand-off). The leakage at SS and FF is ``report_power`` in the view sessions
 (``build/nma/reports/handoff_power_ss.txt`` and ``_ff.txt``).
 
@@ -565,6 +566,6 @@ What the views leave out
   are asynchronous, so the top level times them with the same bound and no hold check.
 * The models are of the ``func`` mode. The ``shift`` mode is timed at the top level from the
   netlist, the parasitics and the hand-off ``shift`` constraints.
-* The register file macros have typical timing only, derated by 10%, and no layout. Every path and
+* The SRAM macros have typical timing only, derated by 10%, and no layout. Every path and
   every power figure that passes through them is an estimate, and they are empty cells in the GDS.
 * The top level must derate the models' delays, as described under Port timing.

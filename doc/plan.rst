@@ -95,7 +95,8 @@ Units
 Memories
 --------
 
-All nine macros are the kit's two-port register files, with one read and one write port.
+All nine macros are SRAM macros, the kit's two-port fakeregfile cells, with one read and one write
+port.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +529,7 @@ Power grid
      - 2.0 um at 6.0 um
      - the block's area of the chip grid
 
-The register files draw about two thirds of the block's current through their M4 rails, so each macro
+The SRAM macros draw about two thirds of the block's current through their M4 rails, so each macro
 has a grid of its own on M5, M6 and M7 that replaces the core straps of those layers over the macro
 and a 1 um halo. Its M7 straps take the current from every M8 strap that crosses the macro, and lie
 over the M5 straps, so that the current reaches M5 through stacked vias and hardly runs along M6.

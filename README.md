@@ -10,10 +10,11 @@ places four copies, one per subchannel.
 ![Routed layout, cells coloured by unit](runs/nma.png)
 
 The picture shows the routed layout of release 1.2, drawn by `make layout-picture`: the standard
-cells coloured by unit, the nine register file macros along the north edge, the four slices of the
-register file region under the data macros, the clock trunk from the south-west corner to the
-register centre, the 98 spare cell clusters (magenta) and the decap cells (dark blue). A cell that
-synthesis left without a unit name takes the unit of the cells that it feeds, or else of its driver.
+cells coloured by unit, the nine SRAM macros (the kit's fakeregfile cells) along the north edge, the
+four slices of the register file region under the data macros, the clock trunk from the south-west
+corner to the register centre, the 98 spare cell clusters (magenta) and the decap cells (dark
+blue). A cell that synthesis left without a unit name takes the unit of the cells that it feeds, or
+else of its driver.
 
 ## Release
 
@@ -30,8 +31,8 @@ The records are in `runs/`.
 
 ## Targets and results
 
-The figures come from run signoff-7 and its project checks. Figures that rest on the register file
-macros are estimates, because the kit gives them typical timing and no layout. Slack and power are
+The figures come from run signoff-7 and its project checks. Figures that rest on the SRAM macros
+are estimates, because the kit gives them typical timing and no layout. Slack and power are
 at each grade's own period; the other figures are of the one layout and hold for both grades.
 
 | Target | Limit | `nma`, 941 ps | `nma_fast`, 833 ps |
@@ -95,7 +96,7 @@ Open points:
 - Only `LANES` = 4 is built. Other values elaborate but are not a working design.
 - The pipeline model checks two lines opening on consecutive edges only in a run by hand (316 s),
   past the five-minute limit of `make model`.
-- The register file macros have typical timing only and no layout: their timing, power and drop are
+- The SRAM macros have typical timing only and no layout: their timing, power and drop are
   estimates, and they stand as black boxes in DRC and LVS.
 - A metal-only change has not yet been made, so the sign-off's `[frozen]` check with `base_layers`
   has not been run on this base.
@@ -105,7 +106,7 @@ Open points:
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, top module `nma` |
-| `sim/` | simulation models of the register file macros |
+| `sim/` | simulation models of the SRAM macros |
 | `tb/`, `tests/cases/` | the self-checking testbench, its reference model and scheduler model, and the vectors it reads; unit benches in `tb/unit/` |
 | `bench/` | the directed testbenches of the fill arrival through the east register and of the victim order |
 | `protocol/` | the two Murphi models of the open-line protocol (`make model`) |
