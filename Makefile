@@ -21,6 +21,7 @@ include bench/east.mk
 include bench/age.mk
 include tools/sim.mk
 include tools/units.mk
+include tools/proof.mk
 
 .PHONY: ci early signoff own-checks
 
