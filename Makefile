@@ -22,6 +22,7 @@ include bench/age.mk
 include tools/sim.mk
 include tools/units.mk
 include tools/proof.mk
+include eco/eco.mk
 
 .PHONY: ci early signoff own-checks
 

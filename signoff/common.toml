@@ -1,15 +1,5 @@
-# the parts of the sign-off configuration that both grades share: one layout, netlist and GDS, the
-# macros' models, the inserted scan ports, the crossings and the committed views
-design = "design.json"
-
-[vars]
-build = "build/nma"
-
-[files]
-synth = "$build/synth/nma.v"
-def = "$build/5_final.def"
-gds = "$build/5_final.gds"
-
+# the parts of the sign-off configuration that both grades share: the macros' models, the inserted scan
+# ports, the crossings and the committed views
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]

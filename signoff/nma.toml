@@ -1,5 +1,5 @@
 # the 1.0625 GHz grade
-include = ["signoff/nma.limits.toml", "signoff/power.toml", "signoff/common.toml", "signoff/benches.toml"]
+include = ["signoff/nma.limits.toml", "signoff/power.toml", "signoff/common.toml", "signoff/patched.toml", "signoff/benches.toml"]
 
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@
 # adds two builds of the whole design, which took make ci past 20 minutes, so CI runs them in the
 # project's simulator instead (make bench-east bench-age)
 name = "nma"
-include = ["signoff/nma.limits.toml", "signoff/power.toml", "signoff/common.toml"]
+include = ["signoff/nma.limits.toml", "signoff/power.toml", "signoff/common.toml", "signoff/patched.toml"]
 
 [[mode]]
 name = "func"

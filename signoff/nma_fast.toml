@@ -1,5 +1,5 @@
 # the 1.2 GHz grade: the same layout, judged with the core clock at 833 ps
-include = ["signoff/nma_fast.limits.toml", "signoff/power.toml", "signoff/common.toml", "signoff/benches.toml"]
+include = ["signoff/nma_fast.limits.toml", "signoff/power.toml", "signoff/common.toml", "signoff/patched.toml", "signoff/benches.toml"]
 
 [[mode]]
 name = "func"
