@@ -160,14 +160,21 @@ hold-buffers: $(NMA_BUILD)/5_final.odb
 	done
 
 # the README's picture: cells coloured by unit, the macros, the register file region and the clock trunk
-layout-picture: $(NMA_BUILD)/5_final.def
+# the spares that a change used and the wires of its nets are drawn when listed, so that the patched
+# layout can be drawn with PICTURE_DEF=build/eco/6_eco.def
+PICTURE_DEF ?= $(NMA_BUILD)/5_final.def
+PICTURE_SPARES_USED ?= flow/spares_used.txt
+PICTURE_ECO_NETS ?= build/eco/reports/eco_nets.txt
+PICTURE ?= runs/nma.png
+layout-picture: $(PICTURE_DEF)
 	@mkdir -p $(NMA_BUILD)/images $(NMA_BUILD)/logs
-	openroad -exit -no_init -no_splash flow/unit_map.tcl > $(NMA_BUILD)/logs/picture_units.log 2>&1 \
+	NMA_PICTURE_DEF=$(PICTURE_DEF) NMA_SPARES_USED=$(PICTURE_SPARES_USED) NMA_PICTURE_NETS=$(PICTURE_ECO_NETS) \
+	    openroad -exit -no_init -no_splash flow/unit_map.tcl > $(NMA_BUILD)/logs/picture_units.log 2>&1 \
 	    || { tail -n 20 $(NMA_BUILD)/logs/picture_units.log; exit 1; }
 	@grep '^picture:' $(NMA_BUILD)/logs/picture_units.log
 	klayout -zz -r flow/picture.py -rd shapes=$(NMA_BUILD)/images/nma_shapes.txt -rd image=$(NMA_BUILD)/images/nma.png \
 	    > $(NMA_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(NMA_BUILD)/logs/picture.log; exit 1; }
-	cp $(NMA_BUILD)/images/nma.png runs/nma.png
+	cp $(NMA_BUILD)/images/nma.png $(PICTURE)
 
 # the global router's congestion over the final placement, routed again in memory
 congestion-picture: $(NMA_BUILD)/5_final.odb $(NMA_BUILD)/5_final.def

@@ -1,6 +1,10 @@
 set build $::env(NMA_BUILD)
+set def [expr {[info exists ::env(NMA_PICTURE_DEF)] ? $::env(NMA_PICTURE_DEF) : "$build/5_final.def"}]
+set used_list [expr {[info exists ::env(NMA_SPARES_USED)] ? $::env(NMA_SPARES_USED) : "flow/spares_used.txt"}]
+set net_list [expr {[info exists ::env(NMA_PICTURE_NETS)] ? $::env(NMA_PICTURE_NETS) : ""}]
 source [file dirname [info script]]/lefs.tcl
-read_def $build/5_final.def
+read_def $def
+puts "picture: $def"
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -9,6 +13,41 @@ proc microns {box} {
     global dbu
     return [format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+proc write_wires {channel kind net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set count 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set step [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {![$shape isVia]} {
+                puts $channel "$kind [[$shape getTechLayer] getName] [microns $shape]"
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+proc read_names {file} {
+    set names {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        set line [string trim [regsub {#.*} $line {}]]
+        if {$line ne ""} {
+            lappend names $line
+        }
+    }
+    close $channel
+    return $names
 }
 
 # units by instance name
@@ -117,18 +156,36 @@ foreach name {clock_trunk_buffer_1 clock_trunk_buffer_2} {
     puts $shapes "buffer $name [microns [[$block findInst $name] getBBox]]"
 }
 foreach name {clk clock_trunk_net_1 clock_trunk_net_2} {
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set step [odb::dbWirePathShape]
-    $paths begin [[$block findNet $name] getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $step]} {
-            set shape [$step cget -shape]
-            if {![$shape isVia]} {
-                puts $shapes "wire [[$shape getTechLayer] getName] [microns $shape]"
-            }
-        }
+    write_wires $shapes wire [$block findNet $name]
+}
+
+# spares that a change has used
+set used_count 0
+foreach name [read_names $used_list] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "picture: $used_list names $name, which $def does not hold"
     }
+    puts $shapes "used $name [microns [$inst getBBox]]"
+    incr used_count
+}
+puts "picture: $used_count used spares from $used_list"
+
+# wires of the changed nets
+if {![file isfile $net_list]} {
+    puts "picture: no changed net list at $net_list, so no changed wires are drawn"
+} else {
+    set net_count 0
+    set wire_count 0
+    foreach name [read_names $net_list] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "picture: $net_list names $name, which $def does not hold"
+        }
+        incr net_count
+        incr wire_count [write_wires $shapes changed $net]
+    }
+    puts "picture: $net_count changed nets from $net_list, $wire_count wire segments"
 }
 close $shapes
 
