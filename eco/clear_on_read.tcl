@@ -194,6 +194,7 @@ proc use_spare {kind output inputs} {
         $iterm connect $net
         dict set changed [$net getName] $net
     }
+    dict set changed [$tie getName] $tie
     set net [odb::dbNet_create $block $output]
     [$spare findITerm Y] connect $net
     $spare setDoNotTouch 1

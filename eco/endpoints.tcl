@@ -37,6 +37,24 @@ foreach counter {corrected_count uncorrectable_count} {
         incr count
     }
 }
+
+# the paths through each spare that a change used, where the list is given
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+    puts $out ""
+    puts $out [format "%-26s %9s %9s  %s" "through spare" setup_ps hold_ps "setup endpoint"]
+    set channel [open $::env(ECO_SPARES)]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {[string match #* $name]} {
+            continue
+        }
+        set pin [get_pins $name/Y]
+        set setup_path [find_timing_paths -through $pin -path_delay max -corner slow]
+        set hold_path [find_timing_paths -through $pin -path_delay min -corner fast]
+        puts $out [format "%-26s %9.1f %9.1f  %s" $name [get_property $setup_path slack] [get_property $hold_path slack] \
+            [get_full_name [get_property $setup_path endpoint]]]
+    }
+    close $channel
+}
 close $out
 puts [format "endpoints: %d counter flops, worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner, in %s" \
     $count $worst_setup $worst_hold $report]
