@@ -1,6 +1,10 @@
 HANDOFF_DIR ?= $(NMA_BUILD)/handoff
 NMA_HANDOFF = $(HANDOFF_DIR)
-export NMA_HANDOFF
+# the layout that the views are written from, as a path without its extension, and the folder of the logs
+HANDOFF_LAYOUT ?= $(NMA_BUILD)/5_final
+HANDOFF_LOGS ?= $(NMA_BUILD)/logs
+NMA_HANDOFF_LAYOUT = $(HANDOFF_LAYOUT)
+export NMA_HANDOFF NMA_HANDOFF_LAYOUT
 
 # one layout serves both speed grades, so only the constraints are written for each grade
 GRADES = nma nma_fast
@@ -32,20 +36,21 @@ define mark_generated
 endef
 
 # copies
-$(HANDOFF_DIR)/nma.gds: $(NMA_BUILD)/5_final.gds
+$(HANDOFF_DIR)/nma.gds: $(HANDOFF_LAYOUT).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/nma.v: $(NMA_BUILD)/5_final.v
+$(HANDOFF_DIR)/nma.v: $(HANDOFF_LAYOUT).v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # abstract
-$(HANDOFF_DIR)/nma.lef: $(NMA_BUILD)/5_final.odb flow/handoff.tcl
+$(HANDOFF_DIR)/nma.lef: $(HANDOFF_LAYOUT).odb flow/handoff.tcl
 	@mkdir -p $(@D)
-	$(call stage,flow/handoff.tcl,6_handoff_lef)
+	@mkdir -p $(HANDOFF_LOGS)
+	$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/6_handoff_lef.log 2>&1 || { tail -n 30 $(HANDOFF_LOGS)/6_handoff_lef.log; exit 1; }
 	$(call mark_generated,$@,#,)
-	@grep -E '^handoff:' $(NMA_BUILD)/logs/6_handoff_lef.log
+	@grep -E '^handoff:' $(HANDOFF_LOGS)/6_handoff_lef.log
 
 # timing models and parasitics, one session per corner
 $(HANDOFF_DIR)/model.sdc: constraints/func.sdc
@@ -55,12 +60,12 @@ $(HANDOFF_DIR)/model.sdc: constraints/func.sdc
 	mv $@.new $@
 
 $(HANDOFF_DIR)/nma_%.lib $(HANDOFF_DIR)/nma_%.spef $(HANDOFF_DIR)/insertion_%.txt $(HANDOFF_DIR)/port_timing_%.txt: \
-    $(NMA_BUILD)/5_final.odb $(HANDOFF_DIR)/model.sdc flow/handoff_view.tcl flow/handoff_corner.tcl
-	@mkdir -p $(NMA_BUILD)/logs
-	NMA_VIEW=$* $(PNR_RUN) flow/handoff_view.tcl > $(NMA_BUILD)/logs/6_handoff_$*.log 2>&1 \
-	    || { tail -n 30 $(NMA_BUILD)/logs/6_handoff_$*.log; exit 1; }
+    $(HANDOFF_LAYOUT).odb $(HANDOFF_DIR)/model.sdc flow/handoff_view.tcl flow/handoff_corner.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	NMA_VIEW=$* $(PNR_RUN) flow/handoff_view.tcl > $(HANDOFF_LOGS)/6_handoff_$*.log 2>&1 \
+	    || { tail -n 30 $(HANDOFF_LOGS)/6_handoff_$*.log; exit 1; }
 	$(call mark_generated,$(HANDOFF_DIR)/nma_$*.lib,/*,*/)
-	@grep -E '^handoff:' $(NMA_BUILD)/logs/6_handoff_$*.log
+	@grep -E '^handoff:' $(HANDOFF_LOGS)/6_handoff_$*.log
 
 # mode constraints, one file for each grade, mode and corner
 # the sign-off constraints count the port delays from the mean clock arrival, which a procedure of the sign-off command
@@ -70,16 +75,16 @@ HANDOFF_ARRIVALS = $(patsubst $(HANDOFF_DIR)/%.sdc,$(HANDOFF_DIR)/arrival_%.txt,
 
 # grade, constraint suffix of the grade, mode and corner
 define resolve_arrivals
-	@mkdir -p $(NMA_BUILD)/logs
+	@mkdir -p $(HANDOFF_LOGS)
 	NMA_GRADE=$(1) NMA_MODE=$(3) NMA_MODE_SDC=constraints/$(3)$(2).sdc NMA_VIEW=$(4) $(PNR_RUN) flow/handoff_arrival.tcl \
-	    > $(NMA_BUILD)/logs/6_handoff_arrival_$(1)_$(3)_$(4).log 2>&1 \
-	    || { tail -n 30 $(NMA_BUILD)/logs/6_handoff_arrival_$(1)_$(3)_$(4).log; exit 1; }
-	@grep -E '^handoff:' $(NMA_BUILD)/logs/6_handoff_arrival_$(1)_$(3)_$(4).log
+	    > $(HANDOFF_LOGS)/6_handoff_arrival_$(1)_$(3)_$(4).log 2>&1 \
+	    || { tail -n 30 $(HANDOFF_LOGS)/6_handoff_arrival_$(1)_$(3)_$(4).log; exit 1; }
+	@grep -E '^handoff:' $(HANDOFF_LOGS)/6_handoff_arrival_$(1)_$(3)_$(4).log
 endef
 
 define resolve_sdc
 	tclsh flow/handoff_sdc.tcl constraints/$(3)$(2).sdc $< $(4) \
-	    "at commit $$(git describe --always --dirty) from 5_final.odb (sha1 $$(sha1sum $(NMA_BUILD)/5_final.odb | cut -c1-12))" \
+	    "at commit $$(git describe --always --dirty) from $(notdir $(HANDOFF_LAYOUT)).odb (sha1 $$(sha1sum $(HANDOFF_LAYOUT).odb | cut -c1-12))" \
 	    $@
 endef
 
@@ -124,9 +129,9 @@ check-views: $(addprefix $(CHECKED_VIEWS)/,nma.lef nma_ss.lib nma_ff.lib) $(CHEC
 # pin order
 # writes the pin order of database $(1) into $(2), and fails where it differs from the committed order
 define pin_order
-	@mkdir -p $(dir $(2)) $(NMA_BUILD)/logs
-	NMA_PIN_DB=$(1) NMA_PIN_ORDER=$(2).new $(PNR_RUN) flow/pin_order.tcl > $(NMA_BUILD)/logs/pin_order.log 2>&1 \
-	    || { tail -n 20 $(NMA_BUILD)/logs/pin_order.log; exit 1; }
+	@mkdir -p $(dir $(2)) $(HANDOFF_LOGS)
+	NMA_PIN_DB=$(1) NMA_PIN_ORDER=$(2).new $(PNR_RUN) flow/pin_order.tcl > $(HANDOFF_LOGS)/pin_order.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOGS)/pin_order.log; exit 1; }
 	@if ! diff $(PIN_ORDER_FILE) $(2).new > $(2).diff; then \
 	    head -n 20 $(2).diff; \
 	    echo "pin-order: $(1) differs from $(PIN_ORDER_FILE) in $$(grep -c '^[<>]' $(2).diff) lines"; \
@@ -136,8 +141,8 @@ define pin_order
 	@echo "pin-order: $(1) matches $(PIN_ORDER_FILE), $$(grep -vc '^#' $(2)) ports"
 endef
 
-$(HANDOFF_DIR)/pin_order.txt: $(NMA_BUILD)/5_final.odb $(PIN_ORDER_FILE) flow/pin_order.tcl
-	$(call pin_order,$(NMA_BUILD)/5_final.odb,$@)
+$(HANDOFF_DIR)/pin_order.txt: $(HANDOFF_LAYOUT).odb $(PIN_ORDER_FILE) flow/pin_order.tcl
+	$(call pin_order,$(HANDOFF_LAYOUT).odb,$@)
 
 pin-order: $(PIN_ORDER_DB)
 	$(call pin_order,$(PIN_ORDER_DB),$(NMA_BUILD)/reports/pin_order.txt)
@@ -156,9 +161,9 @@ HANDOFF_COMPARE_THREADS ?= 4
 define compare_session
 	NMA_VIEW=$(3) NMA_SDC=$(5) NMA_THREADS=$(HANDOFF_COMPARE_THREADS) \
 	    NMA_COMPARE_OUTPUT=$(HANDOFF_COMPARE_DIR)/$(1)_$(2)_$(3)_$(4).txt $(PNR_RUN) scripts/handoff_compare.tcl \
-	    > $(NMA_BUILD)/logs/handoff_compare_$(1)_$(2)_$(3)_$(4).log 2>&1 \
-	    || { tail -n 20 $(NMA_BUILD)/logs/handoff_compare_$(1)_$(2)_$(3)_$(4).log; exit 1; }
-	@grep -E '^handoff_compare:' $(NMA_BUILD)/logs/handoff_compare_$(1)_$(2)_$(3)_$(4).log
+	    > $(HANDOFF_LOGS)/handoff_compare_$(1)_$(2)_$(3)_$(4).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_LOGS)/handoff_compare_$(1)_$(2)_$(3)_$(4).log; exit 1; }
+	@grep -E '^handoff_compare:' $(HANDOFF_LOGS)/handoff_compare_$(1)_$(2)_$(3)_$(4).log
 
 endef
 
@@ -166,11 +171,11 @@ endef
 
 # the hand-off constraints are not rebuilt here, so a set resolved from another database is refused
 handoff-compare:
-	@mkdir -p $(HANDOFF_COMPARE_DIR) $(NMA_BUILD)/logs
+	@mkdir -p $(HANDOFF_COMPARE_DIR) $(HANDOFF_LOGS)
 	rm -f $(HANDOFF_COMPARE_DIR)/*.txt
-	@database=$$(sha1sum $(NMA_BUILD)/5_final.odb | cut -c1-12); \
+	@database=$$(sha1sum $(HANDOFF_LAYOUT).odb | cut -c1-12); \
 	for file in $(HANDOFF_SDC); do \
-	    grep -q "(sha1 $$database)" $$file || { echo "handoff-compare: $$file was not resolved from this 5_final.odb"; exit 1; }; \
+	    grep -q "(sha1 $$database)" $$file || { echo "handoff-compare: $$file was not resolved from this $(notdir $(HANDOFF_LAYOUT)).odb"; exit 1; }; \
 	done
 	$(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,ss ff,\
 	    $(call compare_session,$(grade),$(mode),$(corner),signoff,constraints/$(mode)$(if $(filter nma_fast,$(grade)),_fast).sdc)\

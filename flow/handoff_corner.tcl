@@ -13,7 +13,7 @@ foreach vt $::env(NMA_VT) {
 read_liberty $liberty_dir/fakeregfile_128x64.lib
 read_liberty $liberty_dir/fakeregfile_64x64.lib
 
-read_db $::env(NMA_BUILD)/5_final.odb
+read_db $::env(NMA_HANDOFF_LAYOUT).odb
 set ::clock_tree_built 1
 
 # mean late and early arrival of each clock over its registers, the same registers that the sign-off procedure

@@ -19,8 +19,7 @@ write_timing_model -library_name nma_$view $handoff/nma_$view.lib.new
 write_arrivals $handoff/insertion_$view.txt "insertion from the pin at $process"
 
 # leakage at this corner
-file mkdir $::env(NMA_BUILD)/reports
-report_power -digits 3 > $::env(NMA_BUILD)/reports/handoff_power_$view.txt
+report_power -digits 3 > $handoff/power_$view.txt
 
 # derated port timing of the block, which the model's arcs are held to
 # every input gets a zero delay from the edge at the clock pin, as the model's checks count, so a check is the period

@@ -1,9 +1,9 @@
 set sdc $::env(NMA_SDC)
 set output $::env(NMA_COMPARE_OUTPUT)
-set spef $::env(NMA_BUILD)/5_final.spef
+set spef $::env(NMA_HANDOFF_LAYOUT).spef
 file delete -force $output
 
-foreach file [list $::env(NMA_BUILD)/5_final.odb $spef $sdc] {
+foreach file [list $::env(NMA_HANDOFF_LAYOUT).odb $spef $sdc] {
     if {![file isfile $file]} {
         puts "handoff_compare: $file not found"
         exit 1
@@ -48,7 +48,7 @@ if {[llength $lines] == 0} {
 
 # the last line gives the count, so that a cut file shows
 set file [open $output.new w]
-puts $file "# $sdc at $process on 5_final.odb and 5_final.spef, slack in ps: port direction setup hold"
+puts $file "# $sdc at $process on [file tail $::env(NMA_HANDOFF_LAYOUT)].odb and .spef, slack in ps: port direction setup hold"
 puts $file [join $lines \n]
 puts $file "# [llength $lines] ports"
 close $file
