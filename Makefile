@@ -34,32 +34,41 @@ CI_JOBS ?= 4
 CI_PROCESS_KB ?= 6291456
 
 ci:
+	$(MAKE) eco-sources
 	ulimit -v $(CI_PROCESS_KB); signoff run $(SIGNOFF_CI_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_JOBS)
-	$(MAKE) bench-east bench-age
-	$(MAKE) place
-	$(MAKE) check-floorplan rf-distance vt-share
-	$(MAKE) spares SPARES_DB=$(NMA_BUILD)/2_place.odb SPARES_DECAP=
-	$(MAKE) equiv NETLIST=$(NMA_BUILD)/2_place.v
+	$(MAKE) eco-bench-east eco-bench-age
+	$(MAKE) place $(NEXT_FLOW)
+	$(MAKE) check-floorplan rf-distance vt-share $(NEXT_FLOW)
+	$(MAKE) spares $(NEXT_FLOW) SPARES_DB=$(NEXT_BUILD)/2_place.odb SPARES_DECAP=
+	$(MAKE) equiv $(NEXT_FLOW) NETLIST=$(NEXT_BUILD)/2_place.v
 	$(MAKE) early
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) base
+	$(MAKE) eco-layout eco-spares eco-m1 eco-equiv
+	@echo "ci: 13 passed, 0 failed"
 
-early: $(NMA_BUILD)/2_place.odb
-	signoff run $(SIGNOFF_FAST_CONFIG) --early $(NMA_BUILD)/2_place.def --out build/ci/early
+early:
+	$(MAKE) place $(NEXT_FLOW)
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $(NEXT_BUILD)/2_place.def --out build/ci/early
 
-# the project's own checks on the final layout and netlist
-own-checks: $(NMA_BUILD)/5_final.odb
+# the project's own checks on the patched layout and netlist
+# placement and scan are release 1.2's, so the floorplan check and the chain table read the base
+own-checks: eco-layout
 	$(MAKE) check-floorplan
-	$(MAKE) rf-distance vt-share clock-report pin-order NMA_CHECK_DB=$(NMA_BUILD)/5_final.odb PIN_ORDER_DB=$(NMA_BUILD)/5_final.odb
-	$(MAKE) scan-shift reset-xcheck
-	$(MAKE) spares
-	$(MAKE) check-views
+	$(MAKE) rf-distance vt-share clock-report pin-order NMA_CHECK_DB=$(ECO_BUILD)/6_eco.odb PIN_ORDER_DB=$(ECO_BUILD)/6_eco.odb
+	$(MAKE) scan-shift reset-xcheck CHECK_NETLIST=$(ECO_BUILD)/6_eco.v CHECK_CHAINS=$(NMA_BUILD)/reports/scan_chains.txt \
+	    CHECK_RTL="$(ECO_RTL_LIST)"
+	$(MAKE) eco-spares eco-m1 eco-m1-faults
+	$(MAKE) eco-check-views
+	$(MAKE) eco-equiv lane-proof
 
-# everything from a clean checkout to GDS and the hand-off views, then the whole sign-off of both grades
+# everything from a clean checkout: release 1.2's base, the patched layout and its hand-off views, then the
+# whole sign-off of both grades
 # SIGNOFF_FLAGS takes --record for a run that renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) gds handoff
+	$(MAKE) base
+	$(MAKE) eco-synth eco-handoff
 	$(MAKE) own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
