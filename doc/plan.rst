@@ -721,6 +721,234 @@ response queue or the ports' input paths is metal-only at 1.2 GHz only where tha
 exceeds the figure, which ``make path-classes`` and a timing report of the path show. The integration
 notes list this by class.
 
+Counters cleared on read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 clears CORRECTED and UNCORRECTABLE at the edge that captures a read's data (the
+interface's access edge), and keeps an event of that edge as a count of 1. It is made on release
+1.2's base layers by rewiring spare cells on M2 to M7 and V1 to V6. The RTL, testbench and flow of
+release 1.2 stay as they are, so that ``make base`` rebuilds its database. The change to the RTL and
+the testbench is a set of patches in ``eco/``, which ``make eco-sources`` applies to a copy under
+``build/eco/src``. The patched RTL is synthesized as release 1.2 was, and that netlist is what the
+sign-off compares the patched layout with. A later base-layer release takes the patch into
+synthesis, and CI runs the flow from the patched RTL through placement at 833 ps to keep that path
+open.
+
+Base
+^^^^
+
+``make base`` runs the frozen flow at 8 threads and compares the synthesized netlist, the final DEF
+and the final database with the SHA-1 of a release 1.2 build, which ``eco/base.sha1`` holds
+(``make base-checksums`` writes it from such a build). It needs no tag or history. The netlist's
+SHA-1 starts with 58768265. The base has no signal wire or patch on M1. Its nets reach M1 only through
+260,268 V1 via points on cell pins, as ``make eco-m1`` counts them.
+
+Counter endpoints on the base
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make eco-endpoints`` times the 32 counter flops on release 1.2's final layout with the flow's
+extraction. The worst setup slack into each flop at SS is:
+
+.. list-table:: Setup slack into the counter flops on release 1.2, ps
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Bit
+     - CORRECTED, 941 ps
+     - CORRECTED, 833 ps
+     - UNCORRECTABLE, 941 ps
+     - UNCORRECTABLE, 833 ps
+   * - 0
+     - 312.8
+     - 204.8
+     - 290.8
+     - 182.8
+   * - 1
+     - 314.2
+     - 206.2
+     - 289.2
+     - 181.2
+   * - 2
+     - 313.4
+     - 205.4
+     - 281.6
+     - 173.6
+   * - 3
+     - 305.5
+     - 197.5
+     - 275.2
+     - 167.2
+   * - 4
+     - 283.7
+     - 175.7
+     - 298.3
+     - 190.3
+   * - 5
+     - 275.2
+     - 167.2
+     - 277.6
+     - 169.6
+   * - 6
+     - 283.9
+     - 175.9
+     - 253.6
+     - 145.6
+   * - 7
+     - 277.7
+     - 169.7
+     - 283.3
+     - 175.3
+   * - 8
+     - 281.2
+     - 173.2
+     - 203.6
+     - 95.6
+   * - 9
+     - 273.8
+     - 165.8
+     - 279.5
+     - 171.5
+   * - 10
+     - 286.0
+     - 178.0
+     - 283.4
+     - 175.4
+   * - 11
+     - 261.9
+     - 153.9
+     - 273.3
+     - 165.3
+   * - 12
+     - 252.2
+     - 144.2
+     - 281.8
+     - 173.8
+   * - 13
+     - 184.8
+     - 76.8
+     - 272.2
+     - 164.2
+   * - 14
+     - 171.6
+     - 63.6
+     - 232.4
+     - 124.4
+   * - 15
+     - 185.0
+     - 77.0
+     - 235.2
+     - 127.2
+
+The worst of them are the increment's carry paths into the top bits and the reset's paths into
+the low bits of CORRECTED. The paths from the event registers have 292.5 ps (CORRECTED) and 373.4 ps
+(UNCORRECTABLE) at 833 ps, because the counters are short. Hold at FF is at least 29.2 ps on every
+counter flop. An RVT gate on every D pin (up to 120 ps) would therefore fit at 941 ps but not into
+bits 13 to 15 at 833 ps, so no new gate goes on a counter's D pin, event path or carry.
+
+Patch logic
+^^^^^^^^^^^
+
+Every counter bit changes its next state, so all 32 flops are changed endpoints. None has a clock
+gate: they are clocked by the free-running tree, and synthesis built each flop's enable into its D
+logic. The base netlist gives each bit the same form. An OAI22 holds the bit unless it is loaded or
+counting, and an AOI22 or an AOI21 before it gives the loaded value. The load term is one NAND2 per
+counter, of the inverted reset and the inverted write strobe to the counter's address, whose output
+(the reset or the write) forces every bit's count term off through one inverter and enables the
+bit. Bit 0's value gate is an AOI22 whose B1 is the write strobe and whose B2 the held data bit 0.
+
+With ``a2`` the access to address 2 (``busy`` and held address 2) and ``hw`` the held write bit,
+the patch for CORRECTED is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - Pin or net
+     - Release 1.2
+     - Release 1.3
+   * - load NAND2, B
+     - not (write strobe and ``a2``)
+     - not ``a2``, so the load is reset or ``a2``
+   * - bit 0 AOI22, B1
+     - write strobe and ``a2``
+     - ``a2`` and not reset
+   * - bit 0 AOI22, B2
+     - held data bit 0
+     - held data bit 0 if ``hw``, else the event
+
+On a read, the load term then forces bits 1 to 15 to zero through their reset term, and bit 0
+loads the event through its existing load path. On a write, every bit loads the held data as
+before, and otherwise nothing changes. UNCORRECTABLE takes the same three changes with address 3
+and its own event. The patched netlist is proved equal to the patched RTL (``make eco-equiv``),
+and the sign-off's equivalence check compares it with the resynthesized netlist.
+
+Mapping
+^^^^^^^
+
+Seven gates serve both counters, all in cluster 96, which lies between the two counters' bit 0
+gates (3.9 um from their midpoint). The ECO stage picks the nearest cluster whose gates are all
+free. Distances are from the spare's centre to the centre of each cell it drives, in x plus y.
+
+.. list-table:: Spares of cluster 96
+   :header-rows: 1
+   :widths: 18 16 40 26
+
+   * - Spare
+     - Cell
+     - Function
+     - Drives, distance
+   * - ``spare_96_inv_0``
+     - INVx2
+     - ``hw`` from the held write bit's QN
+     - the two bit 0 gates, 1.2 and 0.7 um
+   * - ``spare_96_ao22``
+     - AO22x1
+     - not ``a2``, as an OR of QN of ``busy`` and not address 2, each input pair tied
+     - NOR2, 3.0 um; CORRECTED's load NAND2, 4.5 um
+   * - ``spare_96_nand2``
+     - NAND2x1
+     - not ``a3``, of ``busy`` and address 3
+     - AOI21, 0.7 um; UNCORRECTABLE's load NAND2, 5.7 um
+   * - ``spare_96_nor2``
+     - NOR2x1
+     - ``a2`` and not reset
+     - CORRECTED's bit 0 AOI22, 4.3 um
+   * - ``spare_96_aoi21``
+     - AOI21x1
+     - ``a3`` and not reset, as a NOR2 with A1 and A2 tied
+     - UNCORRECTABLE's bit 0 AOI22, 5.0 um
+   * - ``spare_96_aoi22``
+     - AOI22x1
+     - held data bit 0 if ``hw``, else CORRECTED's event
+     - CORRECTED's bit 0 AOI22, 3.0 um
+   * - ``spare_96_oai22``
+     - OAI22x1
+     - held data bit 0 if ``hw``, else UNCORRECTABLE's event
+     - UNCORRECTABLE's bit 0 AOI22, 5.1 um
+
+Every input comes from a net that already runs beside the counters: the QN of ``busy``, the held
+write bit, the held data bit 0 and the held address bits, their existing inverters and decodes,
+the reset net that the ring's synchronizer samples, and the inverted events on the nets that feed
+the counters' increment terms. The cluster's other eight cells (the two flops, the two tie cells, an
+inverter, the buffer, the OAI21 and the XOR2) stay free and tied.
+
+The base's inverter of held data bit 0 (``_067744_``) drove only the two bit 0 gates and is left
+without a load. It stays in place with its input on its old net, so that the held data register
+drives the same load and no wire is added for a tie. Its output net has no wire.
+
+What the patch adds
+^^^^^^^^^^^^^^^^^^^
+
+New gates sit only on the paths from the access registers and the reset, which have over 160 ps
+at 833 ps, and on a second event path into bit 0, through one new gate and bit 0's value gate,
+which is shorter than the increment's path that the event still takes. The new loads on the event
+nets cost those paths 7.5 ps (CORRECTED) and 19.8 ps (UNCORRECTABLE). The reset no longer reaches
+CORRECTED's load term through the write strobe, so its bits 0 to 10 gain 50 to 70 ps. The patched
+layout's figures are in the change's run record. At 833 ps the worst counter flop keeps
+61.9 ps (bit 14 of CORRECTED, 1.7 ps less, from the rerouted nets), the worst path through a used
+spare has 165.7 ps, and the event paths keep 285.0 and 353.6 ps. Hold at FF on the counter flops
+is at least 29.3 ps.
+
 RTL freeze
 ----------
 
