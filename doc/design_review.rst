@@ -10,9 +10,10 @@ resets during a fill (DR-21 to DR-28). The fourth and fifth covered the 1.2 GHz 
 plan moves the line-open state behind the decoder's east register. The fourth reviewed a first form
 of the change, in which the walk started from the OPEN state a cycle later, and the fifth the form
 that was built, in which the walk starts from the east register (DR-29 to DR-40). The sixth covered
-the spare cells and decap of release 1.2 (DR-41 to DR-46). Each row gives the failing case, its severity, the fix now in
+the spare cells and decap of release 1.2 (DR-41 to DR-46), and the seventh the counters cleared on
+read of release 1.3, made on release 1.2's base layers (DR-47 to DR-50). Each row gives the failing case, its severity, the fix now in
 the plan or the reason for none, and the test or run that covers it. Bench runs are named by their
-plusargs in ``design.json``, and the protocol models are described in the protocol document.
+plusargs in ``design.json`` (``eco/design.json`` for release 1.3), and the protocol models are described in the protocol document.
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +347,36 @@ plusargs in ``design.json``, and the protocol models are described in the protoc
      - minor
      - Each utilization figure states whether it counts spares, decap and fillers.
      - run spare-1 (utilization with and without them)
+   * - DR-47
+     - The frozen comparison held M1 and the vias to it, while every spare pin is on M1, so each
+       connection that the patch makes needs a new V1 and the check would fail at every patched pin.
+     - serious
+     - The change alters only M2 to M7 and V1 to V6. ``layers`` holds M1, M8, M9, V7 and V8. The
+       check files a V1 via under M1, so the 21 nets that got new V1 vias on cell pins are excepted
+       by name with that reason, and ``make eco-m1`` shows that neither layout has a signal wire or
+       patch on M1 (the base's nets reach M1 only through 260,268 via points on cell pins).
+     - the sign-off's frozen check on the patched layout at both grades, ``make eco-m1`` and
+       ``make eco-m1-faults``, run eco-1
+   * - DR-48
+     - A clear on a register behind a clock gate is never loaded unless the gate's enable also opens
+       on the clear, so a read would return the same count twice. Not shown on this design.
+     - minor
+     - The patch is derived for every changed endpoint, clock-gate enables included. The counters
+       have no clock gate, since synthesis built their enables into the D logic.
+     - the sign-off's equivalence of the patched netlist with the resynthesized RTL,
+       ``make eco-equiv``, and the bench's read of each counter twice in a row
+   * - DR-49
+     - A clear gate on every counter bit's D pin adds up to 120 ps to every path into the 32 flops,
+       the decoder's event paths included, against 63.6 ps on the worst counter flop at 833 ps.
+     - serious
+     - No new gate goes on a D pin, a carry or the increment. The clear joins each counter's load
+       term, which already forces the count to zero on a reset, and bit 0 takes the event through
+       its load path. The plan gives the 32 endpoints' slack at both grades on release 1.2 first.
+     - ``make eco-endpoints`` on both layouts, the sign-off's slack check at both grades, run eco-1
+   * - DR-50
+     - A gate for every bit (about 65 gates) needs about seven clusters, while the ring's region
+       holds one or two, so the rest would lie 40 to 50 um away.
+     - serious
+     - The load-term form needs seven gates for both counters, all in cluster 96, at most 5.7 um
+       from the cells they drive. The plan gives the mapping with each spare's distance.
+     - ``make eco-spares`` with the used spares listed, the mapping table in run eco-1
