@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed three times, each time from the requirements and the plan alone, by working
+The plan was reviewed seven times, each time from the requirements and the plan alone, by working
 concrete cases through it. The first review covered ordinary operation, limits and mode changes, and
 the budgets (DR-01 to DR-16). The second covered the pipeline's release, stall and reset rules
 (DR-17 to DR-20). The third covered the decoder leg of the bypass, which was added after RTL freeze,
