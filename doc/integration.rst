@@ -463,6 +463,19 @@ count of *k*. Each copy passes a beat on two edges after it arrives. The header 
 register map (CTRL, POLICY, CORRECTED and UNCORRECTABLE at 0x00 to 0x03) are specified in
 Clementine-NMA interface, section Register ring.
 
+From release 1.3 on, a read of CORRECTED or UNCORRECTABLE returns the count and clears it at the
+same edge, and an event at that edge is kept as a count of 1. The controller's software therefore
+reads a counter once and adds what it returns, with no write of zero after it. Release 1.2 and
+earlier leave a counter unchanged on a read, and no register tells the releases apart, so software
+that serves both takes the release from the chip's own identification. A write still loads the counter, and the
+event at the write's edge is still lost.
+
+A ring reset during a read of a counter loses the counts of that read. The copy's core side may
+already have taken the read, and then it completes and clears the counter, while the ring node loses
+the access and the ring master sends it again, which returns only the counts since the clear. Software
+that needs every count reads the counters only after a ring reset has settled on every copy. A core
+reset clears the counters in any case.
+
 Spare cells and decap
 ---------------------
 
