@@ -57,7 +57,7 @@ own-checks: eco-layout
 	$(MAKE) rf-distance vt-share clock-report pin-order NMA_CHECK_DB=$(ECO_BUILD)/6_eco.odb PIN_ORDER_DB=$(ECO_BUILD)/6_eco.odb
 	$(MAKE) scan-shift reset-xcheck CHECK_NETLIST=$(ECO_BUILD)/6_eco.v CHECK_CHAINS=$(NMA_BUILD)/reports/scan_chains.txt \
 	    CHECK_RTL="$(ECO_RTL_LIST)"
-	$(MAKE) eco-spares eco-m1 eco-m1-faults
+	$(MAKE) eco-spares eco-m1 eco-m1-faults eco-masks eco-masks-faults eco-endpoints
 	$(MAKE) eco-check-views
 	$(MAKE) eco-equiv lane-proof
 
