@@ -6,12 +6,14 @@ same hardened block with the same views, and is clocked from the chip's spine at
 corner. This document gives what the top level needs beyond the interface specification
 (Clementine-NMA interface).
 
-Figures name the run that gave them. Those marked *signoff-7* come from that run, a whole
-``make signoff`` from a clean checkout of 77e88c1, whose layout has the spare cells and decap of
-release 1.2. They come from the sign-off reports of ``nma`` and ``nma_fast``, which both ended in
-SIGNOFF PASS, and from the project's own checks in the run, which passed. Those marked *hand-off*
-come from ``make handoff`` in the same run, on the layout that signoff-7 read, and those marked
-*spare-1* from the project's scripts on the same layout built beforehand, which came out the same.
+Figures name the run that gave them. Those marked *signoff-8* come from that run, a whole
+``make signoff`` from a clean checkout of 6982111, whose layout is release 1.3's patch of release
+1.2's base. They come from the sign-off reports of ``nma`` and ``nma_fast``, which both ended in
+SIGNOFF PASS, and from the project's own checks in the run, which passed. Every such figure also
+equals that of release 1.2's layout (run signoff-7), since the patch moved no path that they name.
+Those marked *hand-off* come from ``make eco-handoff`` in the same run, on the patched layout,
+those marked *spare-1* from the project's scripts on release 1.2's layout, and those marked *eco-1*
+from the same scripts on the patched layout.
 
 Views
 -----
@@ -21,11 +23,17 @@ with ``clk`` at 833 ps (1.2 GHz). Both grades use one layout, built with the con
 grade, so the GDS, abstract, netlist, parasitics and timing models are one set. Only the constraints
 handed to the top level differ between the grades.
 
-``make handoff`` builds every view from the final layout database (``5_final.odb``) of whatever
-layout is current, into ``build/nma/handoff/``. ``make views`` rebuilds the abstract and the two
-timing models and copies them into ``views/``, where they are committed. The sign-off command
-compares the committed copies with the ones just built in every run ([[rebuilt]] in
-``signoff/nma.toml``).
+Release 1.3 ships the patched layout (``build/eco/6_eco.odb``), which ``make eco-layout`` makes
+from release 1.2's final database by rewiring spare cells on the metal and via layers alone.
+``make eco-handoff`` builds every view from it into ``build/eco/handoff/``, and ``make handoff``
+builds the same set from release 1.2's own layout into ``build/nma/handoff/``. ``make eco-views``
+rebuilds the abstract and the two timing models of the patched layout and copies them into
+``views/``, where they are committed. The sign-off command compares the committed copies with the
+ones just built in every run ([[rebuilt]] in ``signoff/common.toml``).
+
+Against release 1.2's views, the patched layout's abstract has the same pins, pin shapes and outline,
+and only its obstructions on M2 to M5 follow the new wires. The timing models move by at most
+0.02 ps, the GDS, netlist and parasitics hold the patch, and the pin order is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +150,7 @@ same arrivals.
    * - ``clk`` mean arrival behind the driver
      - 271.8 ps
      - 163.9 ps
-     - signoff-7, ``nma``
+     - signoff-8, ``nma``
    * - the same in the hand-off constraints
      - 273.5 ps
      - 164.4 ps
@@ -154,11 +162,11 @@ same arrivals.
    * - ``clk`` skew over every register
      - 26.4 ps
      -
-     - signoff-7, ``nma``
+     - signoff-8, ``nma``
    * - spread of the port registers about the mean
      - 8.4 ps
      - 9.6 ps
-     - signoff-7, ``nma``
+     - signoff-8, ``nma``
    * - ``ring_clk`` mean insertion from the pin (87 registers and 2 spare flops)
      - 42.8 ps
      - 25.9 ps
@@ -170,7 +178,7 @@ same arrivals.
    * - ``ring_clk`` mean arrival behind the driver
      - 54.7 ps
      - 31.2 ps
-     - signoff-7, ``nma``
+     - signoff-8, ``nma``
    * - the same in the hand-off constraints
      - 55.0 ps
      - 31.3 ps
@@ -180,10 +188,10 @@ same arrivals.
      - 33.9, 28.8 ps
      - hand-off
 
-The largest clock pin slew was 26.3 ps at TT, at a spare flop (signoff-7, ``nma``). The models give the earliest
+The largest clock pin slew was 26.3 ps at TT, at a spare flop (signoff-8, ``nma``). The models give the earliest
 and latest register of each clock as ``min_clock_tree_path`` and ``max_clock_tree_path``, as a
 function of the edge's slew at the pin. ``scripts/clock_report.tcl`` measured 309.8 ps of late
-derated insertion and 35.5 ps of skew on the final layout (signoff-7), against the specification's
+derated insertion and 35.5 ps of skew on the final layout (signoff-8), against the specification's
 limits of 350 and 80 ps. A slow edge at the pin adds to every figure, as those tables show.
 
 Port timing
@@ -194,7 +202,7 @@ the neighbour may use from its own register, which stands at the same mean time,
 for both grades. The inside budget is the period less the setup uncertainty (30 ps) less the
 outside budget, so it shrinks at ``nma_fast`` to 423 ps on the west edge and 333 ps on the east
 edge. ``make check-views`` checks the budgets of both grades. The used and hold figures are those
-of ``make check-views`` in signoff-7, on the committed models, with a sharp clock edge, a 40 ps
+of ``make check-views`` in signoff-8, on the committed models, with a sharp clock edge, a 40 ps
 transition at the inputs and 10 fF on the outputs. The period enters neither, so they are the same
 for both grades. The inside time used is the worst of every port of the interface. Hold at FF is the
 least margin over the 10 ps hold uncertainty, with no outside delay.
@@ -250,7 +258,7 @@ least margin over the 10 ps hold uncertainty, with no outside delay.
      -
 
 The sign-off of ``nma`` gave 199.0 ps of output setup slack at SS (``mrq_addr[22]``) and 46.1 ps of
-output hold slack at FF (``rsp_data[138]``) in signoff-7, and that of ``nma_fast`` 91.0 ps of output
+output hold slack at FF (``rsp_data[138]``) in signoff-8, and that of ``nma_fast`` 91.0 ps of output
 setup slack at SS on the same port. The clock figures of both grades' sign-offs are equal, since the
 layout and the arrivals are one. Every input goes into a flop at its edge
 and every output comes from a flop, except ``rsp_ready``, which drives the load enable of the
@@ -272,7 +280,7 @@ written from. At each corner it times the block with its own parasitics and dera
 at the clock pin, no transition at the inputs and 10 fF on the outputs
 (``port_timing_ss.txt`` and ``_ff.txt`` in the hand-off folder). Every clock-to-output arc,
 multiplied by 1.05 for the latest and by 0.95 for the earliest arrival, and every setup and hold
-check must come within 2 ps of those figures. In signoff-7 they came within 0.6 ps. The arcs are
+check must come within 2 ps of those figures. In signoff-8 they came within 0.6 ps. The arcs are
 read at the 10 fF plus the output pin's own capacitance, which is the wire from the last cell, as
 the top level adds it. The budgets above use the same derated arcs. Read with the hand-off
 constraints, output paths show 20.9 ps less slack at SS and 14.9 ps less at FF than with the
@@ -335,9 +343,9 @@ Power
 -----
 
 Power was measured by sign-off of ``nma`` on the testbench's sustained workload, in ``func`` at TT,
-with ``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-7). The sign-off of ``nma_fast`` gave
+with ``clk`` at 0.942 ns and ``ring_clk`` at 5 ns (signoff-8). The sign-off of ``nma_fast`` gave
 115.7 mW on the same workload with ``clk`` at 0.834 ns, of which 79.1 mW are the macros' estimates,
-8.7 mW the clock tree, 16.4 mW the registers, 11.5 mW the logic and 1.35 mW leakage (signoff-7,
+8.7 mW the clock tree, 16.4 mW the registers, 11.5 mW the logic and 1.35 mW leakage (signoff-8,
 nma_fast). The spare cells and decap add leakage only, since nothing switches in them but the
 spare flops' clock pins. The SRAM macros have only a typical, abstract model, so every figure that
 includes them is an estimate.
@@ -351,19 +359,19 @@ includes them is an estimate.
      - Run
    * - total on the workload, TT
      - 104.8 mW
-     - signoff-7
+     - signoff-8
    * - SRAM macros (estimate)
      - 72.4 mW
-     - signoff-7
+     - signoff-8
    * - clock network
      - 7.7 mW
-     - signoff-7
+     - signoff-8
    * - registers
      - 14.5 mW
-     - signoff-7
+     - signoff-8
    * - combinational cells
      - 10.2 mW
-     - signoff-7
+     - signoff-8
 
 Both grades have the one layout, so they have the same leakage.
 
@@ -379,14 +387,14 @@ Both grades have the one layout, so they have the same leakage.
      - hand-off
    * - TT
      - 1.35 mW
-     - signoff-7
+     - signoff-8
    * - FF
      - 1.28 mW
      - hand-off
 
 Of each figure, 1.16 mW is the SRAM macros' estimate, which their typical model gives at
 every corner (hand-off). The leakage at SS and FF is ``report_power`` in the view sessions
-(``build/nma/reports/handoff_power_ss.txt`` and ``_ff.txt``).
+(``power_ss.txt`` and ``power_ff.txt`` in the hand-off folder).
 
 Power grid and bumps
 --------------------
@@ -416,8 +424,8 @@ and to VSS otherwise (17 sites), so each rail has a bump every 50 um. Each site 
 the M9 straps of its rail, and the analysis feeds every such strap under the pad
 (``signoff/power.toml``, written by ``make power-sources``). The static drop from the bumps to the
 cells was 1.36% (9.49 mV) on VDD and 1.26% (8.79 mV) on VSS at ``nma``, against the
-specification's limit of 2% (signoff-7). At ``nma_fast``, whose workload runs at 833 ps, it was
-1.49% (10.5 mV) on VDD and 1.38% (9.68 mV) on VSS (signoff-7, nma_fast).
+specification's limit of 2% (signoff-8). At ``nma_fast``, whose workload runs at 833 ps, it was
+1.49% (10.5 mV) on VDD and 1.38% (9.68 mV) on VSS (signoff-8, nma_fast).
 That is the whole drop on the die below the bumps, since the block's straps are the chip's grid
 there.
 
@@ -449,7 +457,7 @@ Both clocks shift at 100 MHz (10 ns) with ``scan_en`` high, and the longest chai
 cycles to load. Every scan flop has only an inverted output, so the value seen at ``scan_out`` after
 *n* shifts is the value at ``scan_in`` inverted *n* times. The chain lengths and end flops of the
 current layout are in ``build/nma/reports/scan_chains.txt``. ``make scan-shift`` flushes every
-chain in simulation. The lengths above are those of signoff-7, in which that simulation passed on
+chain in simulation. The lengths above are those of signoff-8, in which that simulation passed on
 every chain.
 
 Register ring
@@ -494,6 +502,20 @@ kept judges such a change. A change that uses spares lists them in ``flow/spares
 chains. A flop that takes a register's place must be stitched into a chain by the same change, or
 its chain loses one position.
 
+Release 1.3 is such a change (plan, section Counters cleared on read; run eco-1). It uses seven gates
+of cluster 96, beside the ring node's counters, and changes no cell. The frozen check of both grades
+found no cell added, removed, resized or moved, and 23 nets rerouted. In the GDS the wiring differs
+on M2 to M6 and V1 to V5. The V1 vias' bottom plates on M1 lie inside the cells' pins, so the M1
+mask is unchanged, and V6, M7, V7, M8, V8 and M9 are not touched at all (``make eco-masks``). A
+foundry order for release 1.3 therefore replaces the masks of V1 to V5 and M2 to M6 alone.
+
+After the patch, 1,463 of the 1,470 spares are free. Cluster 96 keeps its two flops, both tie cells,
+one inverter, the buffer, the OAI21 and the XOR2. Every cell still lies within 12.0 um of a free spare
+gate and every register within 14.0 um of a free spare flop. A later fix near the ring node's
+registers finds whole clusters whose NAND2 stands 10.3 um (cluster 64), 11.2 um (78), 11.8 um (93)
+and 12.4 um (62) from the counters' centre. It is made on the patched layout as its base, whose final DEF then becomes the
+``[frozen]`` start, and it adds its spares to ``flow/spares_used.txt``.
+
 A one-gate fix adds up to 55 ps to a path with an SLVT spare in the execute pipeline and up to
 120 ps with an RVT spare elsewhere (plan, section Metal-only fixes). At 941 ps every class of path
 has at least that much on its worst path, so any one-gate fix can be metal-only in ``nma``. At
@@ -501,7 +523,7 @@ has at least that much on its worst path, so any one-gate fix can be metal-only 
 slack exceeds the figure. Otherwise the change needs new base layers for the 1.2 GHz grade, or it
 ships in ``nma`` alone.
 
-.. list-table:: Worst setup slack by class of path at SS, final layout of run spare-1
+.. list-table:: Worst setup slack by class of path at SS, final layout of run spare-1, the same on the patched layout of run eco-1
    :header-rows: 1
    :widths: 28 14 14 22 22
 

@@ -234,6 +234,26 @@ are estimates, because the macros have typical timing only.
      - 0
      - 11,226
      - `release-3 <release-3.rst>`__
+   * - eco-1
+     - 2131c40 (release 1.2's RTL with the patch of ``eco/``)
+     - metal-only patch on the rebuilt base, GDS, own checks, frozen, logic and timing sign-off of both grades
+     - +129.7 at 941, +21.7 at 833
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,226
+     - `eco-1 <eco-1.rst>`__
+   * - signoff-8
+     - 6982111
+     - whole sign-off of both grades on the patched layout from a clean checkout, recorded
+     - +129.7 at 941, +21.7 at 833
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,226
+     - `signoff-8 <signoff-8.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

@@ -13,11 +13,11 @@ nma,exceptions,14
 nma,hold_slack_ns,0.008108
 nma,max_delays_ns,0.941
 nma,period_ns,0.941
-nma,power_mw,104.806
+nma,power_mw,104.805
 nma,setup_slack_ns,0.129662
-nma,synth_cells,59744
+nma,synth_cells,59705
 nma,timed_endpoints,66606
-nma,wire_length_um,611885
+nma,wire_length_um,611948
 nma_fast,bench_atomics_per_cycle,1
 nma_fast,bench_decode_sectors_per_cycle,1
 nma_fast,bench_dependent_issue_interval_cycles,1
@@ -34,6 +34,6 @@ nma_fast,max_delays_ns,0.833
 nma_fast,period_ns,0.833
 nma_fast,power_mw,115.658
 nma_fast,setup_slack_ns,0.021662
-nma_fast,synth_cells,59744
+nma_fast,synth_cells,59705
 nma_fast,timed_endpoints,66606
-nma_fast,wire_length_um,611885
+nma_fast,wire_length_um,611948
