@@ -254,6 +254,16 @@ are estimates, because the macros have typical timing only.
      - 0
      - 11,226
      - `signoff-8 <signoff-8.rst>`__
+   * - release-4
+     - 43a7458
+     - release bars of both grades on the patched layout, tagged v1.3
+     - +129.7 at 941, +21.7 at 833
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 11,226
+     - `release-4 <release-4.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

@@ -22,8 +22,8 @@ or else of its driver.
 
 Release 1.3 clears the error counters CORRECTED and UNCORRECTABLE on read, so that no count is lost
 between a read and a write of zero. It is made as a metal-only change on release 1.2's base layers,
-for both grades on the one layout: seven spare gates of one cluster are rewired on M2 to M7 and V1 to
-V6, and no cell is added, removed, resized or moved. The RTL, testbench and flow of release 1.2 stay
+for both grades on the one layout: seven spare gates of one cluster are rewired, the wiring changes
+on M2 to M6 and V1 to V5 alone, and no cell is added, removed, resized or moved. The RTL, testbench and flow of release 1.2 stay
 as they are, and the change is a set of patches and a scripted ECO stage in `eco/`. `make base`
 rebuilds release 1.2's database and shows it equal to a release 1.2 build, and `make eco-layout`
 patches it. The plan gives the patch (section Counters cleared on read), the interface
@@ -34,12 +34,14 @@ rebuilt and checked the base, made the patched layout and its hand-off views, pa
 check and ended in SIGNOFF PASS for both `nma` and `nma_fast`, with the frozen, equivalence and
 gate-level checks passing on the patched layout, renewing `runs/signoff.csv` (run signoff-8, 20:18 to
 21:56 UTC on 2026-12-21). Every timing, clock, drop and power figure equals release 1.2's but the
-`shift` mode's worst path, whose reset net the patch rerouted.
+`shift` mode's worst path, whose reset net the patch rerouted. Release 1.3 is commit 43a7458,
+tagged `v1.3`. `signoff run` with `--release` passed every release bar for each level on it (run
+release-4, 22:00 to 23:03 UTC on 2026-12-21).
 
 Release 1.2 (commit 632c9af, tag `v1.2`, runs signoff-7 and release-3) put the spare cells and decap
 into the base layers, release 1.1 (commit fb583e3, tag `v1.1`) built the 1.2 GHz grade, and release
-1.0 (commit fdd5a16, tag `v1.0`) shipped `nma` alone. Each stays buildable from its tag. The records
-are in `runs/`.
+1.0 (commit fdd5a16, tag `v1.0`) shipped `nma` alone. The tag `v1.2` keeps release 1.2's sources,
+and `make base` rebuilds its layout from this tree too. The records are in `runs/`.
 
 ## Targets and results
 
