@@ -23,6 +23,7 @@ include tools/sim.mk
 include tools/units.mk
 include tools/proof.mk
 include eco/eco.mk
+include flow/levels/nma_compact.mk
 
 .PHONY: ci early signoff own-checks
 

@@ -1,6 +1,7 @@
 set build $::env(NMA_BUILD)
 set reports $build/reports
 set_thread_count $::env(NMA_THREADS)
+source $::env(NMA_SETTINGS)
 
 read_db $build/2_place.odb
 source [file dirname [info script]]/corners.tcl
@@ -41,12 +42,12 @@ set tap_x [expr {round($sum_x / $sink_count)}]
 set tap_y [expr {round($sum_y / $sink_count)}]
 
 # trunk from the clock pin at the south-west corner to the register centre
-# buffers at most 70 um of wire apart along the straight line; the router turns each hop into steps on M6 and M7
+# buffers at most one hop of wire apart along the straight line; the router turns each hop into steps on M6 and M7
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [$pin_box yMax]
 set length [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]
-set hops [expr {int(ceil($length / (70.0 * $dbu)))}]
+set hops [expr {int(ceil($length / ($::level::trunk_hop * $dbu)))}]
 set trunk_cell [$db findMaster BUFx16f_ASAP7_75t_L]
 set clock_loads [$clock_net getITerms]
 set net $clock_net

@@ -36,17 +36,44 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set row [expr {([$box yMin] - $row_origin) / $row_height}]
     foreach zone_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        dict lappend clock_zones $zone_row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+        dict lappend clock_zones $zone_row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] [$inst getName]]
     }
+}
+
+# local charge
+# with a charge ratio, each clock buffer's zone takes decap of that many times the capacitance that its output
+# net switches at each edge, pins and global-route wires at the slow corner, and the lane tiles take none; each
+# gate pair of a DECAPxN cell is counted at the input capacitance of an INVx1, whose devices are the same
+set ratio $::level::decap_charge_ratio
+set needed {}
+if {$ratio ne ""} {
+    set scene [sta::find_scene slow]
+    set pair_ff [sta::capacitance_sta_ui [[[sta::find_liberty_cell INVx1_ASAP7_75t_R] find_liberty_port A] capacitance $scene max]]
+    set clock_ff 0.0
+    foreach zone [dict values $clock_zones] {
+        foreach span $zone {
+            set name [lindex $span 2]
+            if {![dict exists $needed $name]} {
+                set net [get_nets -of_objects [get_pins $name/Y]]
+                set load [sta::capacitance_sta_ui [$net capacitance $scene max]]
+                dict set needed $name [expr {$ratio * $load}]
+                set clock_ff [expr {$clock_ff + $load}]
+            }
+        }
+    }
+    puts [format "decap: %d clock buffers switch %.1f fF, so the budget at %s times is %.1f fF at %.3f fF a gate pair" \
+        [dict size $needed] $clock_ff $ratio [expr {$ratio * $clock_ff}] $pair_ff]
 }
 set bin [expr {round(2.0 * $dbu)}]
 set registers [register_bins [register_places $block] $bin]
 set tile [expr {round(10.0 * $dbu)}]
 set lane_tiles {}
-for {set x [expr {[$core xMin] + $tile / 2}]} {$x < [$core xMax]} {incr x $tile} {
-    for {set y [expr {[$core yMin] + $tile / 2}]} {$y < [$core yMax]} {incr y $tile} {
-        if {[majority_unit $registers $bin $x $y [expr {$tile / 2}]] eq "lanes"} {
-            dict set lane_tiles [expr {($x - [$core xMin]) / $tile}],[expr {($y - [$core yMin]) / $tile}] 1
+if {$ratio eq ""} {
+    for {set x [expr {[$core xMin] + $tile / 2}]} {$x < [$core xMax]} {incr x $tile} {
+        for {set y [expr {[$core yMin] + $tile / 2}]} {$y < [$core yMax]} {incr y $tile} {
+            if {[majority_unit $registers $bin $x $y [expr {$tile / 2}]] eq "lanes"} {
+                dict set lane_tiles [expr {($x - [$core xMin]) / $tile}],[expr {($y - [$core yMin]) / $tile}] 1
+            }
         }
     }
 }
@@ -84,11 +111,13 @@ foreach row [$block getRows] {
         if {$gap > 0} {
             set middle [expr {($edge + $start) / 2}]
             set zone ""
+            set owner ""
             if {[dict exists $clock_zones $index]} {
                 foreach span [dict get $clock_zones $index] {
-                    lassign $span x0 x1
-                    if {$edge < $x1 && $start > $x0} {
+                    lassign $span x0 x1 buffer
+                    if {$edge < $x1 && $start > $x0 && ($ratio eq "" || [dict get $needed $buffer] > 0)} {
                         set zone clock
+                        set owner $buffer
                     }
                 }
             }
@@ -110,6 +139,9 @@ foreach row [$block getRows] {
                         $cell setLocation $x [$box yMin]
                         $cell setPlacementStatus LOCKED
                         puts $inserted "decap_$count [$master getName] $zone $x [$box yMin]"
+                        if {$ratio ne ""} {
+                            dict set needed $owner [expr {[dict get $needed $owner] - $size * $pair_ff}]
+                        }
                         incr count
                         dict incr zone_counts $zone
                         set area [expr {$area + double($width) * $row_height / $dbu / $dbu}]

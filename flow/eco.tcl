@@ -1,6 +1,7 @@
 set build $::env(NMA_BUILD)
 set reports $build/reports
 set_thread_count $::env(NMA_THREADS)
+source $::env(NMA_SETTINGS)
 
 read_db $build/4_route.odb
 source [file dirname [info script]]/corners.tcl
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
 
 # repair on the routed wires
 # unchanged cells are locked through legalization, so that only new and resized cells move
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 $::level::route_adjustment
 global_route -start_incremental
 # slews on the extracted wires, the scan enable tree included
 unset_case_analysis [get_ports scan_en]

@@ -1,6 +1,7 @@
 set build $::env(NMA_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NMA_THREADS)
+source $::env(NMA_SETTINGS)
 
 # technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -49,11 +50,10 @@ puts [format "outline: cells %.1f um2 (scan flops included), macros %.1f um2, at
     $cell_area $macro_area [expr {100 * $utilization}] $core_area]
 puts [format "outline: %.1f / %.1f = %.2f um tall, %.2f um wide; on the row and track grid %.2f x %.2f um" \
     $core_area $aspect $derived_height $derived_width $core_width $core_height]
-if {$::env(CORE_WIDTH) ne "" || $::env(CORE_HEIGHT) ne ""} {
-    set core_width $::env(CORE_WIDTH)
-    set core_height $::env(CORE_HEIGHT)
-    puts "outline: fixed by CORE_WIDTH and CORE_HEIGHT at $core_width x $core_height um"
-}
+# the level's settings fix the outline
+set core_width $::level::core_width
+set core_height $::level::core_height
+puts "outline: fixed by the level's settings at $core_width x $core_height um"
 puts [format "outline: %.1f%% of the core taken by cells and macros before taps" \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -75,8 +75,9 @@ source [file dirname [info script]]/macros.tcl
 foreach inst [concat $slot_macros $data_macros] {
     set box [$inst getBBox]
     set edge [expr {([$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]) / double($dbu)}]
-    set bottom [expr {[$box yMin] / double($dbu) - 2.0}]
-    create_blockage -region [list [expr {$edge - 3.0}] [expr {$bottom - 6.0}] [expr {$edge + 3.0}] $bottom] -soft
+    set bottom [expr {[$box yMin] / double($dbu) - $::level::blockage_clearance}]
+    create_blockage -region [list [expr {$edge - $::level::blockage_half_width}] [expr {$bottom - $::level::blockage_depth}] \
+        [expr {$edge + $::level::blockage_half_width}] $bottom] -soft
 }
 
 # register file beside the operand select
@@ -164,9 +165,9 @@ foreach slice $slices {
     dict set slice_area $slice $area
     set largest [expr {max($largest, $area)}]
 }
-set fill 0.55
-set region_height [expr {sqrt($largest / $fill / 1.25)}]
-set region_width [expr {1.25 * $region_height}]
+set fill $::level::slice_fill
+set region_height [expr {sqrt($largest / $fill / $::level::slice_aspect)}]
+set region_width [expr {$::level::slice_aspect * $region_height}]
 if {$region_width + $region_height > 60.0} {
     error [format "region: %.1f x %.1f um would let register file flops stand over 60 um from the operand registers" \
         $region_width $region_height]
@@ -176,14 +177,14 @@ if {$region_width + $region_height > 60.0} {
 # slices' shared selects; every slice takes its held row from one macro of each facing pair, so the read data come
 # down both pin channels, and with the slices under the west pair alone the data for the west slices crossed the
 # east slices' edge and overflowed there
-set channel 8.0
+set channel $::level::slice_channel
 set data_row_left [[[lindex $data_macros 0] getBBox] xMin]
 set data_row_right [[[lindex $data_macros end] getBBox] xMax]
-set block_centre [expr {($data_row_left + $data_row_right) / 2.0 / $dbu}]
+set block_centre [expr {($data_row_left + $data_row_right) / 2.0 / $dbu + $::level::slice_offset}]
 # the slices stand 6 um below the macros, so that the logic at the mouths of the pin channels has rows of its own
 # and their wires run west and east under the macros; with the slices 2 um below, in the macros' halo, those wires
 # crossed over the west end of the 128x64 row, where the macro grid leaves few tracks
-set block_top [expr {[[[lindex $data_macros 0] getBBox] yMin] / double($dbu) - 6.0}]
+set block_top [expr {[[[lindex $data_macros 0] getBBox] yMin] / double($dbu) - $::level::slice_depth}]
 foreach slice $slices {
     set column [expr {$slice % 2}]
     set row [expr {1 - $slice / 2}]
@@ -242,6 +243,41 @@ puts [format "region: %d clock gates of the slices in x %.1f to %.1f, y %.1f to 
 # row pieces under 14 um beside a macro would get no tap, so they are dropped with the pin channels
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
     -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 14
+
+# free-row density before placement
+# the cells that join no group of a region, taps included, over the rows outside the regions; spares, repair
+# buffers and decap come later, so the level's limit leaves room for them
+set region_boxes {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set free_rows 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [expr {double([$box dx]) * [$box dy]}]
+    foreach region $region_boxes {
+        lassign $region x1 y1 x2 y2
+        set dx [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+        set dy [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set area [expr {$area - double($dx) * $dy}]
+        }
+    }
+    set free_rows [expr {$free_rows + $area / $dbu / $dbu}]
+}
+set free_cells 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getGroup] ne "NULL"} {
+        continue
+    }
+    set free_cells [expr {$free_cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set free_density [expr {100 * $free_cells / $free_rows}]
+puts [format "density: cells and taps outside the regions %.1f um2 in %.1f um2 of free rows, %.1f%% (limit %s%% after placement)" \
+    $free_cells $free_rows $free_density $::level::check_free_density]
 
 # ports
 source [file dirname [info script]]/pins.tcl

@@ -7,16 +7,15 @@ NMA_THREADS ?= 8
 NMA_VT ?= $(or $(SYNTH_VT),RVT LVT)
 FLOW_HOME ?= /opt/orfs/flow
 
-# the outline was derived from the first synthesis at 53% and is fixed from RTL freeze on
-CORE_WIDTH ?= 163.296
-CORE_HEIGHT ?= 136.080
+# every floorplan choice of a level, the outline included, is in its settings file
+NMA_SETTINGS ?= flow/levels/nma.tcl
 
-export NMA_BUILD NMA_NETLIST NMA_SDC NMA_THREADS NMA_VT FLOW_HOME CORE_WIDTH CORE_HEIGHT
+export NMA_BUILD NMA_NETLIST NMA_SDC NMA_THREADS NMA_VT FLOW_HOME NMA_SETTINGS
 
-FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC_FILES) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
-PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC_FILES) flow/place.tcl flow/libraries.tcl flow/scan_stitch.tcl \
-    flow/spares.tcl flow/units.tcl
+PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/place.tcl flow/libraries.tcl \
+    flow/scan_stitch.tcl flow/spares.tcl flow/units.tcl
 
 .PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image loop-paths path-classes spares spares-faults spare-trial
 .PHONY: FORCE
@@ -38,14 +37,14 @@ define stage
 endef
 
 $(NMA_BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
-	$(call content_stamp,$(FLOORPLAN_INPUTS),$(NMA_VT) $(CORE_WIDTH) $(CORE_HEIGHT))
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(NMA_VT))
 
 $(NMA_BUILD)/stamps/place: $(PLACE_INPUTS) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(NMA_VT))
 
 $(NMA_BUILD)/1_floorplan.odb: $(NMA_BUILD)/stamps/floorplan
 	$(call stage,flow/floorplan.tcl,1_floorplan)
-	@grep -E '^(outline|macro: rows|pins|scan):' $(NMA_BUILD)/logs/1_floorplan.log
+	@grep -E '^(outline|macro: rows|density|pins|scan):' $(NMA_BUILD)/logs/1_floorplan.log
 
 $(NMA_BUILD)/2_place.odb: $(NMA_BUILD)/stamps/place
 	$(call stage,flow/place.tcl,2_place)
@@ -92,10 +91,10 @@ layout-image: $(NMA_BUILD)/2_place.odb
 	    || { tail -n 20 $(NMA_BUILD)/logs/image.log; exit 1; }
 
 # clock tree, routing, ECO and finishing
-CTS_INPUTS = $(NMA_BUILD)/2_place.odb $(NMA_SDC_FILES) flow/cts.tcl flow/corners.tcl
-ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC_FILES) flow/route.tcl flow/corners.tcl flow/overflow.tcl flow/decap.tcl \
-    flow/units.tcl
-ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC_FILES) flow/eco.tcl flow/corners.tcl flow/overflow.tcl
+CTS_INPUTS = $(NMA_BUILD)/2_place.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/cts.tcl flow/corners.tcl
+ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/route.tcl flow/corners.tcl flow/overflow.tcl \
+    flow/decap.tcl flow/units.tcl
+ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/eco.tcl flow/corners.tcl flow/overflow.tcl
 FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC_FILES) flow/finish.tcl flow/corners.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_INPUTS = $(NMA_BUILD)/5_final.def flow/gds.py

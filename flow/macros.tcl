@@ -24,7 +24,7 @@ proc place_macro_row {instances orientations x top} {
             [$master getName] $orientation $x [expr {$x + $width}] $y [expr {$y + $height}]]
         set step $width
         if {$orientation eq "MY" && $next eq "R0"} {
-            set step [expr {$width + 6.0}]
+            set step [expr {$width + $::level::macro_pin_channel}]
         }
         # backs of two macros closer than this break metal spacing on M1 to M3 at their edges
         if {$orientation eq "R0" && $next eq "MY"} {
@@ -66,17 +66,15 @@ if {[llength $metadata] != 1} {
     error "macros: no single 64x64 instance is named as the request metadata: [lmap m $slot_macros {$m getName}]"
 }
 
-# row positions are fractions of the core width
-# the 64x64 row starts past the west band at 21/155, and the 128x64 row is centred at 114/155, over the lanes and the decoder
-set scale [expr {$core_span / 155.0}]
+# row positions come from the level's settings, on the site grid
 set site 0.054
-set slot_row_x [expr {$core_left + $site * round(21.0 * $scale / $site)}]
+set slot_row_x [expr {$core_left + $site * round($::level::macro_west_band / $site)}]
 set slot_row_end [place_macro_row [concat [list $metadata] $pending] {R0 MY R0 MY R0} $slot_row_x $core_top]
 
-set data_row_width [expr {4 * 8.36 + 2 * 6.0}]
-set data_row_x [expr {$core_left + $site * round((114.0 * $scale - $data_row_width / 2) / $site)}]
+set data_row_width [expr {4 * 8.36 + 2 * $::level::macro_pin_channel}]
+set data_row_x [expr {$core_left + $site * round($::level::macro_data_row_start / $site)}]
 # between the rows, a piece of row narrower than 14 um plus the halos would be dropped, so the gap is that or more
-set data_row_x [expr {max($data_row_x, $slot_row_end + $site * ceil(18.0 / $site))}]
+set data_row_x [expr {max($data_row_x, $slot_row_end + $site * ceil($::level::macro_row_gap_min / $site))}]
 if {$data_row_x + $data_row_width > $core_left + $core_span} {
     error "macros: the 128x64 row does not fit east of the 64x64 row in a core of $core_span um"
 }

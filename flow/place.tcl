@@ -1,6 +1,7 @@
 set build $::env(NMA_BUILD)
 set reports $build/reports
 set_thread_count $::env(NMA_THREADS)
+source $::env(NMA_SETTINGS)
 
 read_db $build/1_floorplan.odb
 source [file dirname [info script]]/libraries.tcl
@@ -10,7 +11,7 @@ read_sdc $::env(NMA_SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global placement
-global_placement -timing_driven -routability_driven -density 0.70
+global_placement -timing_driven -routability_driven -density $::level::place_density
 
 # scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl

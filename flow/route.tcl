@@ -1,6 +1,7 @@
 set build $::env(NMA_BUILD)
 set reports $build/reports
 set_thread_count $::env(NMA_THREADS)
+source $::env(NMA_SETTINGS)
 
 read_db $build/3_cts.odb
 source [file dirname [info script]]/corners.tcl
@@ -13,7 +14,7 @@ read_sdc $::env(NMA_SDC)
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # global route
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 $::level::route_adjustment
 file delete $reports/4_congestion.rpt $reports/4_congestion_repaired.rpt
 global_route -congestion_report_file $reports/4_congestion.rpt -verbose
 puts [format "route: first global route over the adjusted capacity by %d tracks in %d gcells" \
@@ -51,6 +52,12 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 # antennas
 # the kit's LEF has no antenna rules and the library no diode, so the check stands where a repair would
 check_antennas -report_file $reports/4_antenna_global.txt
+
+# a trial stops here, with the repaired global route saved for its record
+if {[info exists ::env(NMA_GLOBAL_ONLY)]} {
+    write_db $build/4_global.odb
+    exit
+}
 
 # detailed route
 # the router detours overflow into long wires and spacing trouble, so it starts only from a clean global route

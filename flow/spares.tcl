@@ -25,9 +25,9 @@ foreach row $cluster_rows {
 # grid
 # staggered rows of sites, so that the worst distance to a site is one pitch in x plus y; the denser pitch
 # covers the units where a fix is most likely
-set dense_pitch [expr {round(11.5 * $dbu)}]
-set base_pitch [expr {round(15.0 * $dbu)}]
-set window [expr {round(8.0 * $dbu)}]
+set dense_pitch [expr {round($::level::spare_dense_pitch * $dbu)}]
+set base_pitch [expr {round($::level::spare_base_pitch * $dbu)}]
+set window [expr {round($::level::spare_window * $dbu)}]
 
 # rows by their lower edge
 set rows {}
@@ -170,7 +170,7 @@ foreach {pitch kind} [list $dense_pitch dense $base_pitch base] {
             set x [expr {$x0 + $i * $pitch}]
             set y [expr {$y0 + $j * $pitch}]
             set unit [majority_unit $registers $bin $x $y $window]
-            if {($unit in $::spare_dense_units) != ($kind eq "dense")} {
+            if {($unit in $::level::spare_dense_units) != ($kind eq "dense")} {
                 continue
             }
             set place [nearest_place $x $y]
@@ -190,7 +190,7 @@ puts "spares: [llength $clusters] clusters on the grids, $dropped grid sites wit
 # cover
 # the cells are counted in 1 um bins; a bin still further than the target from every cluster's outline gets a
 # cluster at the nearest legal place, so that the worst cell stays within 15 um of a spare gate once legalized
-set cover_target [expr {round(12.0 * $dbu)}]
+set cover_target [expr {round($::level::spare_cover * $dbu)}]
 set cell_bin [expr {round(1.0 * $dbu)}]
 # global placement leaves some cells over the macros, which legalization moves out, so those are not counted
 set macro_boxes {}
@@ -334,7 +334,7 @@ set index 0
 set area 0.0
 foreach cluster $clusters {
     set unit [dict get $cluster unit]
-    set gate_vt [expr {$unit in $::spare_slvt_units ? "SL" : "R"}]
+    set gate_vt [expr {$unit in $::level::spare_slvt_units ? "SL" : "R"}]
     set clock [expr {[dict get $cluster clock] eq "ring" ? $ring_clock : $core_clock}]
     lassign [dict get $cluster box] x y
     set prefix spare_$index

@@ -152,11 +152,16 @@ foreach region [$block getRegions] {
         puts $shapes "region [$region getName] [microns $box]"
     }
 }
+# the trunk, once the clock tree stage has built it
 foreach name {clock_trunk_buffer_1 clock_trunk_buffer_2} {
-    puts $shapes "buffer $name [microns [[$block findInst $name] getBBox]]"
+    if {[$block findInst $name] ne "NULL"} {
+        puts $shapes "buffer $name [microns [[$block findInst $name] getBBox]]"
+    }
 }
 foreach name {clk clock_trunk_net_1 clock_trunk_net_2} {
-    write_wires $shapes wire [$block findNet $name]
+    if {[$block findNet $name] ne "NULL"} {
+        write_wires $shapes wire [$block findNet $name]
+    }
 }
 
 # spares that a change has used

@@ -16,11 +16,6 @@ proc unit_of_register {name} {
     return other
 }
 
-# spare classes by unit
-# the execute pipeline is timed at one cycle through the lanes, so its spares are SLVT
-set ::spare_slvt_units {lanes opsel rf exec}
-set ::spare_dense_units {lanes opsel rf exec dec enc olt}
-
 # registers with their centres and units, in database units
 proc register_places {block} {
     set places {}

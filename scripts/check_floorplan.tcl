@@ -1,6 +1,7 @@
 set build [expr {[info exists ::env(NMA_BUILD)] ? $::env(NMA_BUILD) : "build/nma"}]
 set database [expr {[info exists ::env(NMA_CHECK_DB)] ? $::env(NMA_CHECK_DB) : "$build/2_place.odb"}]
 read_db $database
+source $::env(NMA_SETTINGS)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set failures 0
@@ -36,7 +37,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-rule "utilization: cells, taps and macros take 52 to 60% of the core, sized at 53%" {
+lassign $::level::check_utilization utilization_min utilization_max
+rule "utilization: cells, taps and macros take $utilization_min to $utilization_max% of the core" {
     set used 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -47,13 +49,71 @@ rule "utilization: cells, taps and macros take 52 to 60% of the core, sized at 5
     }
     set share [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
     puts [format "  utilization %.1f%%" $share]
-    expr {$share >= 52 && $share <= 60 ? {} : [list [format "%.1f%%" $share]]}
+    expr {$share >= $utilization_min && $share <= $utilization_max ? {} : [list [format "%.1f%%" $share]]}
 }
 
-rule "aspect: the core is 1.2 times as wide as it is tall" {
+# free rows: the rows outside the register file regions and the clock gate square; macros, their halos and the
+# pin channels hold no rows
+set region_boxes {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc overlap_area {box x1 y1 x2 y2} {
+    lassign $box bx1 by1 bx2 by2
+    set dx [expr {min($x2, $bx2) - max($x1, $bx1)}]
+    set dy [expr {min($y2, $by2) - max($y1, $by1)}]
+    return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+rule "density: cells, taps and spares take at most $::level::check_free_density% of the free rows" {
+    set free 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set area [expr {double([$box dx]) * [$box dy]}]
+        foreach region $region_boxes {
+            set area [expr {$area - [overlap_area $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+        }
+        set free [expr {$free + $area}]
+    }
+    set used 0.0
+    set decap 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inside 0
+        foreach region $region_boxes {
+            lassign $region x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                set inside 1
+            }
+        }
+        if {$inside} {
+            continue
+        }
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        if {[string match DECAP* [$master getName]]} {
+            set decap [expr {$decap + $area}]
+        } else {
+            set used [expr {$used + $area}]
+        }
+    }
+    set share [expr {100 * $used / $free}]
+    puts [format "  free rows %.1f um2, cells, taps and spares %.1f um2 (%.1f%%), with decap %.1f%%" [expr {$free / $dbu / $dbu}] \
+        [expr {$used / $dbu / $dbu}] $share [expr {100 * ($used + $decap) / $free}]]
+    expr {$share <= $::level::check_free_density ? {} : [list [format "%.1f%%" $share]]}
+}
+
+lassign $::level::check_aspect aspect_min aspect_max
+rule "aspect: the core is $aspect_min to $aspect_max times as wide as it is tall" {
     set aspect [expr {double([$core dx]) / [$core dy]}]
     puts [format "  core %.3f x %.3f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
-    expr {abs($aspect - 1.2) <= 0.02 ? {} : [list [format "aspect %.3f" $aspect]]}
+    expr {$aspect >= $aspect_min && $aspect <= $aspect_max ? {} : [list [format "aspect %.3f" $aspect]]}
 }
 
 rule "macros: nine, each R0 or MY and flush with the north core edge" {

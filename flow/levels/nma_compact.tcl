@@ -1,0 +1,52 @@
+# compact derivative nma_compact: release 1.3's function at 941 ps in a die at most 150 um wide
+namespace eval level {
+    # outline: the released 504 rows, and 337 columns of 0.432 um for a die of 149.904 um
+    variable core_width 145.584
+    variable core_height 136.080
+
+    # macro rows, from the core's west edge: the two rows stand back to back, since no pin edge faces the gap
+    # between them, and the bands keep their released widths; a band or gap under 16 um would lose its rows to
+    # the 14 um row minimum and the 2 um halo
+    variable macro_west_band 22.14
+    variable macro_data_row_start 77.274
+    variable macro_row_gap_min 0.432
+    variable macro_pin_channel 6.0
+
+    # soft blockages under the macro pin edges: half width, depth, clearance to the macro
+    variable blockage_half_width 3.0
+    variable blockage_depth 6.0
+    variable blockage_clearance 2.0
+
+    # register file slices, as released
+    variable slice_fill 0.55
+    variable slice_aspect 1.25
+    variable slice_channel 8.0
+    variable slice_depth 6.0
+    variable slice_offset 0.0
+
+    # global placement target density
+    variable place_density 0.72
+
+    # clock trunk: largest distance between its buffers
+    variable trunk_hop 70.0
+
+    # global routing capacity adjustment on M2 to M7
+    variable route_adjustment 0.25
+
+    # spare grid: pitches, unit window, cover target, and the units that take the dense grid and SLVT gates
+    variable spare_dense_pitch 11.5
+    variable spare_base_pitch 15.0
+    variable spare_window 8.0
+    variable spare_cover 12.0
+    variable spare_slvt_units {lanes opsel rf exec}
+    variable spare_dense_units {lanes opsel rf exec dec enc olt}
+
+
+    # decap: twice the capacitance that each clock buffer switches, within 2 um of it
+    variable decap_charge_ratio 2.0
+
+    # floorplan check: utilization window of the core, the most that cells may take of the free rows, width over height
+    variable check_utilization {52 72}
+    variable check_free_density 72
+    variable check_aspect {1.0 1.2}
+}
