@@ -1,6 +1,7 @@
 set build $::env(NMA_BUILD)
 source [file dirname [info script]]/lefs.tcl
-read_def $build/5_final.def
+set stage [expr {[info exists ::env(NMA_CONGESTION_STAGE)] ? $::env(NMA_CONGESTION_STAGE) : "5_final"}]
+read_def $build/$stage.def
 
 # usage and capacity of each gcell, from the global route of the same layout
 set grid [[ord::get_db_block] getGCellGrid]

@@ -1,6 +1,7 @@
 set build $::env(NMA_BUILD)
 set_thread_count $::env(NMA_THREADS)
-read_db $build/5_final.odb
+set stage [expr {[info exists ::env(NMA_CONGESTION_STAGE)] ? $::env(NMA_CONGESTION_STAGE) : "5_final"}]
+read_db $build/$stage.odb
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(NMA_SDC)
@@ -11,7 +12,8 @@ read_sdc $::env(NMA_SDC)
 set block [ord::get_db_block]
 $block destroyNetWires
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source $::env(NMA_SETTINGS)
+set_global_routing_layer_adjustment M2-M7 $::level::route_adjustment
 global_route -verbose
 
 # capacity and usage of every gcell on every routing layer

@@ -99,8 +99,9 @@ file delete $reports/4_eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/4_eco_congestion.rpt
 lassign [overflow_of $reports/4_eco_congestion.rpt] tracks gcells
 puts "eco: global route of the repair over the adjusted capacity by $tracks tracks in $gcells gcells"
-if {$tracks > 0} {
-    error "eco: global routing left $tracks tracks of overflow in $gcells gcells, see $reports/4_eco_congestion.rpt"
+if {$tracks > $::level::route_overflow_limit} {
+    error "eco: global routing left $tracks tracks of overflow in $gcells gcells, over the level's limit of\
+        $::level::route_overflow_limit, see $reports/4_eco_congestion.rpt"
 }
 global_connect
 

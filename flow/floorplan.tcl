@@ -239,6 +239,21 @@ foreach inst $slice_gates {
 puts [format "region: %d clock gates of the slices in x %.1f to %.1f, y %.1f to %.1f" \
     [llength $slice_gates] $gate_x [expr {$gate_x + 4.0}] $gate_y [expr {$gate_y + 4.0}]]
 
+# channels between the slices
+# they carry the slices' shared selects, the gated clocks from the square and nets that pass from west to east;
+# a level can cap the cell density there, so that the placer leaves tracks for them
+if {$::level::channel_density > 0} {
+    set channel_left [expr {$block_centre - $channel / 2}]
+    set channel_bottom [expr {$block_top - $region_height - $channel}]
+    set slices_left [expr {$block_centre - $region_width - $channel / 2}]
+    set slices_bottom [expr {$block_top - 2 * $region_height - $channel}]
+    create_blockage -region [list $channel_left $slices_bottom [expr {$channel_left + $channel}] $block_top] \
+        -max_density $::level::channel_density
+    create_blockage -region [list $slices_left $channel_bottom [expr {$slices_left + 2 * $region_width + $channel}] \
+        [expr {$channel_bottom + $channel}]] -max_density $::level::channel_density
+    puts [format "region: cells at most %s%% of the channels between the slices" $::level::channel_density]
+}
+
 # taps
 # row pieces under 14 um beside a macro would get no tap, so they are dropped with the pin channels
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \

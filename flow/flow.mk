@@ -15,7 +15,7 @@ export NMA_BUILD NMA_NETLIST NMA_SDC NMA_THREADS NMA_VT FLOW_HOME NMA_SETTINGS
 FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
 PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/place.tcl flow/libraries.tcl \
-    flow/scan_stitch.tcl flow/spares.tcl flow/units.tcl
+    flow/scan_stitch.tcl flow/spares.tcl flow/units.tcl flow/macro_ties.tcl
 
 .PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image loop-paths path-classes spares spares-faults spare-trial
 .PHONY: FORCE
@@ -82,8 +82,9 @@ path-classes:
 	@cat $(NMA_BUILD)/reports/path_classes_$(CLASS_STAGE).txt
 
 # bump feed points for the grid analysis, from the floorplan's M9 straps
+NMA_POWER_TOML ?= signoff/power.toml
 power-sources: $(NMA_BUILD)/1_floorplan.odb
-	$(PNR_RUN) flow/power_sources.tcl
+	NMA_POWER_TOML=$(NMA_POWER_TOML) $(PNR_RUN) flow/power_sources.tcl
 
 layout-image: $(NMA_BUILD)/2_place.odb
 	@mkdir -p $(NMA_BUILD)/images
@@ -188,8 +189,10 @@ congestion-picture: $(NMA_BUILD)/5_final.odb $(NMA_BUILD)/5_final.def
 # SPARES_DB picks another stage, and one before the decap stage also needs SPARES_DECAP= (empty)
 SPARES_DB ?= $(NMA_BUILD)/5_final.odb
 SPARES_DECAP ?= $(NMA_BUILD)/reports/decap_inserted.txt
+# the level's list of spares that a change has used
+SPARES_USED ?= flow/spares_used.txt
 spares: $(SPARES_DB)
-	@NMA_CHECK_DB=$(SPARES_DB) NMA_DECAP_INSERTED=$(SPARES_DECAP) $(PNR_RUN) scripts/spares.tcl \
+	@NMA_CHECK_DB=$(SPARES_DB) NMA_DECAP_INSERTED=$(SPARES_DECAP) NMA_SPARES_USED=$(SPARES_USED) $(PNR_RUN) scripts/spares.tcl \
 	    > $(NMA_BUILD)/logs/spares.log 2>&1; status=$$?; grep '^spares:' $(NMA_BUILD)/logs/spares.log; exit $$status
 
 # the spare check on four bad inputs, each of which must fail it, and on a used spare that the used list names

@@ -22,9 +22,11 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 # renews the committed copies of the abstract and the timing models from the current layout, and checks them
+# each level has its own folder of views
+VIEWS_DIR ?= views
 views: $(addprefix $(HANDOFF_DIR)/,nma.lef nma_ss.lib nma_ff.lib) $(CHECK_VIEWS_INPUTS)
-	@mkdir -p views
-	cp $(filter %.lef %.lib,$^) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(filter %.lef %.lib,$^) $(VIEWS_DIR)/
 	$(check_views)
 
 # the first line of a committed view says where it comes from, in place of the writer's own line, which carries
@@ -110,17 +112,19 @@ $(HANDOFF_DIR)/nma_fast_%.sdc: $(HANDOFF_DIR)/arrival_nma_fast_%.txt constraints
 # own check of the committed views against the frozen outline, the pin order, the port budgets of each grade and the
 # block's own derated port timing
 # CHECKED_VIEWS=$(HANDOFF_DIR) checks the views just built in place of the committed ones
-CHECKED_VIEWS ?= views
-CHECK_VIEWS = python3 scripts/check_views.py --lef $(CHECKED_VIEWS)/nma.lef --pins $(PIN_ORDER_FILE) \
+CHECKED_VIEWS ?= $(VIEWS_DIR)
+# die of the level, and its grades with the period of clk in ps
+VIEWS_DIE ?= 167.616 140.400
+VIEWS_GRADES ?= nma:941 nma_fast:833
+CHECK_VIEWS = python3 scripts/check_views.py --lef $(CHECKED_VIEWS)/nma.lef --die $(VIEWS_DIE) --pins $(PIN_ORDER_FILE) \
     --slow $(CHECKED_VIEWS)/nma_ss.lib --slow-insertion $(HANDOFF_DIR)/insertion_ss.txt \
     --slow-timing $(HANDOFF_DIR)/port_timing_ss.txt \
     --fast $(CHECKED_VIEWS)/nma_ff.lib --fast-insertion $(HANDOFF_DIR)/insertion_ff.txt \
     --fast-timing $(HANDOFF_DIR)/port_timing_ff.txt
 
-# core clock period of each grade in ps, as its constraints set it
 define check_views
-	$(CHECK_VIEWS) --grade nma --period 941
-	$(CHECK_VIEWS) --grade nma_fast --period 833
+	$(foreach grade,$(VIEWS_GRADES),$(CHECK_VIEWS) --grade $(word 1,$(subst :, ,$(grade))) --period $(word 2,$(subst :, ,$(grade)))
+	)
 endef
 
 check-views: $(addprefix $(CHECKED_VIEWS)/,nma.lef nma_ss.lib nma_ff.lib) $(CHECK_VIEWS_INPUTS) $(PIN_ORDER_FILE)

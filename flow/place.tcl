@@ -13,12 +13,27 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # global placement
 global_placement -timing_driven -routability_driven -density $::level::place_density
 
+# the density caps serve global placement alone; the legalizer takes any blockage as a hard one
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl
 
 # ties, ports and electrical repair
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
+
+# ties of the macro pins
+# the repair gives each constant macro pin a tie of its own, which is legalized into the nearest row at the pin's
+# height; for a pin in a channel that row lies beyond the facing macro, so the wire crosses that macro; a level can
+# give a few neighbouring pins one tie below the pin edge instead
+if {$::level::macro_tie_group > 0} {
+    source [file dirname [info script]]/macro_ties.tcl
+}
 estimate_parasitics -placement
 buffer_ports
 # the functional constraints hold scan_en at 0, which hides the slews of its buffer tree from repair, while sign-off

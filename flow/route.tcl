@@ -56,13 +56,16 @@ check_antennas -report_file $reports/4_antenna_global.txt
 # a trial stops here, with the repaired global route saved for its record
 if {[info exists ::env(NMA_GLOBAL_ONLY)]} {
     write_db $build/4_global.odb
+    write_def $build/4_global.def
     exit
 }
 
 # detailed route
-# the router detours overflow into long wires and spacing trouble, so it starts only from a clean global route
-if {$tracks > 0} {
-    error "route: global routing left $tracks tracks of overflow in $gcells gcells, see $reports/4_congestion_repaired.rpt"
+# the router detours overflow into long wires and spacing trouble, so it starts only from a global route within the
+# level's limit
+if {$tracks > $::level::route_overflow_limit} {
+    error "route: global routing left $tracks tracks of overflow in $gcells gcells, over the level's limit of\
+        $::level::route_overflow_limit, see $reports/4_congestion_repaired.rpt"
 }
 # decap
 # before detailed routing, so that the router sees the cells

@@ -3,8 +3,6 @@ import argparse
 import re
 import sys
 
-DIE_WIDTH = 167.616
-DIE_HEIGHT = 140.400
 RING_PERIOD = 5000.0
 SETUP_UNCERTAINTY = 30.0
 HOLD_UNCERTAINTY = 10.0
@@ -124,11 +122,11 @@ def edge_of(shape, width, height):
     return touching[0] if len(touching) == 1 else None
 
 
-def check_lef(path, order):
+def check_lef(path, order, die):
     faults = []
     (width, height), pins = read_lef(path)
-    if abs(width - DIE_WIDTH) > 1e-6 or abs(height - DIE_HEIGHT) > 1e-6:
-        faults.append(f"size {width} x {height} um, not the frozen die {DIE_WIDTH} x {DIE_HEIGHT} um")
+    if abs(width - die[0]) > 1e-6 or abs(height - die[1]) > 1e-6:
+        faults.append(f"size {width} x {height} um, not the level's die {die[0]} x {die[1]} um")
 
     signals = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
     for name in sorted(signals.keys() - order.keys()):
@@ -413,6 +411,7 @@ def check_timing(corner, model, timing):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--die", required=True, nargs=2, type=float, help="width and height of the level's die in um")
     parser.add_argument("--slow", required=True, help="liberty at SS")
     parser.add_argument("--fast", required=True, help="liberty at FF")
     parser.add_argument("--slow-insertion", required=True, help="register arrivals from the clock pins at SS")
@@ -426,7 +425,7 @@ def main():
     periods = {"clk": arguments.period, "ring_clk": RING_PERIOD}
     try:
         order = read_pin_order(arguments.pins)
-        faults, count = check_lef(arguments.lef, order)
+        faults, count = check_lef(arguments.lef, order, arguments.die)
         budget_faults, lines = check_budgets(arcs(arguments.slow), arrivals(arguments.slow_insertion),
                                              arcs(arguments.fast), arrivals(arguments.fast_insertion), order, periods)
         for corner, model, timing in (("SS", arguments.slow, arguments.slow_timing),

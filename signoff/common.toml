@@ -42,12 +42,3 @@ reason = "held still by the ring node while its request is high, and loaded on t
 scheme = "qualified"
 from = ["u_ring.acknowledge_data", "u_ring.acknowledge_error"]
 reason = "held still on the clk side while the acknowledge is high, and loaded on the ring side only when the synchronized acknowledge is seen"
-
-[[rebuilt]]
-committed = "views/nma.lef"
-built = "$build/handoff/nma.lef"
-
-[[rebuilt]]
-committed = "views/nma_*.lib"
-built = "$build/handoff/nma_*.lib"
-

@@ -1,6 +1,14 @@
 # the 1.2 GHz grade: the same layout, judged with the core clock at 833 ps
 include = ["signoff/nma_fast.limits.toml", "signoff/power.toml", "signoff/common.toml", "signoff/patched.toml", "signoff/benches.toml"]
 
+[[rebuilt]]
+committed = "views/nma.lef"
+built = "$build/handoff/nma.lef"
+
+[[rebuilt]]
+committed = "views/nma_*.lib"
+built = "$build/handoff/nma_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_fast.sdc"]

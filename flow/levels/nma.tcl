@@ -24,6 +24,10 @@ namespace eval level {
     variable slice_depth 6.0
     variable slice_offset 0.0
 
+    # macro pin ties, one for each pin, and no cap on the cell density of the channels between the slices
+    variable macro_tie_group 0
+    variable channel_density 0
+
     # global placement target density
     variable place_density 0.70
 
@@ -32,6 +36,8 @@ namespace eval level {
 
     # global routing capacity adjustment on M2 to M7
     variable route_adjustment 0.25
+    # tracks over the adjusted capacity that the repaired global route may leave for the detailed route
+    variable route_overflow_limit 0
 
     # spare grid: pitches, unit window, cover target, and the units that take the dense grid and SLVT gates
     # the execute pipeline is timed at one cycle through the lanes, so its spares are SLVT

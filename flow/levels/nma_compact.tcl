@@ -4,11 +4,14 @@ namespace eval level {
     variable core_width 145.584
     variable core_height 136.080
 
-    # macro rows, from the core's west edge: the two rows stand back to back, since no pin edge faces the gap
-    # between them, and the bands keep their released widths; a band or gap under 16 um would lose its rows to
+    # macro rows, from the core's west edge: the two rows stand nearly back to back, since no pin edge faces the
+    # gap between them, and the bands keep their released widths; a band or gap under 16 um would lose its rows to
     # the 14 um row minimum and the 2 um halo
+    # the 128x64 row stands 19.44 um west of its released place, nine steps of the core straps, so that the straps
+    # and tracks meet its pin edges as they did there; 20.088 um put a strap before the pins and left 536 router
+    # violations on M4 at the pins
     variable macro_west_band 22.14
-    variable macro_data_row_start 77.274
+    variable macro_data_row_start 77.922
     variable macro_row_gap_min 0.432
     variable macro_pin_channel 6.0
 
@@ -24,6 +27,11 @@ namespace eval level {
     variable slice_depth 6.0
     variable slice_offset 0.0
 
+    # macro pin ties gathered eight pins to a cell below the pin edge, and the channels between the slices capped
+    # at half their rows
+    variable macro_tie_group 8
+    variable channel_density 50
+
     # global placement target density
     variable place_density 0.72
 
@@ -32,6 +40,11 @@ namespace eval level {
 
     # global routing capacity adjustment on M2 to M7
     variable route_adjustment 0.25
+
+    # tracks over the adjusted capacity that the repaired global route may leave for the detailed route
+    # the repaired route left 13 tracks in 13 gcells, one each, nine of them at macro pin edges where the adjusted
+    # capacity is 3 to 9 tracks; the real tracks beside each were free, and the detailed route ended with no violation
+    variable route_overflow_limit 16
 
     # spare grid: pitches, unit window, cover target, and the units that take the dense grid and SLVT gates
     variable spare_dense_pitch 11.5
