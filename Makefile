@@ -4,6 +4,7 @@ export THREADS
 SIGNOFF_CONFIG = signoff/nma.toml
 SIGNOFF_FAST_CONFIG = signoff/nma_fast.toml
 SIGNOFF_CI_CONFIG = signoff/nma_ci.toml
+SIGNOFF_COMPACT_CONFIG = signoff/nma_compact.toml
 
 # one layout serves both grades, built and synthesized with the 1.2 GHz grade's constraints
 NMA_SDC = constraints/func_fast.sdc
@@ -38,18 +39,23 @@ ci:
 	$(MAKE) eco-sources
 	ulimit -v $(CI_PROCESS_KB); signoff run $(SIGNOFF_CI_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_JOBS)
 	$(MAKE) eco-bench-east eco-bench-age
-	$(MAKE) place $(NEXT_FLOW)
-	$(MAKE) check-floorplan rf-distance vt-share $(NEXT_FLOW)
-	$(MAKE) spares $(NEXT_FLOW) SPARES_DB=$(NEXT_BUILD)/2_place.odb SPARES_DECAP=
-	$(MAKE) equiv $(NEXT_FLOW) NETLIST=$(NEXT_BUILD)/2_place.v
-	$(MAKE) early
+	$(MAKE) compact-place
+	$(MAKE) check-floorplan rf-distance vt-share $(COMPACT_FLOW)
+	$(MAKE) spares $(COMPACT_FLOW) SPARES_DB=$(COMPACT_BUILD)/2_place.odb SPARES_DECAP=
+	$(MAKE) equiv $(COMPACT_FLOW) NETLIST=$(COMPACT_BUILD)/2_place.v
 	$(MAKE) base
+	$(MAKE) early
 	$(MAKE) eco-layout eco-spares eco-m1 eco-equiv
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 15 passed, 0 failed"
 
+# the early sign-off of each level on the placement that CI builds: the derivative's own, and release 1.2's base,
+# which both released grades share
 early:
-	$(MAKE) place $(NEXT_FLOW)
-	signoff run $(SIGNOFF_FAST_CONFIG) --early $(NEXT_BUILD)/2_place.def --out build/ci/early
+	$(MAKE) compact-place
+	$(MAKE) place
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --early $(COMPACT_BUILD)/2_place.def --out build/ci/early_compact
+	signoff run $(SIGNOFF_CONFIG) --early $(NMA_BUILD)/2_place.def --out build/ci/early_nma
+	signoff run $(SIGNOFF_FAST_CONFIG) --early $(NMA_BUILD)/2_place.def --out build/ci/early_nma_fast
 
 # the project's own checks on the patched layout and netlist
 # placement and scan are release 1.2's, so the floorplan check and the chain table read the base
@@ -62,14 +68,17 @@ own-checks: eco-layout
 	$(MAKE) eco-check-views
 	$(MAKE) eco-equiv lane-proof
 
-# everything from a clean checkout: release 1.2's base, the patched layout and its hand-off views, then the
-# whole sign-off of both grades
+# everything from a clean checkout: release 1.2's base, the patched layout and its hand-off views, the compact
+# derivative's layout and views, then the whole sign-off of every level
 # SIGNOFF_FLAGS takes --record for a run that renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) base
 	$(MAKE) eco-synth eco-handoff
+	$(MAKE) compact-handoff
 	$(MAKE) own-checks
+	$(MAKE) compact-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run $(SIGNOFF_FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_COMPACT_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)

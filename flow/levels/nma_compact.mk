@@ -6,7 +6,9 @@ COMPACT_VIEWS = views/nma_compact
 COMPACT_FLOW = NMA_BUILD=$(COMPACT_BUILD) NMA_NETLIST=$(COMPACT_BUILD)/synth/nma.v NMA_SETTINGS=$(COMPACT_SETTINGS) \
     NMA_SDC=constraints/func.sdc SYNTH_RTL="$(ECO_RTL_LIST)" NMA_POWER_TOML=signoff/power_compact.toml \
     SPARES_USED=$(COMPACT_SPARES_USED) PICTURE_SPARES_USED=$(COMPACT_SPARES_USED) PICTURE_ECO_NETS= \
-    PICTURE=runs/nma_compact.png CHECK_BUILD=$(COMPACT_BUILD)/dft
+    PICTURE=runs/nma_compact.png CHECK_BUILD=$(COMPACT_BUILD)/dft SPARE_TRIALS="$(COMPACT_SPARE_TRIALS)"
+# one-gate fix trials with the spares of each class's own threshold voltage
+COMPACT_SPARE_TRIALS = SL:u_exec.lane* SL:u_exec.u_opsel* SL:u_exec.u_rf* SL:u_olt.* R:u_rsp.* SL:u_dec.* R:u_park.*
 COMPACT_HANDOFF = $(COMPACT_FLOW) VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_DIE="149.904 140.400" VIEWS_GRADES=nma:941 GRADES=nma
 
 # flow stages and reports, run with the derivative's settings

@@ -47,11 +47,14 @@ namespace eval level {
     variable route_overflow_limit 16
 
     # spare grid: pitches, unit window, cover target, and the units that take the dense grid and SLVT gates
+    # routed at 941 ps alone, every class in the core clock's logic keeps 20 to 65 ps, where a one-gate fix with
+    # an RVT spare added 42 to 141 ps, so every unit of the dense grid takes SLVT gates; the ports and the ring
+    # keep 76 ps and more, and their units keep RVT
     variable spare_dense_pitch 11.5
     variable spare_base_pitch 15.0
     variable spare_window 8.0
     variable spare_cover 12.0
-    variable spare_slvt_units {lanes opsel rf exec}
+    variable spare_slvt_units {lanes opsel rf exec dec enc olt}
     variable spare_dense_units {lanes opsel rf exec dec enc olt}
 
 
