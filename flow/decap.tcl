@@ -20,9 +20,13 @@ foreach inst [$block getInsts] {
 }
 
 # zones
-# each clock buffer's own row and the rows above and below it, 2 um to either side, and the 10 um tiles where the
-# lanes' registers are the majority
-set reach [expr {round(2.0 * $dbu)}]
+# each clock buffer's own row and the level's number of rows above and below it, within the level's reach to either
+# side, and the 10 um tiles where the lanes' registers are the majority
+set reach [expr {round($::level::decap_reach * $dbu)}]
+set zone_rows {}
+for {set offset -$::level::decap_rows} {$offset <= $::level::decap_rows} {incr offset} {
+    lappend zone_rows $offset
+}
 set clock_zones {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -35,7 +39,7 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     set row [expr {([$box yMin] - $row_origin) / $row_height}]
-    foreach zone_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    foreach zone_row [lmap offset $zone_rows {expr {$row + $offset}}] {
         dict lappend clock_zones $zone_row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] [$inst getName]]
     }
 }
@@ -46,6 +50,7 @@ foreach inst [$block getInsts] {
 # gate pair of a DECAPxN cell is counted at the input capacitance of an INVx1, whose devices are the same
 set ratio $::level::decap_charge_ratio
 set needed {}
+set placed_ff 0.0
 if {$ratio ne ""} {
     set scene [sta::find_scene slow]
     set pair_ff [sta::capacitance_sta_ui [[[sta::find_liberty_cell INVx1_ASAP7_75t_R] find_liberty_port A] capacitance $scene max]]
@@ -141,6 +146,7 @@ foreach row [$block getRows] {
                         puts $inserted "decap_$count [$master getName] $zone $x [$box yMin]"
                         if {$ratio ne ""} {
                             dict set needed $owner [expr {[dict get $needed $owner] - $size * $pair_ff}]
+                            set placed_ff [expr {$placed_ff + $size * $pair_ff}]
                         }
                         incr count
                         dict incr zone_counts $zone
@@ -158,4 +164,14 @@ foreach row [$block getRows] {
 }
 close $inserted
 global_connect
+if {$ratio ne ""} {
+    set met 0
+    dict for {name left} $needed {
+        if {$left <= 0} {
+            incr met
+        }
+    }
+    puts [format "decap: %.1f fF placed, and %d of %d clock buffers have their share beside them" $placed_ff $met \
+        [dict size $needed]]
+}
 puts [format "decap: %d cells, %.1f um2, %s" $count $area [join [lmap {zone number} $zone_counts {string cat "$number by the $zone"}] ", "]]

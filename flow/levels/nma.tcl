@@ -49,8 +49,11 @@ namespace eval level {
     variable spare_dense_units {lanes opsel rf exec dec enc olt}
 
 
-    # decap: every free gap in the clock and lane zones, with no charge ratio
+    # decap: every free gap in the clock and lane zones, with no charge ratio; a clock zone is the buffer's row and
+    # one row above and below, 2 um to either side
     variable decap_charge_ratio ""
+    variable decap_reach 2.0
+    variable decap_rows 1
 
     # floorplan check: utilization window of the core, the most that cells may take of the free rows, width over height
     variable check_utilization {52 60}

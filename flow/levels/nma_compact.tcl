@@ -58,8 +58,11 @@ namespace eval level {
     variable spare_dense_units {lanes opsel rf exec dec enc olt}
 
 
-    # decap: twice the capacitance that each clock buffer switches, within 2 um of it
-    variable decap_charge_ratio 2.0
+    # decap: as much capacitance beside each clock buffer as its output net switches at an edge, within two rows and
+    # 4 um of it
+    variable decap_charge_ratio 1.0
+    variable decap_reach 4.0
+    variable decap_rows 2
 
     # floorplan check: utilization window of the core, the most that cells may take of the free rows, width over height
     variable check_utilization {52 72}
