@@ -11,7 +11,9 @@ plan moves the line-open state behind the decoder's east register. The fourth re
 of the change, in which the walk started from the OPEN state a cycle later, and the fifth the form
 that was built, in which the walk starts from the east register (DR-29 to DR-40). The sixth covered
 the spare cells and decap of release 1.2 (DR-41 to DR-46), and the seventh the counters cleared on
-read of release 1.3, made on release 1.2's base layers (DR-47 to DR-50). Each row gives the failing case, its severity, the fix now in
+read of release 1.3, made on release 1.2's base layers (DR-47 to DR-50). The eighth covered the
+compact derivative, its outline on the bump lattice, its density and the flow that serves both
+outlines (DR-51 to DR-55). Each row gives the failing case, its severity, the fix now in
 the plan or the reason for none, and the test or run that covers it. Bench runs are named by their
 plusargs in ``design.json`` (``eco/design.json`` for release 1.3), and the protocol models are described in the protocol document.
 
@@ -380,3 +382,55 @@ plusargs in ``design.json`` (``eco/design.json`` for release 1.3), and the proto
      - The load-term form needs seven gates for both counters, all in cluster 96, at most 5.7 um
        from the cells they drive. The plan gives the mapping with each spare's distance.
      - ``make eco-spares`` with the used spares listed, the mapping table in run eco-1
+   * - DR-51
+     - A die 15% smaller saves no chip area on the bump lattice. Every instance must stand on the
+       bumps' 50 um lattice at one phase, so a die of 154.3 x 129.3 um needs the released 200 um
+       pitch in line, and at another phase only 10 sites per rail lie over it, about 2.4% of drop
+       on VDD by scaling the released figure.
+     - serious
+     - The derivative is at most 150.0 um wide with the released height, so four instances stand
+       on a 150 um pitch. Its drop is analysed with its own bump sources, and the integration notes
+       give the die's origin on the lattice for both dies.
+     - the locked goals on die width, height and area, the sign-off's drop per rail with
+       ``signoff/power_compact.toml``, and the placement rule in the integration notes
+   * - DR-52
+     - The density that binds is that of the free rows, not of the core. The macros, channels,
+       halos and slice regions keep their size, so a first plan's core put the cells and taps
+       outside the regions at about 77% of the free rows, 86% with decap, against 60% in the
+       release, where route-3 found the overflow.
+     - serious
+     - The outline cuts the free rows by 15%. The project's own density figure is that of the free
+       rows, with its limit of 72% set before placement. The width comes from the gap between the
+       macro rows and the bands, never from the slices. The decap is sized by the clock tree's
+       local charge.
+     - ``make check-floorplan`` on the derivative, the free-row density and the overflow of each
+       trial in run compact-1
+   * - DR-53
+     - The derivative's choices would overwrite the released levels' flow and sign-off files: the
+       core size, the 833 ps constraints, the macro rows' fractions, the slice regions, the
+       used-spares list, the floorplan check's window, the power sources and the shared
+       ``[[rebuilt]]`` entries all serve one outline.
+     - serious
+     - Every floorplan choice comes from a settings file per level, with a build folder, power
+       sources, used-spares list, check limits and views folder per level. A stage script reads a
+       setting only where it held the value itself. Each level's configuration names its own
+       ``[[rebuilt]]`` views, and CI places the derivative at 941 ps in its own outline.
+     - ``make base`` and ``eco/base.sha1`` after each change to the scripts, and CI's placement and
+       early sign-off of the derivative
+   * - DR-54
+     - A layout closed at 941 ps alone leaves less room for one-gate fixes. The released classes had
+       128 to 155 ps at 941 ps only because the layout was closed at 833 ps; closed at 941 ps, they
+       can end with 20 to 50 ps, where an RVT spare adds up to 120 ps.
+     - minor
+     - The derivative's spare threshold voltages follow its own routed slack by class, and its
+       plan and integration notes state the slack that a one-gate fix needs and which classes
+       have it.
+     - ``make compact-path-classes`` and ``make compact-spare-trial``, the table of slack by class in
+       run compact-1
+   * - DR-55
+     - The first plan's outline broke the eight-row step: a 1.2:1 core under a 20,003 um2 die
+       needed 463 rows, off the released steps of 2.16 um.
+     - minor
+     - The derivative keeps the released height of 504 rows, so the step and the macros' M4 track
+       alignment stand.
+     - the floorplan check's rows and macro rules on the derivative

@@ -591,6 +591,171 @@ ships in ``nma`` alone.
 A fix on a port's path also uses up inside time of the port budget. ``make path-classes`` gives the table for the current layout, at 833 ps by default and
 at 941 ps with ``NMA_SDC=constraints/func.sdc``.
 
+Compact derivative
+------------------
+
+A cost-reduced controller can use the compact derivative ``nma_compact`` in place of ``nma``: the same
+function and ports at 1.0625 GHz in a die 17.7 um narrower, with base layers of its own (plan,
+section Compact derivative). It has one grade, at 941 ps, and its own views in
+``views/nma_compact/``, whose LEF macro is also named ``nma``, so a top level takes the views of one
+die or the other. Everything in the sections above holds for it, with the figures below in place of
+those of ``nma``. Figures marked *signoff-9* come from that run of the derivative, *hand-off* from
+``make compact-handoff`` on its final layout, and *compact-1* from the project's scripts on the same
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - ``nma`` and ``nma_fast``
+     - ``nma_compact``
+   * - die
+     - 167.616 x 140.400 um
+     - 149.904 x 140.400 um
+   * - west pins
+     - at x = 0, 611 at 0.192 um on M4
+     - the same places
+   * - east pins
+     - at x = 167.616 um, 656 at 0.192 um on M4
+     - at x = 149.904 um, at the same heights
+   * - south pins
+     - 71 at 0.24 um on M5, ``clk`` at x = 2.988 um
+     - the same places
+   * - M9 straps
+     - VDD from x = 3.96 to 159.96 um, VSS from 6.96 to 162.96 um, 27 each
+     - VDD from x = 3.96 to 141.96 um, VSS from 6.96 to 144.96 um, 24 each
+   * - M8 straps
+     - VDD from y = 3.96 to 135.96 um (23), VSS from 6.96 to 132.96 um (22)
+     - the same
+   * - bump sites over the die
+     - 7 x 5, 18 VDD and 17 VSS
+     - 6 x 5, 15 VDD and 15 VSS
+   * - VDD site nearest the origin
+     - (8.808, 20.200) um
+     - (12.452, 20.200) um
+   * - pitch of four dies in line
+     - 200 um
+     - 150 um
+
+Each die's static drop was analysed with the bumps at one phase of the chip's 25 um checkerboard,
+so each instance must stand with a VDD bump at the site nearest its origin that the table gives:
+the die's origin stands 8.808 um (``nma``) or 12.452 um (``nma_compact``) west of a VDD bump column
+and 20.200 um south of a VDD bump row. Instances in line then stand a multiple of 50 um apart, 150 um
+for the derivative. At another phase the analysis does not hold. ``signoff/power_compact.toml``
+holds the derivative's feed points, written by ``make compact-power-sources``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure of ``nma_compact``
+     - Value
+     - Run
+   * - static drop, VDD and VSS, limit 2%
+     - 1.57% (11.0 mV), 1.29% (9.0 mV)
+     - signoff-9
+   * - total power on the workload, TT
+     - 103.8 mW
+     - signoff-9
+   * - SRAM macros (estimate)
+     - 72.4 mW
+     - signoff-9
+   * - clock network, registers, combinational cells
+     - 7.6, 14.6, 9.2 mW
+     - signoff-9
+   * - leakage at SS, TT and FF, 1.16 mW of each the macros' estimate
+     - 2.22, 1.31, 1.26 mW
+     - hand-off, signoff-9, hand-off
+   * - ``clk`` mean insertion from the pin, SS and FF
+     - 245.0, 154.6 ps
+     - hand-off
+   * - ``clk`` late and early from the pin, SS
+     - 264.3, 225.6 ps
+     - hand-off
+   * - ``clk`` mean arrival behind the driver, SS
+     - 272.6 ps
+     - signoff-9
+   * - ``clk`` skew over every register
+     - 22.3 ps
+     - signoff-9
+   * - late derated insertion and skew over every register and macro, own script
+     - 306.4, 27.4 ps
+     - compact-1
+   * - ``ring_clk`` mean insertion from the pin, SS and FF
+     - 42.7, 25.9 ps
+     - hand-off
+   * - worst setup slack at SS in ``func`` and ``shift``, and hold at FF in both
+     - +42.0, +711.3 ps, +9.0 ps
+     - signoff-9
+   * - inside time in the timing model at SS: west (``rsp_ready``), of 531 ps
+     - 433.1 ps
+     - hand-off
+   * - the same, east (``mrq_addr[23]``), of 441 ps
+     - 344.3 ps
+     - hand-off
+   * - the same, ring (``ring_out_data[9]``), of 2,720 ps
+     - 193.7 ps
+     - hand-off
+
+The top level derates the derivative's models as it does those of ``nma`` (section Port timing):
+1.05 late and 0.95 early on the delays of every instance, and no derate on the checks. The hand-off
+constraints of the derivative are those of the ``nma`` grade, resolved from its own layout.
+
+The derivative's base layers hold 89 clusters of spares, 1,335 cells, all free, and 5,158 decap
+cells. Every cell lies within 12.7 um of a spare gate and every register within 17.6 um of a spare
+flop. Its spare gates are SLVT in the execute pipeline, the decoder, the encoder and the open-line
+table, and RVT elsewhere. A metal-only fix follows the rules of section Spare cells and decap, with
+the derivative's final DEF as the ``[frozen]`` start and its spares listed in
+``flow/levels/nma_compact_spares_used.txt``. Closed at 941 ps alone, the derivative has less room
+for a one-gate fix than ``nma``. A fix with an SLVT spare within 10 um adds up to about 60 ps and
+one with an RVT spare up to about 120 ps (run compact-1).
+
+.. list-table:: Worst setup slack by class at SS and 941 ps, ``nma_compact`` final layout (compact-1)
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Class
+     - Slack
+     - One-gate fix at 941 ps
+   * - SRAM writes
+     - 31.3 ps
+     - not on the worst paths
+   * - other
+     - 32.4 ps
+     - not on the worst paths
+   * - decoder and encoder
+     - 44.2 ps
+     - not on the worst paths
+   * - open-line table
+     - 56.3 ps
+     - not on the worst paths
+   * - operand select
+     - 62.4 ps
+     - yes, with an SLVT spare
+   * - loop
+     - 75.8 ps
+     - yes, with an SLVT spare
+   * - west inputs
+     - 96.7 ps
+     - not on the worst paths (RVT spares)
+   * - east inputs
+     - 99.0 ps
+     - not on the worst paths (RVT spares)
+   * - east outputs
+     - 108.5 ps
+     - not on the worst paths (RVT spares)
+   * - west outputs
+     - 212.8 ps
+     - yes
+   * - SRAM reads
+     - 274.2 ps
+     - yes
+
+A fix on a path of a class marked "not on the worst paths" is metal-only only where that path's own
+slack exceeds the figure, which ``make compact-path-classes`` and a timing report of the path show.
+Otherwise it needs new base layers of the derivative.
+
 What the views leave out
 ------------------------
 

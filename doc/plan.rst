@@ -17,6 +17,10 @@ The design is one flat level. It ships in two speed grades, which differ only in
 ``nma_fast`` at 1.2 GHz (833 ps), with ``signoff/nma_fast.toml``. At about 50,000 cells a flat
 layout takes minutes, so a partition would add budgets and views without shortening any run.
 
+A third level, the compact derivative ``nma_compact`` (``signoff/nma_compact.toml``), is the same
+block at 941 ps in a narrower die with base layers of its own. It is described in its own section
+below. The rest of this plan describes the released layout unless it names the derivative.
+
 One layout serves both grades. It is built with the 833 ps constraints (``constraints/func_fast.sdc``
 and ``constraints/shift_fast.sdc``, which set the period and then read ``func.sdc`` and
 ``shift.sdc``) and signed off under both configurations. The top level then gets one GDS, one
@@ -399,8 +403,8 @@ scan flops and the nine macros take 53% of the core. The synthesis that the outl
 gave 9,357.5 um2 of cells with scan flops and 2,294.0 um2 of macros (4 x 280.9 plus 5 x 234.1). At
 53% that is a core of 21,983.9 um2, or 162.42 x 135.35 um. The height is rounded to whole groups of
 eight rows (2.16 um), which also puts the macro pins on M4 tracks, and the width to 1.2 times that on
-the 0.432 um grid. The outline is fixed from RTL freeze on (``CORE_WIDTH`` and ``CORE_HEIGHT`` in
-``flow/flow.mk``). The frozen RTL synthesized to 9,230.9 um2, which took 51.9% of that core. With the
+the 0.432 um grid. The outline is fixed from RTL freeze on (the core in the level's settings,
+``flow/levels/nma.tcl``). The frozen RTL synthesized to 9,230.9 um2, which took 51.9% of that core. With the
 decoder leg the cells take 9,530.1 um2 with their scan flops, and the cells and macros 53.2% of the
 core.
 
@@ -968,3 +972,208 @@ had its worst sign-off path from the ``rdd_`` pins into the entry states, the on
 the pin-to-flop rule. The open-line table now takes each arrival from the decoder's east register.
 The change was reviewed as a plan first (DR-29 to DR-40). It adds no register and keeps the outline,
 the pin order and every cycle relation at the ports.
+
+Compact derivative
+------------------
+
+A cost-reduced controller places its four subchannel blocks side by side at a 150 um pitch on the
+chip's bump lattice. The bumps stand on a 25 um checkerboard, 50 um apart for each rail, and each
+block's static drop is signed off for one phase of that pattern, so every instance must stand on the
+50 um lattice at that phase. The released die, 167.616 um wide, needs a 200 um pitch in line. The
+derivative ``nma_compact`` is the same block with release 1.3's function, laid out at 941 ps in a die
+at most 150.0 um wide and 140.4 um tall, with base layers of its own. Its limits are those of ``nma``
+with goals on the die's width, height and area, in ``signoff/nma_compact.limits.toml``. ``nma`` and
+``nma_fast`` keep release 1.3's patched layout.
+
+Sources and settings
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's sources are release 1.3's: ``rtl/`` and ``tb/`` with the patches in ``eco/`` applied
+to a copy under ``build/eco/src``. It is synthesized with the 833 ps constraints, as the released
+layout is. Synthesized with the 941 ps constraints, the netlist had 45 um2 less area, but synthesis
+estimated it 280 ps short of 941 ps against 171 ps short of 833 ps for the netlist built at 833 ps,
+so the faster netlist was kept. The layout is built with ``constraints/func.sdc`` at 941 ps.
+
+One set of stage scripts serves both outlines. Each level's floorplan choices stand in its settings
+file, and a script reads a choice from there only where it used to hold the value itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Released layout
+     - Derivative
+   * - settings
+     - ``flow/levels/nma.tcl``
+     - ``flow/levels/nma_compact.tcl``
+   * - make variables
+     - defaults of ``flow/flow.mk``
+     - ``flow/levels/nma_compact.mk``
+   * - build folder
+     - ``build/nma``, patched in ``build/eco``
+     - ``build/nma_compact``
+   * - layout constraints
+     - ``constraints/func_fast.sdc`` (833 ps)
+     - ``constraints/func.sdc`` (941 ps)
+   * - bump sources
+     - ``signoff/power.toml``
+     - ``signoff/power_compact.toml``
+   * - used spares
+     - ``flow/spares_used.txt``
+     - ``flow/levels/nma_compact_spares_used.txt`` (none)
+   * - views
+     - ``views/``
+     - ``views/nma_compact/``
+
+``make base`` still rebuilds release 1.2's netlist, DEF and database from the generalized scripts
+and compares them with ``eco/base.sha1``. They matched bit for bit after each change to the
+scripts.
+
+Outline
+~~~~~~~
+
+The height stays at the released 504 rows, 136.080 um of core, so the eight-row step and the macros'
+M4 track alignment stand, and every west and east pin keeps its place. The south pins keep their
+places from the south-west corner. A die of at most 150.0 um leaves at most 145.68 um of core inside
+the 2.16 um margins, and the largest width on the 0.432 um grid is 337 columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Released layout
+     - Derivative
+   * - core
+     - 163.296 x 136.080 um
+     - 145.584 x 136.080 um
+   * - die
+     - 167.616 x 140.400 um, 23,533.3 um2
+     - 149.904 x 140.400 um, 21,046.5 um2
+   * - core width left by the macro rows
+     - 62.7 um
+     - 45.0 um
+   * - west band, gap between the rows, east band
+     - 22.1, 20.5, 20.0 um
+     - 22.1, 1.1, 21.8 um
+   * - free rows
+     - 15,775.7 um2
+     - 13,445.0 um2 (14.8% less)
+   * - free-row density before placement
+     - 51.1%
+     - 59.9%
+   * - free-row density after placement
+     - 57.0%
+     - 65.5%
+   * - free-row density of the final layout, and with decap
+     - 60.7%, 66.6% (release 1.3)
+     - 69.3%, 75.7%
+   * - core utilization of the final layout (cells, taps, spares and macros)
+     - 61.2% (release 1.3)
+     - 67.1%
+
+The free rows are the rows outside the register file's four slice regions and the clock gate square.
+Macros, their 2 um halos and the pin channels hold no rows. The free-row density is the area of the
+standard cells, taps and spares that stand in them over their area, without decap and fillers.
+The floorplan prints it before placement and ``scripts/check_floorplan.tcl`` holds it to the level's
+limit after placement. The derivative's limit, 72%, was set before its first placement from the
+estimate of 69% with spares, and 3 points for the repair buffers of placement.
+
+Macro rows
+~~~~~~~~~~
+
+The narrower core takes 17.7 um from the free width. A row piece under 14 um beside a macro gets no
+tap and is left out, so a band or a gap under 16 um, the 14 um and a 2 um halo, holds no rows at all.
+The first trial took the width from the bands and kept the gap at its 18 um minimum, which left a
+west band of 12.0 um and an east band of 14.9 um without rows. Its free-row density after placement
+was 73.2%, over the limit. No pin edge faces the gap between the rows, since the east macro of the
+64x64 row and the west macro of the 128x64 row turn their backs to it, so the gap holds nothing that
+the bands need. The rows now stand 1.08 um apart, and the bands keep their released widths.
+
+The 128x64 row starts at x = 80.082 um, 19.44 um west of its released place. That is nine steps of
+the 2.16 um core straps and a whole number of M4 and M5 tracks, so the core straps and the tracks
+meet its pin edges as in the released layout. At 79.434 um, 0.648 um off that step, the detailed route
+left 536 violations on M4 at the row's pin edges (trial 3 of run compact-1).
+
+Register file and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four slice regions keep the released size, fill, channels and depth: 30.0 x 24.0 um at 55%,
+8 um apart, 6 um below the 128x64 row and centred on it, now at x = 69.0 to 137.0 um. The channels
+between them carry the slices' shared selects, the gated clocks from the clock gate square and nets
+from the west half to the east pins. In the first trial that was routed, they held 8 of the 12 gcells
+over capacity after the first global route. A placement blockage at 50% density over both channels keeps global placement to half
+their rows, and the legalizer, which takes every blockage as a hard one, runs after the blockages
+are removed.
+
+Each SRAM write-mask pin is tied high. The repair gives every such pin a tie cell of its own, which
+legalization puts into the nearest row at the pin's height. For a pin in a channel that row lies
+beyond the facing macro, so 64 tie wires per macro crossed over a macro where the macro grid leaves
+few tracks. The derivative's ties are gathered eight pins to a cell, placed in the first row below
+the macro's halo at the mouth of its channel (``flow/macro_ties.tcl``): 589 pins on 74 ties.
+
+Clock, grid and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The clock, grid and scan are built by the released scripts. The trunk of two BUFx16f runs from the
+south-west corner to the register centre at (65.8, 60.0) um, 3 um west of the slices, where the
+loop's registers and, east of them, the decoder take the clock, as in the released layout. The straps keep their widths and
+pitches from the die's origin, so the M9 straps under the bumps keep their place relative to the
+die. ``signoff/power_compact.toml`` holds the derivative's own bump sources, from
+``make compact-power-sources``: 6 x 5 sites from (12.45, 20.20) um at 25 um, 15 for each rail, with
+35 feed points a rail on the M9 straps under the pads.
+
+Global route
+~~~~~~~~~~~~
+
+With the channels capped and the ties gathered, the repaired global route of the derivative leaves
+11 to 13 tracks over the capacity that the 25% adjustment leaves, one track in each gcell. Nine of
+the thirteen in trial 4 lay at macro pin edges, where that capacity is 3 to 9 tracks, and the
+router reported free tracks beside each. The derivative's settings let the detailed route start with
+up to 16 tracks over the adjusted capacity, where the released layout allows none. In the final
+layout the first route leaves 5 tracks and the repaired one 11, and the detailed route and the
+routed repair end with no violation (run compact-1, trial 6).
+
+Spares and decap
+~~~~~~~~~~~~~~~~
+
+The spare grid, clusters and cover are the released ones. Closed at 941 ps alone, the derivative's
+classes of path keep less slack than the released layout does at 941 ps, which was closed at 833 ps.
+A one-gate trial with an RVT spare added 42 to 141 ps, so every unit of the dense grid takes SLVT
+gates: the execute pipeline, the decoder, the encoder and the open-line table. The ports, the
+response queue, the ring and the other units of the coarse grid keep RVT.
+
+The decap is sized by the clock tree's local charge. A clock edge draws the charge of its buffer's
+output net from the rails within a few tens of picoseconds, and decap near the buffer supplies it
+before the grid can. Each clock buffer gets decap of the capacitance that its output net switches,
+pins and global-route wires at SS, in the free sites of its row and the two rows above and below,
+within 4 um to either side. A gate pair of a DECAPxN cell is counted at the input capacitance of an
+INVx1 (0.579 fF), whose devices are the same. The 1,433 clock buffers switch 17.5 pF. The decap
+stage placed 15.2 pF in 5,158 cells (918.0 um2), and 978 buffers have their whole share beside
+them, the rest as much as the free sites allow. The decap has no effect on the static drop that the
+2% limit judges, and no dynamic drop analysis was run.
+
+Figures
+~~~~~~~
+
+The derivative's layout and its figures are recorded in run compact-1, and its sign-off in the
+sign-off run records. At placement the cells, taps, spares and macros take 64.4% of the core by the
+floorplan check's count, whose window for the derivative is 52 to 72%, and 65.5% of the free rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - core, die
+     - 145.584 x 136.080 um at (2.16, 2.16), 149.904 x 140.400 um
+   * - macro rows
+     - x = 24.30 to 79.00 and 80.08 to 125.98 um
+   * - slice regions
+     - x = 69.0 to 137.0 um, y = 42.6 to 98.6 um
+   * - spares
+     - 89 clusters, 1,335 cells, 181.7 um2
+   * - decap
+     - 5,158 cells, 918.0 um2, 15.2 pF

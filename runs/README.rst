@@ -264,6 +264,66 @@ are estimates, because the macros have typical timing only.
      - 0
      - 11,226
      - `release-4 <release-4.rst>`__
+   * - compact-1, trial 1
+     - a84c5c0, settings changed
+     - ``nma_compact`` placement, bands 12.0 and 14.9 um without rows, free rows 73.2%
+     - -256.4 placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `compact-1 <compact-1.rst>`__
+   * - compact-1, trial 2
+     - a84c5c0, settings changed
+     - ``nma_compact`` global route, macro rows back to back
+     - +26.2 at 941
+     - 0
+     - -1.5
+     - 16
+     - 
+     - 
+     - `compact-1 <compact-1.rst>`__
+   * - compact-1, trial 3
+     - a84c5c0, settings changed
+     - ``nma_compact`` global route, ties gathered, channels capped; detailed route by hand
+     - +21.7 at 941
+     - 0
+     - +0.3
+     - 11
+     - 543
+     - 
+     - `compact-1 <compact-1.rst>`__
+   * - compact-1, trial 4
+     - 6118b45
+     - ``nma_compact`` routed, 128x64 row on whole strap steps; sign-off slack and electrical
+     - +35.5 at 941
+     - 0
+     - +8.7
+     - 13
+     - 0
+     - 
+     - `compact-1 <compact-1.rst>`__
+   * - compact-1, trial 5
+     - b9dbbca
+     - ``nma_compact`` GDS, SLVT spares in the dense grid; whole sign-off, all but record passed
+     - +42.0 at 941
+     - 0
+     - +9.0
+     - 11
+     - 0
+     - 10,934
+     - `compact-1 <compact-1.rst>`__
+   * - compact-1, trial 6
+     - 438ff77
+     - ``nma_compact`` GDS, decap by local charge; sign-off placement to IR passed
+     - +42.0 at 941
+     - 0
+     - +9.0
+     - 11
+     - 0
+     - 10,934
+     - `compact-1 <compact-1.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.
