@@ -11,9 +11,12 @@ Figures name the run that gave them. Those marked *signoff-8* come from that run
 1.2's base. They come from the sign-off reports of ``nma`` and ``nma_fast``, which both ended in
 SIGNOFF PASS, and from the project's own checks in the run, which passed. Every such figure also
 equals that of release 1.2's layout (run signoff-7), since the patch moved no path that they name.
-Those marked *hand-off* come from ``make eco-handoff`` in the same run, on the patched layout,
+Those marked *hand-off* come from ``make eco-handoff`` in run signoff-8, on the patched layout,
 those marked *spare-1* from the project's scripts on release 1.2's layout, and those marked *eco-1*
-from the same scripts on the patched layout.
+from the same scripts on the patched layout. Run signoff-9, a whole ``make signoff`` from a clean
+checkout of 7c362e8 with the compact derivative added, gave the same slack, hold, drop, power and
+clock figures for ``nma`` and ``nma_fast``, and its views of them equalled the committed ones, since
+their layout is unchanged.
 
 Views
 -----

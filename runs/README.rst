@@ -324,6 +324,16 @@ are estimates, because the macros have typical timing only.
      - 0
      - 10,934
      - `compact-1 <compact-1.rst>`__
+   * - signoff-9
+     - 7c362e8
+     - whole ``make signoff`` of all three levels from a clean checkout, SIGNOFF PASS at each
+     - +129.7 at 941, +21.7 at 833; ``nma_compact`` +42.0 at 941
+     - 0
+     - +8.1; +9.0
+     - 0; 11
+     - 0
+     - 11,226; 10,934
+     - `signoff-9 <signoff-9.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

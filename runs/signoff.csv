@@ -18,6 +18,25 @@ nma,setup_slack_ns,0.129662
 nma,synth_cells,59705
 nma,timed_endpoints,66606
 nma,wire_length_um,611948
+nma_compact,bench_atomics_per_cycle,1
+nma_compact,bench_decode_sectors_per_cycle,1
+nma_compact,bench_dependent_issue_interval_cycles,1
+nma_compact,bench_encode_sectors_per_cycle,1
+nma_compact,bench_hit_latency_cycles,6
+nma_compact,bench_miss_latency_cycles,12
+nma_compact,cell_area_um2,10933.5
+nma_compact,core_area_um2,19811.1
+nma_compact,die_area_um2,21046.5
+nma_compact,excepted_endpoints,164
+nma_compact,exceptions,14
+nma_compact,hold_slack_ns,0.008986
+nma_compact,max_delays_ns,0.941
+nma_compact,period_ns,0.941
+nma_compact,power_mw,103.791
+nma_compact,setup_slack_ns,0.041968
+nma_compact,synth_cells,59705
+nma_compact,timed_endpoints,66606
+nma_compact,wire_length_um,572257
 nma_fast,bench_atomics_per_cycle,1
 nma_fast,bench_decode_sectors_per_cycle,1
 nma_fast,bench_dependent_issue_interval_cycles,1
