@@ -49,7 +49,9 @@ fdd5a16, tag `v1.0`) shipped `nma` alone. The records are in `runs/`.
 ## Targets and results
 
 The figures come from run signoff-9 and its project checks: the patched layout of release 1.3 for
-`nma` and `nma_fast`, and the derivative's own layout for `nma_compact`. Figures that rest on the
+`nma` and `nma_fast`, and the derivative's own layout for `nma_compact`. The loop figures come from
+`make path-classes` on the same layouts (runs eco-1 and compact-1), and the inside times from the
+views check. Figures that rest on the
 SRAM macros are estimates, because the kit gives them typical timing and no layout. Slack and power
 are at each level's own period.
 
