@@ -334,6 +334,16 @@ are estimates, because the macros have typical timing only.
      - 0
      - 11,226; 10,934
      - `signoff-9 <signoff-9.rst>`__
+   * - release-5
+     - a0a9bc9
+     - release bars of all three levels, tagged v1.4
+     - +129.7 at 941, +21.7 at 833; ``nma_compact`` +42.0 at 941
+     - 0
+     - +8.1; +9.0
+     - 0; 11
+     - 0
+     - 11,226; 10,934
+     - `release-5 <release-5.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

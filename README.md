@@ -34,8 +34,9 @@ On a clean checkout of 7c362e8 with an empty build folder, `make signoff SIGNOFF
 rebuilt release 1.2's base bit for bit, made the patched layout and the derivative with their
 hand-off views, passed every project check on both layouts and ended in SIGNOFF PASS for `nma`,
 `nma_fast` and `nma_compact`, renewing `runs/signoff.csv` (run signoff-9, 03:02 to 05:34 UTC on
-2026-12-22). Every figure of `nma` and `nma_fast` equals run signoff-8's. Release 1.4 is the commit
-that records that run, tagged `v1.4`.
+2026-12-22). Every figure of `nma` and `nma_fast` equals run signoff-8's. Release 1.4 is commit
+a0a9bc9, tagged `v1.4`. `signoff run` with `--release` passed every release bar for each level on it
+(run release-5, 05:35 to 07:03 UTC on 2026-12-22).
 
 Release 1.3 (commit 43a7458, tag `v1.3`, runs eco-1, signoff-8 and release-4) cleared the error
 counters CORRECTED and UNCORRECTABLE on read, as a metal-only change on release 1.2's base layers:
