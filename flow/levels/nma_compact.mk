@@ -43,3 +43,38 @@ compact-checks: compact-gds
 	$(MAKE) spares $(COMPACT_FLOW)
 	$(MAKE) compact-check-views
 	$(MAKE) equiv $(COMPACT_FLOW) NETLIST=$(COMPACT_BUILD)/5_final.v
+
+# pin shapes and outline of the abstract against release 1.4's
+ABSTRACT_TAG = v1.4
+ABSTRACT_REPORTS = $(COMPACT_BUILD)/reports
+ABSTRACT_REFERENCE = $(ABSTRACT_REPORTS)/nma_$(ABSTRACT_TAG).lef
+ABSTRACT_CANDIDATE ?= $(COMPACT_VIEWS)/nma.lef
+ABSTRACT_FAULTS = $(ABSTRACT_REPORTS)/abstract_faults
+.PHONY: compact-abstract-reference compact-abstract-compare compact-abstract-compare-faults
+
+compact-abstract-reference:
+	@mkdir -p $(ABSTRACT_REPORTS)
+	@git rev-parse -q --verify "refs/tags/$(ABSTRACT_TAG)" > /dev/null \
+	    || { echo "compact-abstract-compare: tag $(ABSTRACT_TAG) is missing, so there is no reference abstract"; exit 1; }
+	git show $(ABSTRACT_TAG):$(COMPACT_VIEWS)/nma.lef > $(ABSTRACT_REFERENCE).part
+	mv $(ABSTRACT_REFERENCE).part $(ABSTRACT_REFERENCE)
+
+compact-abstract-compare: compact-abstract-reference
+	@python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_CANDIDATE) \
+	    > $(ABSTRACT_REPORTS)/compare_abstract.txt; status=$$?; cat $(ABSTRACT_REPORTS)/compare_abstract.txt; exit $$status
+
+# each bad copy must fail the comparison
+compact-abstract-compare-faults: compact-abstract-reference
+	rm -rf $(ABSTRACT_FAULTS)
+	mkdir -p $(ABSTRACT_FAULTS)
+	sed '/PIN mrq_addr\[0\]$$/,/END mrq_addr\[0\]$$/s/73.776 149.904 73.8 ;/73.824 149.904 73.848 ;/' \
+	    $(ABSTRACT_REFERENCE) > $(ABSTRACT_FAULTS)/pin_moved.lef
+	sed '/PIN clk$$/,/END clk$$/s/LAYER M5 ;/LAYER M3 ;/' $(ABSTRACT_REFERENCE) > $(ABSTRACT_FAULTS)/layer_changed.lef
+	sed '/PIN mrq_addr\[0\]$$/,/END mrq_addr\[0\]$$/d' $(ABSTRACT_REFERENCE) > $(ABSTRACT_FAULTS)/pin_removed.lef
+	sed 's/SIZE 149.904 BY 140.4 ;/SIZE 149.904 BY 140.448 ;/' $(ABSTRACT_REFERENCE) > $(ABSTRACT_FAULTS)/size_changed.lef
+	head -n 5000 $(ABSTRACT_REFERENCE) > $(ABSTRACT_FAULTS)/truncated.lef
+	@for fault in pin_moved layer_changed pin_removed size_changed truncated; do \
+	    python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_FAULTS)/$$fault.lef \
+	        > $(ABSTRACT_FAULTS)/$$fault.txt && { echo "$$fault: passed, expected to fail"; failed=1; }; \
+	    echo "$$fault: $$(tail -n 1 $(ABSTRACT_FAULTS)/$$fault.txt)"; \
+	done; exit $${failed:-0}
