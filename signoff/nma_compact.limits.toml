@@ -113,6 +113,8 @@ max = 150.0
 figure = "die_height_um"
 max = 140.4
 
+# the outline of release 1.4's derivative, 149.904 x 140.400 um, kept so that a chip floorplanned for it takes any later base layers
 [[goal]]
 figure = "die_area_um2"
-max = 21060
+min = 21046
+max = 21047
