@@ -1177,3 +1177,67 @@ floorplan check's count, whose window for the derivative is 52 to 72%, and 65.5%
      - 89 clusters, 1,335 cells, 181.7 um2
    * - decap
      - 5,158 cells, 918.0 um2, 15.2 pF
+
+Compact derivative at both grades
+---------------------------------
+
+Release 1.4's derivative was closed at 941 ps alone, so its core classes of path kept 31 to 76 ps
+on their worst paths, where a one-gate fix adds about 60 ps with an SLVT spare and 120 ps with an
+RVT one. Release 1.5 rebuilds its base layers the way the released layout is built: one layout,
+built with the 833 ps constraints, signed off as ``nma_compact`` at 941 ps and as ``nma_compact_fast``
+at 833 ps (``signoff/nma_compact_fast.toml`` with the locked ``signoff/nma_compact_fast.limits.toml``).
+The outline, the pins and ``flow/pin_order.txt`` stay exactly those of release 1.4's derivative, and
+the locked limits of both grades hold the die area to 21,046 to 21,047 um2. Release 1.4's derivative
+is withdrawn. It stays buildable from tag v1.4, and the section above describes it.
+
+Density limits and decap budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These limits were set before the first trial at 833 ps, from run compact-1. The free rows hold
+13,445.0 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Derivation
+   * - free-row density at placement
+     - 72%
+     - as set for release 1.4, from the 69% estimate with spares and 3 points of placement repair
+   * - free-row density routed, before decap
+     - 76%
+     - the placement limit and the 3.8 points that the tree, the hold buffers and the routed repair
+       added between placement and the final layout in compact-1 (65.5% to 69.3%)
+   * - decap budget
+     - 1,055 um2
+     - the charge that the clock buffers switch, 17.5 pF in compact-1, at the 16.6 fF/um2 of the
+       mix of DECAPx10 to DECAPx2 placed there
+   * - free-row density routed, with decap
+     - 84%
+     - the routed limit and the decap budget, 7.8 points of the free rows, rounded up
+
+The 833 ps repair adds about 320 um2 (2.4 points) to release 1.4's 69.3%, so the layout is expected
+near 72% routed. The routed figure and the figure with decap are judged by
+``scripts/check_floorplan.tcl`` on the final layout with ``NMA_CHECK_STAGE=routed``.
+
+The placement target of the global placer bounds the local density of its bins. A bin at the target
+gains about 4 points to the final layout and needs about 7.8 points of decap beside its clock
+buffers, so the target must stay at 72% or below for the decap to find room in the fullest bins.
+Release 1.4's target of 0.72 is kept, and the trials judge lower ones by their overflow.
+
+In release 1.4 the decap stage placed one cell in each free gap, and only where the gap was two
+sites wider than the cell. That left free sites beside the clock buffers that lacked their share,
+in wide gaps and in gaps under eight sites. Release 1.5 fills a gap with abutting cells, down to
+DECAPx1, for as long as a buffer whose zone holds the gap lacks charge, and gives each cell to the
+buffer in that zone that lacks the most.
+
+Port margin
+~~~~~~~~~~~
+
+Release 1.4's timing model gave ``mrq_addr[23]`` 11.8 ps more inside the block than the flow's path.
+The derivative's stages therefore repair the west and east port paths against the port delays plus
+12 ps (``flow/port_margin.tcl``, with ``port_margin`` in the settings), so that a port path repaired
+to zero at 833 ps still meets its inside budget in the model. The sign-off constraints are not
+changed. ``make compact-check-views`` judges the models of each routed trial at both periods.
