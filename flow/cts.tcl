@@ -6,6 +6,7 @@ source $::env(NMA_SETTINGS)
 read_db $build/2_place.odb
 source [file dirname [info script]]/corners.tcl
 read_sdc $::env(NMA_SDC)
+source [file dirname [info script]]/port_margin.tcl
 
 # the trunk and the upper levels of the tree stay on M6 and M7, the nets into register and macro pins take the
 # signal layers; M1 holds cell pins only
@@ -149,6 +150,7 @@ set_dont_touch [get_cells clock_macro_buffer_*]
 # timing with the tree
 set ::clock_tree_built 1
 read_sdc $::env(NMA_SDC)
+source [file dirname [info script]]/port_margin.tcl
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/3_cts_latency_before_repair.txt
 

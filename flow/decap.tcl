@@ -87,7 +87,9 @@ if {$ratio eq ""} {
 # one cell in each free gap of a zone, the widest that leaves a site at each end for later buffers, with the
 # threshold voltage of its west neighbour so that the implant runs on; locked, because the decap cells have the
 # fillers' class and a filler removal would take them too
-set sizes {10 6 4 2}
+# a level that fills its gaps puts abutting cells into a gap, down to DECAPx1, for as long as a buffer whose zone
+# holds the gap still lacks charge, and gives each cell to the buffer that lacks the most
+set sizes [expr {$::level::decap_gap_fill ? {10 6 4 2 1} : {10 6 4 2}}]
 set widths {}
 foreach size $sizes {
     dict set widths $size [[$db findMaster DECAPx${size}_ASAP7_75t_R] getWidth]
@@ -96,6 +98,39 @@ set inserted [open $::env(NMA_BUILD)/reports/decap_inserted.txt w]
 set count 0
 set area 0.0
 set zone_counts {}
+
+# zone and owner of a gap from x0 to x1 in a row, as a list, or an empty zone
+proc gap_owner {index x0 x1 middle} {
+    upvar clock_zones clock_zones needed needed ratio ratio lane_tiles lane_tiles core core tile tile box box
+    set zone ""
+    set owner ""
+    set most 0.0
+    if {[dict exists $clock_zones $index]} {
+        foreach span [dict get $clock_zones $index] {
+            lassign $span span_x0 span_x1 buffer
+            if {$x0 < $span_x1 && $x1 > $span_x0} {
+                if {$ratio eq ""} {
+                    set zone clock
+                    set owner $buffer
+                } elseif {$::level::decap_gap_fill} {
+                    if {[dict get $needed $buffer] > $most} {
+                        set zone clock
+                        set owner $buffer
+                        set most [dict get $needed $buffer]
+                    }
+                } elseif {[dict get $needed $buffer] > 0} {
+                    set zone clock
+                    set owner $buffer
+                }
+            }
+        }
+    }
+    if {$zone eq "" && [dict exists $lane_tiles [expr {($middle - [$core xMin]) / $tile}],[expr {([$box yMin] - [$core yMin]) / $tile}]]} {
+        set zone lanes
+    }
+    return [list $zone $owner]
+}
+
 foreach row [$block getRows] {
     set box [$row getBBox]
     set index [expr {([$box yMin] - $row_origin) / $row_height}]
@@ -114,45 +149,65 @@ foreach row [$block getRows] {
         lassign $piece start end inst
         set gap [expr {$start - $edge}]
         if {$gap > 0} {
-            set middle [expr {($edge + $start) / 2}]
-            set zone ""
-            set owner ""
-            if {[dict exists $clock_zones $index]} {
-                foreach span [dict get $clock_zones $index] {
-                    lassign $span x0 x1 buffer
-                    if {$edge < $x1 && $start > $x0 && ($ratio eq "" || [dict get $needed $buffer] > 0)} {
-                        set zone clock
-                        set owner $buffer
+            set vt R
+            if {$west ne "" && [regexp {_ASAP7_75t_(R|L|SL)$} [[$west getMaster] getName] -> west_vt]} {
+                set vt $west_vt
+            }
+            set gap_start [expr {$edge + $site}]
+            set gap_end [expr {$start - $site}]
+            if {!$::level::decap_gap_fill} {
+                set gap_start $edge
+                set gap_end $start
+            }
+            while 1 {
+                lassign [gap_owner $index $edge $start [expr {($edge + $start) / 2}]] zone owner
+                if {$zone eq ""} {
+                    break
+                }
+                set placed 0
+                set choices $sizes
+                if {$::level::decap_gap_fill && $zone eq "clock" && $ratio ne ""} {
+                    # the smallest cell that covers what the buffer still lacks, ahead of the wider ones
+                    set lacking [dict get $needed $owner]
+                    set covering [lsearch -all -inline -integer -not -exact [lmap size $sizes {
+                        expr {$size * $pair_ff >= $lacking ? $size : 0}}] 0]
+                    if {[llength $covering] > 0} {
+                        set smallest [lindex $covering end]
+                        set choices [concat $smallest [lsearch -all -inline -not -exact $sizes $smallest]]
                     }
                 }
-            }
-            if {$zone eq "" && [dict exists $lane_tiles [expr {($middle - [$core xMin]) / $tile}],[expr {([$box yMin] - [$core yMin]) / $tile}]]} {
-                set zone lanes
-            }
-            if {$zone ne ""} {
-                set vt R
-                if {$west ne "" && [regexp {_ASAP7_75t_(R|L|SL)$} [[$west getMaster] getName] -> west_vt]} {
-                    set vt $west_vt
-                }
-                foreach size $sizes {
+                foreach size $choices {
                     set width [dict get $widths $size]
-                    if {$width + 2 * $site <= $gap} {
-                        set x [expr {$edge + $site * (($gap - $width) / 2 / $site)}]
-                        set master [$db findMaster DECAPx${size}_ASAP7_75t_$vt]
-                        set cell [odb::dbInst_create $block $master decap_$count]
-                        $cell setOrient [$row getOrient]
-                        $cell setLocation $x [$box yMin]
-                        $cell setPlacementStatus LOCKED
-                        puts $inserted "decap_$count [$master getName] $zone $x [$box yMin]"
-                        if {$ratio ne ""} {
-                            dict set needed $owner [expr {[dict get $needed $owner] - $size * $pair_ff}]
-                            set placed_ff [expr {$placed_ff + $size * $pair_ff}]
+                    if {$::level::decap_gap_fill} {
+                        if {$gap_start + $width > $gap_end} {
+                            continue
                         }
-                        incr count
-                        dict incr zone_counts $zone
-                        set area [expr {$area + double($width) * $row_height / $dbu / $dbu}]
-                        break
+                        set x $gap_start
+                    } else {
+                        if {$width + 2 * $site > $gap} {
+                            continue
+                        }
+                        set x [expr {$edge + $site * (($gap - $width) / 2 / $site)}]
                     }
+                    set master [$db findMaster DECAPx${size}_ASAP7_75t_$vt]
+                    set cell [odb::dbInst_create $block $master decap_$count]
+                    $cell setOrient [$row getOrient]
+                    $cell setLocation $x [$box yMin]
+                    $cell setPlacementStatus LOCKED
+                    puts $inserted "decap_$count [$master getName] $zone $x [$box yMin]"
+                    if {$ratio ne ""} {
+                        dict set needed $owner [expr {[dict get $needed $owner] - $size * $pair_ff}]
+                        set placed_ff [expr {$placed_ff + $size * $pair_ff}]
+                    }
+                    incr count
+                    dict incr zone_counts $zone
+                    set area [expr {$area + double($width) * $row_height / $dbu / $dbu}]
+                    set gap_start [expr {$x + $width}]
+                    set placed 1
+                    break
+                }
+                if {!$placed || !$::level::decap_gap_fill} {
+                    break
                 }
             }
         }

@@ -8,6 +8,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/overflow.tcl
 set ::clock_tree_built 1
 read_sdc $::env(NMA_SDC)
+source [file dirname [info script]]/port_margin.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # extracted wires at both corners

@@ -15,7 +15,7 @@ export NMA_BUILD NMA_NETLIST NMA_SDC NMA_THREADS NMA_VT FLOW_HOME NMA_SETTINGS
 FLOORPLAN_INPUTS = $(NMA_NETLIST) $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl \
     flow/macros.tcl flow/pins.tcl flow/power_grid.tcl
 PLACE_INPUTS = $(NMA_BUILD)/1_floorplan.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/place.tcl flow/libraries.tcl \
-    flow/scan_stitch.tcl flow/spares.tcl flow/units.tcl flow/macro_ties.tcl
+    flow/scan_stitch.tcl flow/spares.tcl flow/units.tcl flow/macro_ties.tcl flow/port_margin.tcl
 
 .PHONY: floorplan place check-floorplan rf-distance vt-share power-sources layout-image loop-paths path-classes spares spares-faults spare-trial
 .PHONY: FORCE
@@ -92,10 +92,10 @@ layout-image: $(NMA_BUILD)/2_place.odb
 	    || { tail -n 20 $(NMA_BUILD)/logs/image.log; exit 1; }
 
 # clock tree, routing, ECO and finishing
-CTS_INPUTS = $(NMA_BUILD)/2_place.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/cts.tcl flow/corners.tcl
+CTS_INPUTS = $(NMA_BUILD)/2_place.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/cts.tcl flow/corners.tcl flow/port_margin.tcl
 ROUTE_INPUTS = $(NMA_BUILD)/3_cts.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/route.tcl flow/corners.tcl flow/overflow.tcl \
-    flow/decap.tcl flow/units.tcl
-ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/eco.tcl flow/corners.tcl flow/overflow.tcl
+    flow/decap.tcl flow/units.tcl flow/port_margin.tcl
+ECO_INPUTS = $(NMA_BUILD)/4_route.odb $(NMA_SDC_FILES) $(NMA_SETTINGS) flow/eco.tcl flow/corners.tcl flow/overflow.tcl flow/port_margin.tcl
 FINAL_INPUTS = $(NMA_BUILD)/4_eco.odb $(NMA_SDC_FILES) flow/finish.tcl flow/corners.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_INPUTS = $(NMA_BUILD)/5_final.def flow/gds.py

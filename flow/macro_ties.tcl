@@ -29,7 +29,7 @@ foreach macro [$block getInsts] {
 
     # one new tie for each group of neighbouring pins, in the first row below the halo at the macro's pin edge
     set box [$macro getBBox]
-    set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + 3 * $dbu : [$box xMin] - 3 * $dbu}]
+    set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + round($::level::macro_tie_offset * $dbu) : [$box xMin] - round($::level::macro_tie_offset * $dbu)}]
     set below [expr {[$box yMin] - 2 * $dbu - $row_height}]
     set y [expr {$row_origin + $row_height * (($below - $row_origin) / $row_height)}]
     dict for {master_name entries} $constants {

@@ -6,11 +6,16 @@ source $::env(NMA_SETTINGS)
 read_db $build/1_floorplan.odb
 source [file dirname [info script]]/libraries.tcl
 read_sdc $::env(NMA_SDC)
+source [file dirname [info script]]/port_margin.tcl
 
 # signals on M2 to M7, the clock tree from M4 up; M8 and M9 carry only the grid
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global placement
+# a level can have the placer judge congestion against the capacity that the router keeps after its adjustment
+if {$::level::place_route_adjustment} {
+    set_global_routing_layer_adjustment M2-M7 $::level::route_adjustment
+}
 global_placement -timing_driven -routability_driven -density $::level::place_density
 
 # the density caps serve global placement alone; the legalizer takes any blockage as a hard one

@@ -8,6 +8,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/overflow.tcl
 set ::clock_tree_built 1
 read_sdc $::env(NMA_SDC)
+source [file dirname [info script]]/port_margin.tcl
 
 # signals on M2 to M7, M1 holding cell pins only; M8 and M9 carry the grid
 # the trunk and upper levels of the clock tree keep to M6 and M7

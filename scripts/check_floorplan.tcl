@@ -66,7 +66,20 @@ proc overlap_area {box x1 y1 x2 y2} {
     set dy [expr {min($y2, $by2) - max($y1, $by1)}]
     return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
 }
-rule "density: cells, taps and spares take at most $::level::check_free_density% of the free rows" {
+# the placed database is held to the level's placement limit; a routed one, with NMA_CHECK_STAGE=routed, to the
+# level's routed limits for the cells alone and with the decap
+set routed [expr {[info exists ::env(NMA_CHECK_STAGE)] && $::env(NMA_CHECK_STAGE) eq "routed"}]
+if {$routed} {
+    set density_limit $::level::check_free_density_routed
+    set decap_limit $::level::check_free_density_decap
+    set density_rule "density: cells, taps and spares take at most $density_limit% of the free rows when routed, and\
+        $decap_limit% with the decap"
+} else {
+    set density_limit $::level::check_free_density
+    set decap_limit ""
+    set density_rule "density: cells, taps and spares take at most $density_limit% of the free rows"
+}
+rule $density_rule {
     set free 0.0
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -106,7 +119,15 @@ rule "density: cells, taps and spares take at most $::level::check_free_density%
     set share [expr {100 * $used / $free}]
     puts [format "  free rows %.1f um2, cells, taps and spares %.1f um2 (%.1f%%), with decap %.1f%%" [expr {$free / $dbu / $dbu}] \
         [expr {$used / $dbu / $dbu}] $share [expr {100 * ($used + $decap) / $free}]]
-    expr {$share <= $::level::check_free_density ? {} : [list [format "%.1f%%" $share]]}
+    set problems {}
+    if {$share > $density_limit} {
+        lappend problems [format "%.1f%%" $share]
+    }
+    set with_decap [expr {100 * ($used + $decap) / $free}]
+    if {$decap_limit ne "" && $with_decap > $decap_limit} {
+        lappend problems [format "%.1f%% with decap" $with_decap]
+    }
+    set problems
 }
 
 lassign $::level::check_aspect aspect_min aspect_max

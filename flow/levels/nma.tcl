@@ -26,10 +26,14 @@ namespace eval level {
 
     # macro pin ties, one for each pin, and no cap on the cell density of the channels between the slices
     variable macro_tie_group 0
+    variable macro_tie_offset 3.0
     variable channel_density 0
+
+    variable port_margin 0
 
     # global placement target density
     variable place_density 0.70
+    variable place_route_adjustment 0
 
     # clock trunk: largest distance between its buffers
     variable trunk_hop 70.0
@@ -53,6 +57,7 @@ namespace eval level {
     # one row above and below, 2 um to either side
     variable decap_charge_ratio ""
     variable decap_reach 2.0
+    variable decap_gap_fill 0
     variable decap_rows 1
 
     # floorplan check: utilization window of the core, the most that cells may take of the free rows, width over height

@@ -30,10 +30,17 @@ namespace eval level {
     # macro pin ties gathered eight pins to a cell below the pin edge, and the channels between the slices capped
     # at half their rows
     variable macro_tie_group 8
+    variable macro_tie_offset 3.0
     variable channel_density 50
+
+    # setup margin on the port paths in ps, at least the 11.8 ps that release 1.4's timing model counted inside the block
+    # beyond the flow on mrq_addr[23]
+    variable port_margin 12
 
     # global placement target density
     variable place_density 0.72
+    # congestion seen by global placement against the router's adjusted capacity
+    variable place_route_adjustment 0
 
     # clock trunk: largest distance between its buffers
     variable trunk_hop 70.0
@@ -42,9 +49,10 @@ namespace eval level {
     variable route_adjustment 0.25
 
     # tracks over the adjusted capacity that the repaired global route may leave for the detailed route
-    # the repaired route left 13 tracks in 13 gcells, one each, nine of them at macro pin edges where the adjusted
-    # capacity is 3 to 9 tracks; the real tracks beside each were free, and the detailed route ended with no violation
-    variable route_overflow_limit 16
+    # the target is none, as for the released levels; built at 833 ps with the port margin the repaired route leaves
+    # 11 tracks in 10 gcells, one or two each, where the router reports free tracks beside every one, and three trials
+    # against their causes (run compact-2) left 11 to 20, so the allowance is the remainder of the layout built
+    variable route_overflow_limit 11
 
     # spare grid: pitches, unit window, cover target, and the units that take the dense grid and SLVT gates
     # routed at 941 ps alone, every class in the core clock's logic keeps 20 to 65 ps, where a one-gate fix with
@@ -62,10 +70,15 @@ namespace eval level {
     # 4 um of it
     variable decap_charge_ratio 1.0
     variable decap_reach 4.0
+    variable decap_gap_fill 1
     variable decap_rows 2
 
     # floorplan check: utilization window of the core, the most that cells may take of the free rows, width over height
     variable check_utilization {52 72}
     variable check_free_density 72
+    # routed: the placement limit and the 4 points that the tree, hold buffers and repair added in release 1.4, and the
+    # decap budget of 8 points on top
+    variable check_free_density_routed 76
+    variable check_free_density_decap 84
     variable check_aspect {1.0 1.2}
 }
