@@ -5,6 +5,7 @@ SIGNOFF_CONFIG = signoff/nma.toml
 SIGNOFF_FAST_CONFIG = signoff/nma_fast.toml
 SIGNOFF_CI_CONFIG = signoff/nma_ci.toml
 SIGNOFF_COMPACT_CONFIG = signoff/nma_compact.toml
+SIGNOFF_COMPACT_FAST_CONFIG = signoff/nma_compact_fast.toml
 
 # one layout serves both grades, built and synthesized with the 1.2 GHz grade's constraints
 NMA_SDC = constraints/func_fast.sdc
@@ -48,12 +49,13 @@ ci:
 	$(MAKE) eco-layout eco-spares eco-m1 eco-equiv
 	@echo "ci: 15 passed, 0 failed"
 
-# the early sign-off of each level on the placement that CI builds: the derivative's own, and release 1.2's base,
-# which both released grades share
+# the early sign-off of each level on the placement that CI builds: the derivative's own for both of its grades, and
+# release 1.2's base, which both released grades share
 early:
 	$(MAKE) compact-place
 	$(MAKE) place
 	signoff run $(SIGNOFF_COMPACT_CONFIG) --early $(COMPACT_BUILD)/2_place.def --out build/ci/early_compact
+	signoff run $(SIGNOFF_COMPACT_FAST_CONFIG) --early $(COMPACT_BUILD)/2_place.def --out build/ci/early_compact_fast
 	signoff run $(SIGNOFF_CONFIG) --early $(NMA_BUILD)/2_place.def --out build/ci/early_nma
 	signoff run $(SIGNOFF_FAST_CONFIG) --early $(NMA_BUILD)/2_place.def --out build/ci/early_nma_fast
 
@@ -68,17 +70,22 @@ own-checks: eco-layout
 	$(MAKE) eco-check-views
 	$(MAKE) eco-equiv lane-proof
 
-# everything from a clean checkout: release 1.2's base, the patched layout and its hand-off views, the compact
-# derivative's layout and views, then the whole sign-off of every level
+# everything from a clean checkout: release 1.2's base, the patched layout and its hand-off views and the sign-off of
+# both released grades, then the compact derivative's layout, views and checks and the sign-off of both of its grades
+# the derivative comes last and apart, so that a failing stage of it never stops the released levels; the target
+# still fails at its end when any part failed
 # SIGNOFF_FLAGS takes --record for a run that renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) base
 	$(MAKE) eco-synth eco-handoff
-	$(MAKE) compact-handoff
 	$(MAKE) own-checks
-	$(MAKE) compact-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run $(SIGNOFF_COMPACT_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	{ $(MAKE) compact-handoff && $(MAKE) compact-checks; } || status=1; \
+	signoff run $(SIGNOFF_COMPACT_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_COMPACT_FAST_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a build step, own check or sign-off run above failed"; fi; \
+	exit $$status

@@ -1,4 +1,4 @@
-# the compact derivative at 1.0625 GHz, in its own outline and base layers
+# the compact derivative at 1.0625 GHz, in its own outline and base layers, which serve both of its grades
 include = ["signoff/nma_compact.limits.toml", "signoff/power_compact.toml", "signoff/common.toml", "signoff/benches.toml"]
 design = "eco/design.json"
 
