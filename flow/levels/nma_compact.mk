@@ -9,7 +9,7 @@ COMPACT_FLOW = NMA_BUILD=$(COMPACT_BUILD) NMA_NETLIST=$(COMPACT_BUILD)/synth/nma
     SPARES_USED=$(COMPACT_SPARES_USED) PICTURE_SPARES_USED=$(COMPACT_SPARES_USED) PICTURE_ECO_NETS= \
     PICTURE=runs/nma_compact.png CHECK_BUILD=$(COMPACT_BUILD)/dft SPARE_TRIALS="$(COMPACT_SPARE_TRIALS)"
 # one-gate fix trials with the spares of each class's own threshold voltage
-COMPACT_SPARE_TRIALS = SL:u_exec.lane* SL:u_exec.u_opsel* SL:u_exec.u_rf* SL:u_olt.* R:u_rsp.* SL:u_dec.* R:u_park.*
+COMPACT_SPARE_TRIALS = SL:u_exec.lane* SL:u_exec.u_opsel* SL:u_exec.u_rf* SL:u_olt.* R:u_rsp.* SL:u_dec.* SL:u_park.*
 COMPACT_HANDOFF = $(COMPACT_FLOW) VIEWS_DIR=$(COMPACT_VIEWS) VIEWS_DIE="149.904 140.400" VIEWS_GRADES="nma:941 nma_fast:833" \
     GRADES="nma nma_fast"
 

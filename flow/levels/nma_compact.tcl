@@ -50,19 +50,20 @@ namespace eval level {
 
     # tracks over the adjusted capacity that the repaired global route may leave for the detailed route
     # the target is none, as for the released levels; built at 833 ps with the port margin the repaired route leaves
-    # 11 tracks in 10 gcells, one or two each, where the router reports free tracks beside every one, and three trials
+    # 8 tracks in 8 gcells, one each, where the router reports free tracks beside every one, and three trials
     # against their causes (run compact-2) left 11 to 20, so the allowance is the remainder of the layout built
-    variable route_overflow_limit 11
+    variable route_overflow_limit 8
 
     # spare grid: pitches, unit window, cover target, and the units that take the dense grid and SLVT gates
-    # routed at 941 ps alone, every class in the core clock's logic keeps 20 to 65 ps, where a one-gate fix with
-    # an RVT spare added 42 to 141 ps, so every unit of the dense grid takes SLVT gates; the ports and the ring
-    # keep 76 ps and more, and their units keep RVT
+    # built at 833 ps, the core classes keep 124 to 158 ps at 941 ps and 16 to 50 ps at 833 ps, where a one-gate fix
+    # added 28 to 55 ps with an SLVT spare within 11 um; every unit of the dense grid keeps SLVT gates, and so does
+    # the pending-write store, whose worst path ends at a write macro's address pin in a channel where the nearest
+    # RVT spare stood 51 um away and added 328 ps; the ports, the response queue and the ring keep RVT
     variable spare_dense_pitch 11.5
     variable spare_base_pitch 15.0
     variable spare_window 8.0
     variable spare_cover 12.0
-    variable spare_slvt_units {lanes opsel rf exec dec enc olt}
+    variable spare_slvt_units {lanes opsel rf exec dec enc olt park}
     variable spare_dense_units {lanes opsel rf exec dec enc olt}
 
 
