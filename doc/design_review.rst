@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed seven times, each time from the requirements and the plan alone, by working
+The plan was reviewed nine times, each time from the requirements and the plan alone, by working
 concrete cases through it. The first review covered ordinary operation, limits and mode changes, and
 the budgets (DR-01 to DR-16). The second covered the pipeline's release, stall and reset rules
 (DR-17 to DR-20). The third covered the decoder leg of the bypass, which was added after RTL freeze,
@@ -13,7 +13,8 @@ that was built, in which the walk starts from the east register (DR-29 to DR-40)
 the spare cells and decap of release 1.2 (DR-41 to DR-46), and the seventh the counters cleared on
 read of release 1.3, made on release 1.2's base layers (DR-47 to DR-50). The eighth covered the
 compact derivative, its outline on the bump lattice, its density and the flow that serves both
-outlines (DR-51 to DR-55). Each row gives the failing case, its severity, the fix now in
+outlines (DR-51 to DR-55). The ninth covered the derivative's rebuild with the 833 ps constraints for
+both grades (DR-56 to DR-60). Each row gives the failing case, its severity, the fix now in
 the plan or the reason for none, and the test or run that covers it. Bench runs are named by their
 plusargs in ``design.json`` (``eco/design.json`` for release 1.3), and the protocol models are described in the protocol document.
 
@@ -434,3 +435,50 @@ plusargs in ``design.json`` (``eco/design.json`` for release 1.3), and the proto
      - The derivative keeps the released height of 504 rows, so the step and the macros' M4 track
        alignment stand.
      - the floorplan check's rows and macro rules on the derivative
+   * - DR-56
+     - A zero overflow allowance stops the build and the released levels' sign-off. The route and
+       ECO stages raise an error on any track over the allowance, compact-1 left 7 tracks after
+       100 rounds, and ``make signoff`` built the derivative's views before it signed off ``nma``.
+     - serious
+     - Zero is the target. The stage still completes with the allowance lowered to the remainder
+       of the layout built, and a remainder after three attempts is listed as open. ``make
+       signoff`` signs off the released levels first and runs every later part before it fails.
+     - the trials and the allowance of 8 tracks in run compact-2, and the order of ``make signoff``
+       in run signoff-10
+   * - DR-57
+     - The free-row limit was judged where the 833 ps cost is absent and left the decap no room. The
+       floorplan check read the placed database, about 65.5%, while the routed figure comes to
+       about 72% before decap, and decap held within 72% would get about 40 um2.
+     - serious
+     - The free-row figure is also judged on the routed layout, with limits of 76% and 84% with
+       decap set in the plan before the trials. The decap has its own budget of 1,055 um2 from the
+       clock buffers' charge. The claim that a closure at 833 ps would cure the decap shortfall
+       was dropped.
+     - ``scripts/check_floorplan.tcl`` with ``NMA_CHECK_STAGE=routed`` in ``make compact-checks``,
+       and the placed, routed and with-decap figures and the buffers short of their share in run
+       compact-2
+   * - DR-58
+     - East outputs would pass sign-off at 833 ps and fail the hand-off budget. Release 1.4's timing
+       model gave ``mrq_addr[23]`` 11.8 ps more inside than the flow, so a path repaired to zero at
+       833 ps exceeds the 333 ps inside budget in the model.
+     - serious
+     - The derivative's stages repair the west and east port paths against the port delays plus
+       12 ps (``flow/port_margin.tcl``). The views check at 833 ps judges each routed trial.
+     - ``make compact-check-views`` at both grades in ``make compact-checks`` and every sign-off,
+       and the views of trials 6 and 7 in run compact-2
+   * - DR-59
+     - Release 1.4's derivative is replaced under its own name. New settings, constraints and views
+       overwrite it, main can no longer rebuild it, and the plan compares the new abstract with it.
+     - serious
+     - The integration notes and README state that release 1.4's derivative is withdrawn and
+       buildable from tag v1.4. ``make compact-abstract-compare`` compares the new abstract with
+       the tag's for outline, pin shapes and layers.
+     - the comparison in ``make compact-checks`` (1,340 pins, no difference), its bad inputs in
+       ``make compact-abstract-compare-faults``, and run signoff-10
+   * - DR-60
+     - The locked limits did not hold the outline that must stay exact. Only maxima on width,
+       height and area were locked, so a narrower die would pass.
+     - minor
+     - Both grades' limits hold the die area at 21,046 to 21,047 um2 with the height at most
+       140.4 um.
+     - the sign-off's goals for ``nma_compact`` and ``nma_compact_fast`` in run signoff-10

@@ -17,8 +17,9 @@ The design is one flat level. It ships in two speed grades, which differ only in
 ``nma_fast`` at 1.2 GHz (833 ps), with ``signoff/nma_fast.toml``. At about 50,000 cells a flat
 layout takes minutes, so a partition would add budgets and views without shortening any run.
 
-A third level, the compact derivative ``nma_compact`` (``signoff/nma_compact.toml``), is the same
-block at 941 ps in a narrower die with base layers of its own. It is described in its own section
+Two more levels, the compact derivative ``nma_compact`` at 941 ps (``signoff/nma_compact.toml``) and
+``nma_compact_fast`` at 833 ps (``signoff/nma_compact_fast.toml``), are the same block in a narrower
+die with base layers of its own, one layout for both grades. They are described in their own sections
 below. The rest of this plan describes the released layout unless it names the derivative.
 
 One layout serves both grades. It is built with the 833 ps constraints (``constraints/func_fast.sdc``
@@ -976,6 +977,10 @@ the pin order and every cycle relation at the ports.
 Compact derivative
 ------------------
 
+This section describes release 1.4's derivative, laid out at 941 ps alone. It is withdrawn and stays
+buildable from tag v1.4. Release 1.5's base layers keep its outline, pins and floorplan and supersede
+it under the same level name, and the next section gives where they differ.
+
 A cost-reduced controller places its four subchannel blocks side by side at a 150 um pitch on the
 chip's bump lattice. The bumps stand on a 25 um checkerboard, 50 um apart for each rail, and each
 block's static drop is signed off for one phase of that pattern, so every instance must stand on the
@@ -1241,3 +1246,42 @@ The derivative's stages therefore repair the west and east port paths against th
 12 ps (``flow/port_margin.tcl``, with ``port_margin`` in the settings), so that a port path repaired
 to zero at 833 ps still meets its inside budget in the model. The sign-off constraints are not
 changed. ``make compact-check-views`` judges the models of each routed trial at both periods.
+
+Floorplan and global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Built with the 833 ps constraints, compact-1's floorplan places at 66.3% of the free rows and routes
+at about 70.5%, 77.7% with the decap, within the limits above. Its repaired global route leaves one
+track over the adjusted capacity in each of a few gcells, with free tracks beside each, in the logic
+and at the macro pin edges. Three trials against their causes, recorded in run compact-2, moved that
+remainder without removing it: global placement judging congestion against the router's adjusted
+capacity, each macro's pin ties placed beside its own pin edge, and both with a placement target of
+0.68. None was kept. The layout built keeps compact-1's settings, the port margin, the decap fill and
+SLVT spares in the pending-write store, and its repaired route leaves 8 tracks in 8 gcells: four in
+the logic, two over the request-metadata macro beside its pin edge, and two at the clock pins of the
+128x64 macro at x = 103.25 um, whose pin edge lies 0.11 um inside its gcell. The level's allowance is
+that remainder, 8 tracks, where the released levels allow none, and it is listed as open. The
+detailed route ends with no violation.
+
+Spares and the one-gate fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Built at 833 ps, the derivative's classes of path keep 131 to 306 ps at 941 ps on their worst
+paths, against 31 to 274 ps in release 1.4, and 23 to 198 ps at 833 ps. A one-gate trial takes 44
+to 97 ps of slack with an SLVT spare and 122 ps with the response queue's RVT spare, 30 um away.
+Every unit of the dense grid keeps SLVT spare gates, and the pending-write store takes them too,
+because its worst path ends at a write macro's address pin in a channel, where the nearest RVT spare
+stood 51 um away and took 328 ps. At 941 ps every class keeps what a one-gate fix with its unit's
+spare takes. At 833 ps the scan, east input, west output, SRAM read and crossing classes keep it,
+and the loop just does (47.9 ps against 43.8 ps). The table is in run compact-2 and the integration
+notes.
+
+Decap
+~~~~~
+
+The 1,536 clock buffers switch 17.3 pF. The decap stage places 16.4 pF in 7,110 cells (1,035.7 um2,
+within the budget of 1,055 um2), and 1,228 buffers have their whole share beside them. The other 308
+stand where the free sites of their zones lie in gaps too narrow for a DECAPx1 with a site at each
+end, or where the fill from a gap's west end put the cells beyond their reach (run compact-2). The
+shortfall is listed as open. The decap has no effect on the static drop that the 2% limit judges,
+and no dynamic drop analysis was run.
