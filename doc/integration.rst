@@ -13,10 +13,10 @@ SIGNOFF PASS, and from the project's own checks in the run, which passed. Every 
 equals that of release 1.2's layout (run signoff-7), since the patch moved no path that they name.
 Those marked *hand-off* come from ``make eco-handoff`` in run signoff-8, on the patched layout,
 those marked *spare-1* from the project's scripts on release 1.2's layout, and those marked *eco-1*
-from the same scripts on the patched layout. Run signoff-9, a whole ``make signoff`` from a clean
-checkout of 7c362e8 with the compact derivative added, gave the same slack, hold, drop, power and
-clock figures for ``nma`` and ``nma_fast``, and its views of them equalled the committed ones, since
-their layout is unchanged.
+from the same scripts on the patched layout. Runs signoff-9 and signoff-10, whole ``make signoff``
+runs from clean checkouts of 7c362e8 and 2c7394e with the compact derivative added, gave the same
+slack, hold, drop, power and clock figures for ``nma`` and ``nma_fast``, and their views of them
+equalled the committed ones, since their layout is unchanged.
 
 Views
 -----
@@ -597,14 +597,19 @@ at 941 ps with ``NMA_SDC=constraints/func.sdc``.
 Compact derivative
 ------------------
 
-A cost-reduced controller can use the compact derivative ``nma_compact`` in place of ``nma``: the same
-function and ports at 1.0625 GHz in a die 17.7 um narrower, with base layers of its own (plan,
-section Compact derivative). It has one grade, at 941 ps, and its own views in
+A cost-reduced controller can use the compact derivative in place of ``nma``: the same function and
+ports in a die 17.7 um narrower, with base layers of its own (plan, section Compact derivative at
+both grades). Like the released block it comes in two grades on one layout, ``nma_compact`` at
+941 ps and ``nma_compact_fast`` at 833 ps, built with the 833 ps constraints. Its views are in
 ``views/nma_compact/``, whose LEF macro is also named ``nma``, so a top level takes the views of one
 die or the other. Everything in the sections above holds for it, with the figures below in place of
-those of ``nma``. Figures marked *signoff-9* come from that run of the derivative, *hand-off* from
-``make compact-handoff`` on its final layout, and *compact-1* from the project's scripts on the same
-layout.
+those of ``nma`` and ``nma_fast``, and its hand-off constraints are written for each grade, mode and
+corner from its own layout.
+
+Release 1.5's base layers supersede release 1.4's derivative under the same level name. Release
+1.4's derivative, laid out at 941 ps alone, is withdrawn. It stays buildable from tag v1.4, and a
+chip floorplanned for it takes the new views in place: ``make compact-abstract-compare`` found the
+new abstract's outline and all 1,340 pins, with their shapes and layers, equal to those at the tag.
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +617,7 @@ layout.
 
    * - Figure
      - ``nma`` and ``nma_fast``
-     - ``nma_compact``
+     - the derivative
    * - die
      - 167.616 x 140.400 um
      - 149.904 x 140.400 um
@@ -643,121 +648,159 @@ layout.
 
 Each die's static drop was analysed with the bumps at one phase of the chip's 25 um checkerboard,
 so each instance must stand with a VDD bump at the site nearest its origin that the table gives:
-the die's origin stands 8.808 um (``nma``) or 12.452 um (``nma_compact``) west of a VDD bump column
+the die's origin stands 8.808 um (``nma``) or 12.452 um (the derivative) west of a VDD bump column
 and 20.200 um south of a VDD bump row. Instances in line then stand a multiple of 50 um apart, 150 um
 for the derivative. At another phase the analysis does not hold. ``signoff/power_compact.toml``
 holds the derivative's feed points, written by ``make compact-power-sources``.
 
+Figures marked *signoff-10* come from that run, *hand-off* from ``make compact-handoff`` in it, and
+*compact-2* from the project's scripts on the same layout.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 44 20 20 16
 
-   * - Figure of ``nma_compact``
-     - Value
+   * - Figure
+     - ``nma_compact``
+     - ``nma_compact_fast``
      - Run
    * - static drop, VDD and VSS, limit 2%
-     - 1.57% (11.0 mV), 1.29% (9.0 mV)
-     - signoff-9
+     - 1.58% (11.0 mV), 1.29% (9.0 mV)
+     - 1.74% (12.1 mV), 1.42% (9.9 mV)
+     - signoff-10
    * - total power on the workload, TT
-     - 103.8 mW
-     - signoff-9
+     - 104.3 mW
+     - 115.1 mW
+     - signoff-10
    * - SRAM macros (estimate)
      - 72.4 mW
-     - signoff-9
+     - 79.1 mW
+     - signoff-10
    * - clock network, registers, combinational cells
-     - 7.6, 14.6, 9.2 mW
-     - signoff-9
+     - 7.8, 14.5, 9.7 mW
+     - 8.8, 16.3, 10.9 mW
+     - signoff-10
    * - leakage at SS, TT and FF, 1.16 mW of each the macros' estimate
-     - 2.22, 1.31, 1.26 mW
-     - hand-off, signoff-9, hand-off
+     - 2.43, 1.34, 1.28 mW
+     - the same
+     - hand-off, signoff-10, hand-off
    * - ``clk`` mean insertion from the pin, SS and FF
-     - 245.0, 154.6 ps
+     - 246.8, 154.9 ps
+     - the same
      - hand-off
    * - ``clk`` late and early from the pin, SS
-     - 264.3, 225.6 ps
+     - 266.5, 227.2 ps
+     - the same
      - hand-off
    * - ``clk`` mean arrival behind the driver, SS
-     - 272.6 ps
-     - signoff-9
+     - 274.3 ps
+     - the same
+     - signoff-10
    * - ``clk`` skew over every register
-     - 22.3 ps
-     - signoff-9
+     - 31.8 ps
+     - the same
+     - signoff-10
    * - late derated insertion and skew over every register and macro, own script
-     - 306.4, 27.4 ps
-     - compact-1
+     - 313.4, 30.8 ps
+     - the same
+     - signoff-10
    * - ``ring_clk`` mean insertion from the pin, SS and FF
-     - 42.7, 25.9 ps
+     - 41.8, 25.4 ps
+     - the same
      - hand-off
-   * - worst setup slack at SS in ``func`` and ``shift``, and hold at FF in both
-     - +42.0, +711.3 ps, +9.0 ps
-     - signoff-9
-   * - inside time in the timing model at SS: west (``rsp_ready``), of 531 ps
-     - 433.1 ps
+   * - worst setup slack at SS in ``func`` and ``shift``
+     - +132.7, +745.1 ps
+     - +24.7, +637.1 ps
+     - signoff-10
+   * - hold at FF in both modes
+     - +8.0 ps
+     - +8.0 ps
+     - signoff-10
+   * - inside time in the timing model at SS: west (``rsp_ready``)
+     - 401.7 of 531 ps
+     - 401.7 of 423 ps
      - hand-off
-   * - the same, east (``mrq_addr[23]``), of 441 ps
-     - 344.3 ps
+   * - the same, east (``mrq_addr[7]``)
+     - 263.3 of 441 ps
+     - 263.3 of 333 ps
      - hand-off
-   * - the same, ring (``ring_out_data[9]``), of 2,720 ps
-     - 193.7 ps
+   * - the same, ring (``ring_out_data[15]``)
+     - 194.6 of 2,720 ps
+     - the same
      - hand-off
 
 The top level derates the derivative's models as it does those of ``nma`` (section Port timing):
-1.05 late and 0.95 early on the delays of every instance, and no derate on the checks. The hand-off
-constraints of the derivative are those of the ``nma`` grade, resolved from its own layout.
+1.05 late and 0.95 early on the delays of every instance, and no derate on the checks.
 
-The derivative's base layers hold 89 clusters of spares, 1,335 cells, all free, and 5,158 decap
-cells. Every cell lies within 12.7 um of a spare gate and every register within 17.6 um of a spare
-flop. Its spare gates are SLVT in the execute pipeline, the decoder, the encoder and the open-line
-table, and RVT elsewhere. A metal-only fix follows the rules of section Spare cells and decap, with
-the derivative's final DEF as the ``[frozen]`` start and its spares listed in
-``flow/levels/nma_compact_spares_used.txt``. Closed at 941 ps alone, the derivative has less room
-for a one-gate fix than ``nma``. A fix with an SLVT spare within 10 um adds up to about 60 ps and
-one with an RVT spare up to about 120 ps (run compact-1).
+The derivative's base layers hold 88 clusters of spares, 1,320 cells, all free, and 7,110 decap
+cells. Every cell lies within 12.7 um of a spare gate and every register within 16.3 um of a spare
+flop. Its spare gates are SLVT in the execute pipeline, the decoder, the encoder, the open-line
+table and the pending-write store, and RVT elsewhere. A metal-only fix follows the rules of section
+Spare cells and decap, with the derivative's final DEF as the ``[frozen]`` start and its spares
+listed in ``flow/levels/nma_compact_spares_used.txt``. A one-gate trial takes 44 to 97 ps of slack
+with an SLVT spare within 11 um and 122 ps with an RVT spare 30 um away (run compact-2).
 
-.. list-table:: Worst setup slack by class at SS and 941 ps, ``nma_compact`` final layout (compact-1)
+.. list-table:: Worst setup slack by class at SS, derivative's final layout (compact-2)
    :header-rows: 1
-   :widths: 30 16 54
+   :widths: 28 14 14 44
 
    * - Class
-     - Slack
-     - One-gate fix at 941 ps
-   * - SRAM writes
-     - 31.3 ps
-     - not on the worst paths
+     - 941 ps
+     - 833 ps
+     - One-gate fix with the unit's spare
    * - other
-     - 32.4 ps
-     - not on the worst paths
-   * - decoder and encoder
-     - 44.2 ps
-     - not on the worst paths
-   * - open-line table
-     - 56.3 ps
-     - not on the worst paths
-   * - operand select
-     - 62.4 ps
-     - yes, with an SLVT spare
-   * - loop
-     - 75.8 ps
-     - yes, with an SLVT spare
+     - 131.4 ps
+     - 23.4 ps
+     - at 941 ps only
    * - west inputs
-     - 96.7 ps
-     - not on the worst paths (RVT spares)
-   * - east inputs
-     - 99.0 ps
-     - not on the worst paths (RVT spares)
+     - 132.5 ps
+     - 24.5 ps
+     - at 941 ps only
+   * - decoder and encoder
+     - 138.7 ps
+     - 30.7 ps
+     - at 941 ps only
+   * - SRAM writes
+     - 140.3 ps
+     - 32.3 ps
+     - at 941 ps only
+   * - open-line table
+     - 142.2 ps
+     - 34.2 ps
+     - at 941 ps only
+   * - operand select
+     - 147.4 ps
+     - 39.4 ps
+     - at 941 ps only
+   * - loop
+     - 155.9 ps
+     - 47.9 ps
+     - at both, narrowly at 833 ps
    * - east outputs
-     - 108.5 ps
-     - not on the worst paths (RVT spares)
+     - 194.2 ps
+     - 86.2 ps
+     - at 941 ps only (RVT spares)
+   * - east inputs
+     - 209.6 ps
+     - 101.6 ps
+     - at both
    * - west outputs
-     - 212.8 ps
-     - yes
+     - 232.5 ps
+     - 124.5 ps
+     - at both, narrowly at 833 ps (RVT spares)
+   * - scan
+     - 203.1 ps
+     - 138.3 ps
+     - at both
    * - SRAM reads
-     - 274.2 ps
-     - yes
+     - 306.2 ps
+     - 198.2 ps
+     - at both
 
-A fix on a path of a class marked "not on the worst paths" is metal-only only where that path's own
-slack exceeds the figure, which ``make compact-path-classes`` and a timing report of the path show.
-Otherwise it needs new base layers of the derivative.
+At 941 ps a one-gate fix is metal-only on any path. At 833 ps a fix on a path of a class marked
+"at 941 ps only" is metal-only only where that path's own slack exceeds what the fix takes, which
+``make compact-path-classes`` and a timing report of the path show. Otherwise the faster grade
+needs new base layers.
 
 What the views leave out
 ------------------------

@@ -344,6 +344,96 @@ are estimates, because the macros have typical timing only.
      - 0
      - 11,226; 10,934
      - `release-5 <release-5.rst>`__
+   * - compact-2, trial 1
+     - ec84562
+     - ``nma_compact`` global route at 833 ps, compact-1's settings
+     - +8.4 at 833
+     - 0
+     - 
+     - 8
+     - 
+     - 
+     - `compact-2 <compact-2.rst>`__
+   * - compact-2, trial 2
+     - ec84562
+     - global route, placer judges the adjusted capacity
+     - +14.8 at 833
+     - 0
+     - 
+     - 11
+     - 
+     - 
+     - `compact-2 <compact-2.rst>`__
+   * - compact-2, trial 3
+     - ec84562
+     - global route, ties beside their own pin edge
+     - +14.0 at 833
+     - 0
+     - 
+     - 13
+     - 
+     - 
+     - `compact-2 <compact-2.rst>`__
+   * - compact-2, trial 4
+     - ec84562
+     - global route, trials 2 and 3 together
+     - +5.8 at 833
+     - 0
+     - 
+     - 20
+     - 
+     - 
+     - `compact-2 <compact-2.rst>`__
+   * - compact-2, trial 5
+     - ec84562
+     - global route, trial 4 at a placement target of 0.68
+     - +18.0 at 833
+     - 0
+     - 
+     - 12
+     - 
+     - 
+     - `compact-2 <compact-2.rst>`__
+   * - compact-2, trial 6
+     - ec84562
+     - GDS with the port margin and filled decap gaps; sign-off slack and electrical
+     - +28.7 at 833, +136.7 at 941
+     - 0
+     - +8.7
+     - 11
+     - 0
+     - 
+     - `compact-2 <compact-2.rst>`__
+   * - compact-2, trial 7
+     - 2c7394e
+     - GDS with SLVT spares in the pending-write store
+     - +23.4 at 833, +131.4 at 941 (flow)
+     - 0
+     - +10.1 (flow)
+     - 8
+     - 0
+     - 
+     - `compact-2 <compact-2.rst>`__
+   * - compact-2, trial 8
+     - 2c7394e
+     - route stage of trial 7, decap within reach of its buffer; not kept
+     - 
+     - 
+     - 
+     - 8
+     - 0
+     - 
+     - `compact-2 <compact-2.rst>`__
+   * - signoff-10
+     - 2c7394e
+     - whole ``make signoff`` of all four levels from a clean checkout, SIGNOFF PASS at each
+     - +129.7 at 941, +21.7 at 833; derivative +132.7 at 941, +24.7 at 833
+     - 0
+     - +8.1; +8.0
+     - 0; 8
+     - 0
+     - 11,226; 11,116
+     - `signoff-10 <signoff-10.rst>`__
 
 The records below give the cause and the fix of each, and those from route-3 on stand in files of
 their own.

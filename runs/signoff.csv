@@ -24,19 +24,38 @@ nma_compact,bench_dependent_issue_interval_cycles,1
 nma_compact,bench_encode_sectors_per_cycle,1
 nma_compact,bench_hit_latency_cycles,6
 nma_compact,bench_miss_latency_cycles,12
-nma_compact,cell_area_um2,10933.5
+nma_compact,cell_area_um2,11115.7
 nma_compact,core_area_um2,19811.1
 nma_compact,die_area_um2,21046.5
 nma_compact,excepted_endpoints,164
 nma_compact,exceptions,14
-nma_compact,hold_slack_ns,0.008986
+nma_compact,hold_slack_ns,0.007984
 nma_compact,max_delays_ns,0.941
 nma_compact,period_ns,0.941
-nma_compact,power_mw,103.791
-nma_compact,setup_slack_ns,0.041968
+nma_compact,power_mw,104.339
+nma_compact,setup_slack_ns,0.132745
 nma_compact,synth_cells,59705
 nma_compact,timed_endpoints,66606
-nma_compact,wire_length_um,572257
+nma_compact,wire_length_um,563318
+nma_compact_fast,bench_atomics_per_cycle,1
+nma_compact_fast,bench_decode_sectors_per_cycle,1
+nma_compact_fast,bench_dependent_issue_interval_cycles,1
+nma_compact_fast,bench_encode_sectors_per_cycle,1
+nma_compact_fast,bench_hit_latency_cycles,6
+nma_compact_fast,bench_miss_latency_cycles,12
+nma_compact_fast,cell_area_um2,11115.7
+nma_compact_fast,core_area_um2,19811.1
+nma_compact_fast,die_area_um2,21046.5
+nma_compact_fast,excepted_endpoints,164
+nma_compact_fast,exceptions,14
+nma_compact_fast,hold_slack_ns,0.007984
+nma_compact_fast,max_delays_ns,0.833
+nma_compact_fast,period_ns,0.833
+nma_compact_fast,power_mw,115.132
+nma_compact_fast,setup_slack_ns,0.024745
+nma_compact_fast,synth_cells,59705
+nma_compact_fast,timed_endpoints,66606
+nma_compact_fast,wire_length_um,563318
 nma_fast,bench_atomics_per_cycle,1
 nma_fast,bench_decode_sectors_per_cycle,1
 nma_fast,bench_dependent_issue_interval_cycles,1

@@ -4,39 +4,45 @@ Clementine-NMA is the near-memory atomic and ECC data path of one DDR5 subchanne
 memory-expansion controller, hardened in ASAP7. It keeps 64 lines open in its own SRAM, executes
 reads, writes and 16-byte integer and FP32 atomic operations on them at one per cycle, decodes the
 Reed-Solomon code of every fill sector and re-encodes every sector that it changes. The controller
-places four copies, one per subchannel. It ships at three levels: `nma` at 1.0625 GHz and `nma_fast`
-at 1.2 GHz on one layout, and the compact derivative `nma_compact` at 1.0625 GHz in a die 149.904 um
-wide, for controllers that place the four copies at a 150 um pitch.
+places four copies, one per subchannel. It ships at four levels: `nma` at 1.0625 GHz and `nma_fast`
+at 1.2 GHz on one layout, and the compact derivative `nma_compact` at 1.0625 GHz and
+`nma_compact_fast` at 1.2 GHz on another, in a die 149.904 um wide, for controllers that place the
+four copies at a 150 um pitch.
 
-![Routed layout, cells coloured by unit](runs/nma.png)
+![Routed layout of the compact derivative, cells coloured by unit](runs/nma_compact.png)
 
-The picture shows the patched layout of release 1.3, drawn by `make layout-picture
-PICTURE_DEF=build/eco/6_eco.def`: the standard cells coloured by unit, the nine SRAM macros (the
-kit's fakeregfile cells) along the north edge, the four slices of the register file region under the
-data macros, the clock trunk from the south-west corner to the register centre, the 98 spare cell
-clusters (magenta), the decap cells (dark blue), and the wires of the 22 nets that the release 1.3
-patch routed (green), around the spares it used in cluster 96 by the ring node in the south-west
-corner. A cell that synthesis left without a unit name takes the unit of the cells that it feeds,
-or else of its driver.
+The picture shows the compact derivative of release 1.5, drawn by `make compact-layout-picture`: the
+standard cells coloured by unit, the nine SRAM macros (the kit's fakeregfile cells) along the north
+edge, the four slices of the register file region under the data macros, the clock trunk from the
+south-west corner to the register centre, the 88 spare cell clusters (magenta) and the decap cells
+(dark blue) beside the clock buffers. A cell that synthesis left without a unit name takes the unit
+of the cells that it feeds, or else of its driver. The released layout of `nma` and `nma_fast` is
+`runs/nma.png`.
 
 ## Release
 
-Release 1.4 adds the compact derivative `nma_compact`: release 1.3's function at 941 ps in a die of
-149.904 x 140.400 um, at most 150.0 um wide, with base layers of its own, so that four copies stand on
-a 150 um pitch of the chip's bump lattice where the released die needs 200 um. Its floorplan was
-derived again for the narrower core (plan, section Compact derivative; run compact-1), and the one
-set of stage scripts serves both outlines, each level taking its choices from its own settings file
-in `flow/levels/`. `nma` and `nma_fast` keep release 1.3's patched layout, and `make base` still
-rebuilds release 1.2's base bit for bit from the generalized scripts. The derivative's picture is
-`runs/nma_compact.png`.
+Release 1.5 rebuilds the compact derivative's base layers with the 833 ps constraints, as the
+released layout is built, so that one layout is signed off as `nma_compact` at 941 ps and as the new
+level `nma_compact_fast` at 833 ps. The outline, every pin and `flow/pin_order.txt` stay exactly
+those of release 1.4's derivative, and its abstract equals release 1.4's in outline, pin shapes and
+layers (`make compact-abstract-compare`). Release 1.4's derivative, laid out at 941 ps alone, is
+withdrawn and stays buildable from tag `v1.4`. The derivative's trials, density limits, decap and
+slack by class are in run compact-2 and the plan, section Compact derivative at both grades. `nma`
+and `nma_fast` keep release 1.3's patched layout, and `make base` still rebuilds release 1.2's base
+bit for bit.
 
-On a clean checkout of 7c362e8 with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
-rebuilt release 1.2's base bit for bit, made the patched layout and the derivative with their
-hand-off views, passed every project check on both layouts and ended in SIGNOFF PASS for `nma`,
-`nma_fast` and `nma_compact`, renewing `runs/signoff.csv` (run signoff-9, 03:02 to 05:34 UTC on
-2026-12-22). Every figure of `nma` and `nma_fast` equals run signoff-8's. Release 1.4 is commit
-a0a9bc9, tagged `v1.4`. `signoff run` with `--release` passed every release bar for each level on it
-(run release-5, 05:35 to 07:03 UTC on 2026-12-22).
+On a clean checkout of 2c7394e with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`
+rebuilt release 1.2's base bit for bit, made the patched layout and signed off `nma` and `nma_fast`,
+then built the derivative with its views, passed every project check on both layouts and signed off
+`nma_compact` and `nma_compact_fast`: SIGNOFF PASS at all four levels, renewing `runs/signoff.csv`
+(run signoff-10, 19:57 UTC on 2026-12-22 to 00:25 UTC on 2026-12-23). Every figure of `nma` and `nma_fast` equals run signoff-9's.
+Release 1.5 is the commit that records run signoff-10, tagged `v1.5`. The release runs (`signoff run --release`) of
+the four levels on it are not yet run.
+
+Release 1.4 (commit a0a9bc9, tag `v1.4`, runs compact-1, signoff-9 and release-5) added the compact
+derivative at 941 ps in a die of 149.904 x 140.400 um, at most 150.0 um wide, so that four copies
+stand on a 150 um pitch of the chip's bump lattice where the released die needs 200 um, and took
+every floorplan choice into a settings file per level in `flow/levels/`.
 
 Release 1.3 (commit 43a7458, tag `v1.3`, runs eco-1, signoff-8 and release-4) cleared the error
 counters CORRECTED and UNCORRECTABLE on read, as a metal-only change on release 1.2's base layers:
@@ -49,41 +55,40 @@ fdd5a16, tag `v1.0`) shipped `nma` alone. The records are in `runs/`.
 
 ## Targets and results
 
-The figures come from run signoff-9 and its project checks: the patched layout of release 1.3 for
-`nma` and `nma_fast`, and the derivative's own layout for `nma_compact`. The loop figures come from
-`make path-classes` on the same layouts (runs eco-1 and compact-1), and the inside times from the
-views check. Figures that rest on the
-SRAM macros are estimates, because the kit gives them typical timing and no layout. Slack and power
-are at each level's own period.
+The figures come from run signoff-10 and its project checks: the patched layout of release 1.3 for
+`nma` and `nma_fast`, and the derivative's own layout for `nma_compact` and `nma_compact_fast`. The
+loop figures come from `make path-classes` on the same layouts (runs eco-1 and compact-2), and the
+inside times from the views check. Figures that rest on the SRAM macros are estimates, because the
+kit gives them typical timing and no layout. Slack and power are at each level's own period.
 
-| Target | Limit | `nma`, 941 ps | `nma_fast`, 833 ps | `nma_compact`, 941 ps |
-|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 0 ps | +129.7 ps in `func` (`rsp_ready` into the response queue count), +659.8 ps in `shift`, TNS 0 | +21.7 ps in `func` (the same path), +551.8 ps in `shift`, TNS 0 | +42.0 ps in `func`, +711.3 ps in `shift`, TNS 0 |
-| hold at FF, 10 ps uncertainty | 0 ps, and 6 ps for the top level's flat timing | +8.1 ps in both modes | +8.1 ps in both modes | +9.0 ps in both modes |
-| single-cycle loop into the operand registers, routed, the flow's extraction (`make path-classes`) | one cycle | +154.7 ps | +46.7 ps | +75.8 ps |
-| patched paths (`make eco-endpoints`, the flow's extraction) | setup and hold met | counter flops +169.9 ps, through the spares +273.7 ps, hold +29.3 ps | counter flops +61.9 ps, through the spares +165.7 ps, hold +29.3 ps | synthesized from the patched RTL, no patch |
-| clock insertion delay at SS | 350 ps | 271.8 ps by sign-off's extraction, 309.8 ps by `scripts/clock_report.tcl` (late, derated) | the same | 272.6 ps by sign-off, 306.4 ps by `scripts/clock_report.tcl` |
-| clock skew at SS | 80 ps | 26.4 ps by sign-off, 35.5 ps by `scripts/clock_report.tcl` | the same | 22.3 ps by sign-off, 27.4 ps by `scripts/clock_report.tcl` |
-| west ports `req_`, `rsp_` | 380 ps outside | met; `rsp_ready` uses 405.4 of 531 ps inside in the timing model | met; 405.4 of 423 ps | met; `rsp_ready` uses 433.1 of 531 ps inside in the timing model |
-| east ports `mrq_`, `rdd_`, `wrd_` | 470 ps outside | met; `mrq_addr[22]` uses 291.1 of 441 ps inside | met; 291.1 of 333 ps | met; `mrq_addr[23]` uses 344.3 of 441 ps inside |
-| ring ports | 2.25 ns outside | met, 189.0 ps of 2,720 ps inside | the same | met, 193.7 ps of 2,720 ps inside |
-| modes | `func`, `shift` at 100 MHz, 16 chains | both timed; the 16 chains of release 1.2 shift intact on the patched netlist (`make scan-shift`) | the same | both timed; 16 chains shift intact (`make compact-checks`) |
-| outline | 1.2:1 at 53%, frozen; the derivative at most 150.0 x 140.4 um | core 163.296 x 136.080 um, die 167.616 x 140.400 um | the same | core 145.584 x 136.080 um, die 149.904 x 140.400 um, 21,046.5 um2 |
-| utilization | the level's own window | cells, taps, spares and macros 61.2% of the core, free rows 60.7% | the same | 64.4% of the core and 65.5% of the free rows at placement (limit 72%), 67.1% and 69.3% routed, 75.7% of the free rows with the decap |
-| metal-only change | base layers, pins, pin order and outline kept; M1, M8, M9, V7, V8 held | frozen check PASS: 0 cells added, removed, resized or moved, 23 nets rerouted; masks changed V1 to V5 and M2 to M6 (`make eco-masks`) | the same | new base layers |
-| spares | in the base layers, within 15 um of every cell and 20 um of every register | 1,463 of 1,470 left after the patch | the same | 1,335 of 1,335, SLVT gates in the execute pipeline, decoder, encoder and open-line table |
-| layers | signals M1 to M7 | signals on M2 to M7, M1 only for the vias on cell pins, M8 and M9 grid only | the same | the same |
-| SLVT share | 35% | 17.2%, the spares included | the same | 12.0%, the spares included |
-| static IR drop, each rail | 2% | VDD 1.36% (9.5 mV), VSS 1.26% (8.8 mV) at 104.8 mW | VDD 1.49% (10.5 mV), VSS 1.38% (9.7 mV) at 115.7 mW | VDD 1.57% (11.0 mV), VSS 1.29% (9.0 mV) at 103.8 mW, from its own bump sources |
-| power on the workload (TT) | none | 104.8 mW, of which 72.4 mW are the macros' stated figures | 115.7 mW, of which 79.1 mW are the macros' stated figures | 103.8 mW, of which 72.4 mW are the macros' |
-| decode, encode, atomics per cycle | 1.0 each | 1.000, 1.000, 1.000 | the same | the same |
-| uncontended hit latency | 7 cycles | 6 cycles | the same | the same |
-| dependent integer atomics to one word | every cycle | 1 cycle apart | the same | the same |
-| register file storage flop to operand register | 60 um | 37.7 um | the same | 36.5 um |
-| cells | about 50,000 planned, 100,000 in the locked limits | 59,705 synthesized from the patched RTL (15,919 registers); the layout is release 1.2's: 74,293 placed with the tree and 1,672 hold buffers, besides 2,650 taps, 1,470 spares and 5,318 decap | the same | 59,705 synthesized from the patched RTL; 72,871 placed with the tree, the 1,335 spares and 1,991 hold buffers, besides 2,239 taps and 5,158 decap |
-| global routing before detailed routing | no overflow | 0 tracks over the adjusted capacity, in the flow and in the patch's incremental route | the same | 11 tracks over the capacity less the 25% adjustment, one in each of 11 gcells, with free tracks beside each (the level allows 16) |
-| DRC, LVS, routing | no violation | 0 router violations, DRC clean beyond the stock markers, LVS pass | the same | the same |
-| coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 100%, branches 99.8%, 29 of 30 and 20 of 20 | the same (the function checks ran again) | the same |
+| Target | Limit | `nma`, 941 ps | `nma_fast`, 833 ps | `nma_compact`, 941 ps | `nma_compact_fast`, 833 ps |
+|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 0 ps | +129.7 ps in `func` (`rsp_ready` into the response queue count), +659.8 ps in `shift`, TNS 0 | +21.7 ps in `func` (the same path), +551.8 ps in `shift`, TNS 0 | +132.7 ps in `func` (`rsp_ready` into the response queue count), +745.1 ps in `shift`, TNS 0 | +24.7 ps in `func` (rsp_ready into u_rsp.queue_count[2]$_DFF_P_/D), +637.1 ps in `shift`, TNS 0 |
+| hold at FF, 10 ps uncertainty | 0 ps, and 6 ps for the top level's flat timing | +8.1 ps in both modes | +8.1 ps in both modes | +8.0 ps in both modes | +8.0 ps in both modes |
+| single-cycle loop into the operand registers, routed, the flow's extraction (`make path-classes`) | one cycle | +154.7 ps | +46.7 ps | +155.9 ps | +47.9 ps |
+| patched paths (`make eco-endpoints`, the flow's extraction) | setup and hold met | counter flops +169.9 ps, through the spares +273.7 ps, hold +29.3 ps | counter flops +61.9 ps, through the spares +165.7 ps, hold +29.3 ps | synthesized from the patched RTL, no patch | the same |
+| clock insertion delay at SS | 350 ps | 271.8 ps by sign-off's extraction, 309.8 ps by `scripts/clock_report.tcl` (late, derated) | the same | 274.3 ps by sign-off, 313.4 ps by `scripts/clock_report.tcl` | the same |
+| clock skew at SS | 80 ps | 26.4 ps by sign-off, 35.5 ps by `scripts/clock_report.tcl` | the same | 31.8 ps by sign-off, 30.8 ps by `scripts/clock_report.tcl` | the same |
+| west ports `req_`, `rsp_` | 380 ps outside | met; `rsp_ready` uses 405.4 of 531 ps inside in the timing model | met; 405.4 of 423 ps | met; `rsp_ready` uses 401.7 of 531 ps inside in the timing model | met; 401.7 of 423 ps |
+| east ports `mrq_`, `rdd_`, `wrd_` | 470 ps outside | met; `mrq_addr[22]` uses 291.1 of 441 ps inside | met; 291.1 of 333 ps | met; `mrq_addr[7]` uses 263.3 of 441 ps inside | met; 263.3 of 333 ps |
+| ring ports | 2.25 ns outside | met, 189.0 ps of 2,720 ps inside | the same | met, 194.6 ps of 2,720 ps inside | the same |
+| modes | `func`, `shift` at 100 MHz, 16 chains | both timed; the 16 chains of release 1.2 shift intact on the patched netlist (`make scan-shift`) | the same | both timed; 16 chains shift intact (`make compact-checks`) | the same |
+| outline | 1.2:1 at 53%, frozen; the derivative 149.904 x 140.400 um, 21,046 to 21,047 um2 | core 163.296 x 136.080 um, die 167.616 x 140.400 um | the same | core 145.584 x 136.080 um, die 149.904 x 140.400 um, 21,046.5 um2; abstract equal to release 1.4's in outline, 1,340 pins, shapes and layers | the same |
+| utilization | the level's own window | cells, taps, spares and macros 61.2% of the core, free rows 60.7% | the same | 65.0% of the core and 66.3% of the free rows at placement (limit 72%), 68.0% and 70.4% routed (limit 76%), 77.7% of the free rows with the decap (limit 84%) | the same |
+| metal-only change | base layers, pins, pin order and outline kept; M1, M8, M9, V7, V8 held | frozen check PASS: 0 cells added, removed, resized or moved, 23 nets rerouted; masks changed V1 to V5 and M2 to M6 (`make eco-masks`) | the same | new base layers | the same |
+| spares | in the base layers, within 15 um of every cell and 20 um of every register | 1,463 of 1,470 left after the patch | the same | 1,320 of 1,320 in 88 clusters, SLVT gates in the execute pipeline, decoder, encoder, open-line table and pending-write store; a one-gate fix fits every class at 941 ps | fits the scan, port input, west output, SRAM read and loop classes at 833 ps |
+| layers | signals M1 to M7 | signals on M2 to M7, M1 only for the vias on cell pins, M8 and M9 grid only | the same | the same | the same |
+| SLVT share | 35% | 17.2%, the spares included | the same | 15.4%, the spares included | the same |
+| static IR drop, each rail | 2% | VDD 1.36% (9.5 mV), VSS 1.26% (8.8 mV) at 104.8 mW | VDD 1.49% (10.5 mV), VSS 1.38% (9.7 mV) at 115.7 mW | VDD 1.58% (11.0 mV), VSS 1.29% (9.0 mV) at 104.3 mW, from its own bump sources | VDD 1.74% (12.1 mV), VSS 1.42% (9.9 mV) at 115.1 mW, from its own bump sources |
+| power on the workload (TT) | none | 104.8 mW, of which 72.4 mW are the macros' stated figures | 115.7 mW, of which 79.1 mW are the macros' stated figures | 104.3 mW, of which 72.4 mW are the macros' | 115.1 mW, of which 79.1 mW are the macros' |
+| decode, encode, atomics per cycle | 1.0 each | 1.000, 1.000, 1.000 | the same | the same | the same |
+| uncontended hit latency | 7 cycles | 6 cycles | the same | the same | the same |
+| dependent integer atomics to one word | every cycle | 1 cycle apart | the same | the same | the same |
+| register file storage flop to operand register | 60 um | 37.7 um | the same | 38.8 um | the same |
+| cells | about 50,000 planned, 100,000 in the locked limits | 59,705 synthesized from the patched RTL (15,919 registers); the layout is release 1.2's: 74,293 placed with the tree and 1,672 hold buffers, besides 2,650 taps, 1,470 spares and 5,318 decap | the same | 59,705 synthesized from the patched RTL; 74,291 placed by sign-off's count, with the tree, the 1,320 spares, the hold buffers and the taps, besides 7,110 decap | the same |
+| global routing before detailed routing | no overflow | 0 tracks over the adjusted capacity, in the flow and in the patch's incremental route | the same | 8 tracks over the capacity less the 25% adjustment, one in each of 8 gcells, with free tracks beside each (the level allows 8; first route 14) | the same |
+| DRC, LVS, routing | no violation | 0 router violations, DRC clean beyond the stock markers, LVS pass | the same | the same | the same |
+| coverage, mutants | 90%, 26 of 30 and 14 of 20 | lines 100%, branches 99.8%, 29 of 30 and 20 of 20 | the same (the function checks ran again) | the same | the same |
 
 The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, constraints of each grade per
 mode and corner, and pin order) of the patched layout are built by `make eco-handoff`, and those of
@@ -93,30 +98,35 @@ run compares the committed views of its level with the ones just built. The mode
 arcs carry no OCV derate, so the top level applies 1.05 late and 0.95 early to the block's delays,
 as the integration notes give, for either die.
 
-Closed in release 1.4:
-- the compact derivative, signed off at 941 ps in a die of 149.904 x 140.400 um with its own floorplan,
-  grid, bump sources, clock tree, scan chains, spares, decap and routing,
-- every floorplan choice in a settings file per level, with a build folder, bump sources, used-spares
-  list, check limits and views folder per level, and `make base` still equal to release 1.2's build,
-- the project's own free-row density figure, its limit set before placement, and the floorplan
-  trials judged at placement and global route (run compact-1),
-- the decap sized by the clock tree's local charge, and the derivative's spare threshold voltages
-  chosen from its routed slack by class, with the slack that a one-gate fix needs,
-- the bump phase of both dies in the integration notes,
-- CI's flow through placement on the derivative at 941 ps in its own outline, with the early
-  sign-off of all three levels.
+Closed in release 1.5:
+- the derivative's one layout, built with the 833 ps constraints and signed off at 941 ps
+  (`nma_compact`) and 833 ps (`nma_compact_fast`), in release 1.4's outline, pins and pin order,
+  with one abstract and one pair of timing models for both grades in `views/nma_compact/`,
+- the abstract compared with release 1.4's for outline, pin shapes and layers (1,340 pins, no
+  difference), and release 1.4's derivative withdrawn,
+- the free-row density judged at placement and routed, with limits and a decap budget set in the
+  plan before the trials (run compact-2),
+- the port paths repaired with 12 ps of setup margin for the timing model, and the views check at
+  both periods on every routed trial,
+- room for a one-gate fix in every class at 941 ps, with SLVT spares also in the pending-write store,
+- `make signoff` signing off the released levels before and apart from the derivative,
+- CI placing the derivative with the 833 ps constraints, with the early sign-off of all four levels.
 
 Open points:
-- The derivative's repaired global route leaves 11 tracks over the capacity less the flow's 25%
-  adjustment, one in each of 11 gcells, most at macro pin edges. The router reported free tracks
-  beside each, its settings allow up to 16, and its detailed route ended with no violation, but it
-  does not meet the rule of no overflow before detailed routing that the released layout keeps.
-- The derivative's decap reaches its share of the local charge at 978 of its 1,433 clock buffers;
-  the others have only what the free sites within two rows and 4 um hold. No dynamic drop analysis
+- The derivative's repaired global route leaves 8 tracks over the capacity less the flow's 25%
+  adjustment, one in each of 8 gcells: four in the logic, two over the request-metadata macro beside
+  its pin edge and two at the clock pins of a 128x64 macro. The router reported free tracks beside
+  each and the detailed route ended with no violation, but three trials against the causes (run
+  compact-2) did not reach the rule of no overflow that the released layout keeps. The level's
+  allowance is that remainder, 8 tracks.
+- The derivative's decap reaches its share of the local charge at 1,228 of its 1,536 clock buffers.
+  The others stand where the free sites lie in gaps too narrow for a decap cell, or where the fill
+  from a gap's west end put the cells beyond their reach (run compact-2). No dynamic drop analysis
   was run for either die.
-- Closed at 941 ps alone, most classes of the derivative's core-clock logic have less slack on their
-  worst paths than a one-gate fix adds, so such a fix is metal-only there only on a path with slack
-  of its own (integration notes, Compact derivative).
+- At 833 ps, the derivative's core classes other than the loop keep 23 to 40 ps on their worst
+  paths, less than a one-gate fix takes, so at `nma_compact_fast` such a fix is metal-only only on a
+  path with slack of its own, as for `nma_fast`.
+- The release runs (`signoff run --release`) of release 1.5 are not yet run.
 - The frozen check of release 1.3 files every new V1 via on a cell pin under M1, so the 21 nets that
   got one are excepted by name, with the reason in `signoff/patched.toml`. On those nets `make
   eco-m1` and `make eco-masks` stand in, and each was seen to fail on a bad input. The router also
@@ -151,7 +161,7 @@ Open points:
 | `constraints/` | the constraints of the `func` and `shift` modes, with those of the 1.2 GHz grade (`*_fast.sdc`) |
 | `flow/` | the layout stages, from floorplan to GDS and the hand-off views; each level's settings in `flow/levels/` |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of the three levels, their shared part, the locked limits and each layout's bump feed points |
+| `signoff/` | the sign-off configurations of the four levels, their shared part, the locked limits and each layout's bump feed points |
 | `doc/` | the plan, the interface specification, the design review, the protocol models and the integration notes |
 | `runs/` | the table and records of the layout and sign-off runs |
 | `eco/` | release 1.3: the patches of the RTL and the testbench, the ECO stage, its make steps, the patched design description and the base's checksums |
@@ -166,23 +176,26 @@ jobs with 6 GiB of address space per process, from `signoff/nma_ci.toml`, which 
 directed benches because each adds two builds of the whole design to those checks. CI runs the
 directed benches in the project's simulator instead (`make eco-bench-east eco-bench-age`), and every
 whole sign-off runs them as extra benches. CI then synthesizes the patched RTL and places the compact
-derivative at 941 ps in its own outline (`make compact-place`), with the floorplan, register file
+derivative with the 833 ps constraints in its own outline (`make compact-place`), with the floorplan, register file
 distance, SLVT and spare checks on the placed design and the equivalence check of the placed netlist
 against the patched RTL. It rebuilds release 1.2's base (`make base`) and runs the early sign-off of
 each level on its placement (`make early`). Last it patches the base (`make eco-layout`) and runs
 the spare check, the M1 check and the equivalence check of the patched netlist.
 
 `make signoff` rebuilds everything from a clean checkout: the base, the patched layout and its
-hand-off views, the derivative's layout and views, the project's own checks on both layouts
-(`make own-checks` and `make compact-checks`) and then the whole sign-off of the three levels,
-`signoff/nma.toml`, `signoff/nma_fast.toml` and `signoff/nma_compact.toml`. With
+hand-off views, the project's own checks on it (`make own-checks`) and the whole sign-off of
+`signoff/nma.toml` and `signoff/nma_fast.toml`; then the derivative's layout and views, its own
+checks (`make compact-checks`, with the abstract compared with release 1.4's) and the whole sign-off
+of `signoff/nma_compact.toml` and `signoff/nma_compact_fast.toml`. A failing part of the derivative
+never stops the released levels, and the target fails at its end if any part failed. With
 `SIGNOFF_FLAGS=--record` it renews `runs/signoff.csv`. The steps of release 1.3 stand in `eco/eco.mk`:
 `eco-sources` (the patched sources), `eco-synth`, `eco-layout`, `eco-gds`, `eco-handoff` and
 `eco-views`, `eco-spares`, `eco-m1` and `eco-masks` with their bad inputs (`eco-m1-faults`,
 `eco-masks-faults`), `eco-endpoints` (the counter flops and the spares' paths at both grades on both
 layouts) and `eco-equiv`. The derivative's steps stand in `flow/levels/nma_compact.mk`: each flow
 stage and report with the prefix `compact-` (`compact-place`, `compact-gds`, `compact-path-classes`,
-`compact-spare-trial` and so on), `compact-handoff`, `compact-views` and `compact-checks`.
+`compact-spare-trial` and so on), `compact-handoff`, `compact-views`, `compact-checks` and
+`compact-abstract-compare` with its bad inputs (`compact-abstract-compare-faults`).
 `make handoff` builds the views of release 1.2's own layout. `make model` runs the
 protocol models, `make units` the unit benches, `make lane-proof` the module proof of the lane
 mutant, `make path-classes` gives the slack of each class of path, `make loop-paths` the single-cycle
