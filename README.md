@@ -127,6 +127,11 @@ Open points:
   paths, less than a one-gate fix takes, so at `nma_compact_fast` such a fix is metal-only only on a
   path with slack of its own, as for `nma_fast`.
 - The release runs (`signoff run --release`) of release 1.5 are not yet run.
+- `make ci` took 25 min 41 s from a clean clone of cfc7b61 with an empty environment (`.ci/run`,
+  exit 0, `ci: 15 passed, 0 failed`, 00:28 to 00:54 UTC on 2026-12-23), over the 20-minute aim.
+  Release 1.4's took 15 min 14 s; this one adds the early sign-off of `nma_compact_fast`, and the
+  machine ran slower that day (the sign-off of `nma` took 69 minutes in signoff-10 against 50 in
+  signoff-9). The four early sign-off runs run one after another and could run side by side.
 - The frozen check of release 1.3 files every new V1 via on a cell pin under M1, so the 21 nets that
   got one are excepted by name, with the reason in `signoff/patched.toml`. On those nets `make
   eco-m1` and `make eco-masks` stand in, and each was seen to fail on a bad input. The router also
