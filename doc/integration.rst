@@ -298,9 +298,9 @@ Resets
 ------
 
 Each reset pin is asynchronous, active low, and enters a two-flop synchronizer on its own clock. The
-core is in reset while ``rst_n`` is low and for two edges of ``clk`` after it rises, and the ring node
-likewise with ``ring_rst_n`` and ``ring_clk``. At power-up both resets are held low with both clocks
-running. Either may be released first, and either may later be asserted alone.
+edges at which each domain is in reset are given in Clementine-NMA interface, section Resets. At
+power-up both resets are held low with both clocks running for at least four cycles of
+``ring_clk``, and either may then be released first. Either may later be asserted alone.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +314,8 @@ running. Either may be released first, and either may later be asserted alone.
        that cycle.
      - Unchanged.
    * - ``rsp_valid``
-     - Low. A request accepted before the reset gets no response unless its response has already
-       transferred.
+     - Low. A request accepted before the core enters reset gets no response unless its response
+       has already transferred.
      - Unchanged.
    * - ``mrq_valid``, ``mrq_up``
      - Low. ``mrq_up`` rises two edges after ``req_ready``.

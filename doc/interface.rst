@@ -11,7 +11,8 @@ Ports
 
 Every port is timed on ``clk`` except the ring ports, which are timed on ``ring_clk``. Every input
 goes into a flop at its edge, and every output comes from a flop. The one exception is
-``rsp_ready``, which drives the load enable of the response output register.
+``rsp_ready``, which drives the load enable of the response output register. The response register
+also loads while ``rsp_valid`` is low, so ``rsp_valid`` can rise while ``rsp_ready`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,8 @@ goes into a flop at its edge, and every output comes from a flop. The one except
    * - ``req_valid``, ``req_ready``
      - in, out
      - 1, 1
-     - request handshake; a request transfers at a rising edge of ``clk`` with both high
+     - request handshake; a request transfers at a rising edge of ``clk`` with both high, and
+       until it transfers, ``req_valid`` may fall and the request may change
    * - ``req_addr``
      - in
      - 30
@@ -269,10 +271,11 @@ Performance
 ~~~~~~~~~~~
 
 A request that hits an open line with nothing ahead of it is answered six cycles after it
-transfers (the limit is seven). The block accepts one request per cycle. On open-line hits it
+transfers (the limit is seven). On open-line hits the block accepts one request per cycle and
 completes one 16-byte atomic operation per cycle, and dependent 32-bit integer atomic operations to
-one word are accepted and executed on consecutive cycles. Fill sectors are decoded at one per cycle,
-and changed sectors are encoded and sent at one per cycle.
+one word are accepted and executed on consecutive cycles. A request released by a fill takes one of
+those cycles ahead of new requests, so a burst of misses is accepted more slowly. Fill sectors are
+decoded at one per cycle, and changed sectors are encoded and sent at one per cycle.
 
 A request that misses, or that parks behind a fill, takes effect only after both sectors of its line
 have transferred on ``rdd_``. With nothing else in its way, the first request waiting on the line is
@@ -322,12 +325,13 @@ when the line is evicted, and a later fetch decodes the sector afresh.
 DRAM scheduler links
 --------------------
 
-The block sends a line fetch on ``mrq_`` for a request that misses. ``mrq_id`` names the open-line
-entry (0 to 63) that the fill must carry back on ``rdd_id``. A miss takes a free entry if there is
-one, and otherwise the least recently used open line that has no request waiting, parked or in the
-pipeline. A line that is evicted is simply dropped, since every change was already sent on ``wrd_``. The scheduler answers every fetch with
-both sectors of the line, in either order and not necessarily on consecutive cycles, and with the data
-of every ``wrd_`` sector of that line that the block sent before the fetch.
+The block sends a line fetch on ``mrq_`` for every request that misses, whatever its opcode.
+``mrq_id`` names the open-line entry (0 to 63) that the fill must carry back on ``rdd_id``. A miss
+takes a free entry if there is one, and otherwise the least recently used open line that has no
+request waiting, parked or in the pipeline. A line that is evicted is simply dropped, since every
+change was already sent on ``wrd_``. The scheduler answers every fetch with both sectors of the
+line, in either order and not necessarily on consecutive cycles, and with the data of every ``wrd_``
+sector of that line that the block sent before the fetch.
 
 Both links run on credits. The block holds no credit after a core reset. The scheduler grants each
 credit by holding ``mrq_credit`` or ``wrd_credit`` high for one cycle, and grants at most 16 of each
@@ -342,18 +346,20 @@ those that arrive while ``mrq_up`` is low. It keeps its credits and grants them 
 Resets
 ------
 
-``rst_n`` is synchronized to ``clk`` by two flops. The core is in reset while ``rst_n`` is low and for
-two edges of ``clk`` after it rises. The first edge at which the core is in reset clears the open-line
+``rst_n`` is synchronized to ``clk`` by two flops. The core is in reset at a rising edge of ``clk``
+when ``rst_n`` was low at the edge two before it, so it enters reset at the third edge at which
+``rst_n`` is low, stays in reset for two edges after ``rst_n`` rises, and does not see a low pulse
+that spans no edge of ``clk``. The first edge at which the core is in reset clears the open-line
 table, the request slots, the queues, the pipeline, the credit counters and the registers. While in
 reset, ``req_ready``, ``rsp_valid``, ``mrq_valid`` and ``mrq_up`` are low and ``rdd_``, ``mrq_credit``
 and ``wrd_credit`` are ignored. The requests in the last three pipeline stages finish their ``wrd_``
 transfers, so ``wrd_valid`` can be high for up to three cycles after the core enters reset. Every
 WRITE or atomic operation whose response has transferred is therefore sent on ``wrd_``. Other
-requests accepted before the reset get no response and may or may not have been sent. ``req_ready``
-rises at the first edge after the core leaves reset, and a request can transfer in that cycle.
-``mrq_up`` rises two edges later than that, so that it never rises while a drained write is still
-leaving on ``wrd_``, even after a reset of a single cycle. The ``rdd_`` input takes no sector while
-``mrq_up`` is low.
+requests accepted before the core enters reset get no response and may or may not have been sent.
+``req_ready`` rises at the first edge after the core leaves reset, and a request can transfer in
+that cycle. ``mrq_up`` rises two edges later than that, so that it never rises while a drained write
+is still leaving on ``wrd_``, even after a reset of a single cycle. The ``rdd_`` input takes no
+sector while ``mrq_up`` is low.
 
 ``ring_rst_n`` is synchronized to ``ring_clk`` the same way. A ring reset clears the ring node and
 its half of the register access. The core goes on running, and the registers keep their values,
@@ -391,14 +397,16 @@ consecutive cycles with ``ring_in_valid`` high on both, the header and then the 
      - address
      - register address
 
-A request whose hop count is nonzero leaves with the hop count less one. A request whose hop count is
-zero is for this node: the node takes both beats off the ring, performs the access, and later sends a
-response packet with the response bit set, the error bit as the access gave it, the other header
-fields as in the request, and the read data, or for a write the written data, as the data beat.
-Responses pass unchanged. The ring master has one request outstanding at a time.
+A request whose hop count is nonzero leaves with the hop count less one. A request whose hop count
+is zero is for this node: the node takes both beats off the ring, performs the access, and sends a
+response packet whose header leaves at most seven ``ring_clk`` edges after the request's data beat
+arrives. The response has the response bit set, the error bit as the access gave it, the other
+header fields as in the request, and the read data, or for a write the written data, as the data
+beat. Responses pass unchanged. The ring master has one request outstanding at a time.
 
 The registers are on ``clk`` and are reset by the core reset only. While the core is in reset, an
-access completes at once with the error bit set and changes nothing.
+access completes at once with the error bit set and changes nothing. An access that the core side
+takes after a core reset has ended is performed then, on the values after the reset.
 
 .. list-table::
    :header-rows: 1
@@ -436,12 +444,15 @@ access completes at once with the error bit set and changes nothing.
      - reads as zero, ignores a write, and answers with the error bit set
 
 An access crosses from ``ring_clk`` to ``clk`` by a request and acknowledge handshake. The core side
-takes the access at the first rising edge of ``clk`` at which it sees the synchronized request with no
-access in progress. The next rising edge, called the access edge below, captures the register value
-for the response and performs a write. A read of a counter clears it at the access edge, so the count
-returned and the count cleared are the same value. A fill sector that is corrected or poisoned counts
-at the fourth rising edge of ``clk`` after it transfers on ``rdd_``, called its event edge. Release 1.2
-and earlier leave a counter unchanged on a read.
+takes the access at the first rising edge of ``clk`` at which it sees the synchronized request with
+no access in progress. The next rising edge, called the access edge below, captures the register
+value for the response and performs a write. A write of CTRL or POLICY takes effect at its access
+edge. A request accepted after the write's response sees the new value, one in flight at that edge
+sees the old or the new, and a request of a line never sees an older value than an earlier request
+of that line. A read of a counter clears it at the access edge, so the count returned and the count
+cleared are the same value. A fill sector that is corrected or poisoned counts at the fourth rising
+edge of ``clk`` after it transfers on ``rdd_``, called its event edge. Release 1.2 and earlier leave
+a counter unchanged on a read.
 
 Outcomes at one counter
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,9 +480,14 @@ Outcomes at one counter
      - error bit set, data beat zero for a read
      - unchanged by the access
    * - core reset during a read
-     - error bit set and a data beat of zero if the core is in reset at the access edge or before
-       it, else the count before the access edge
+     - error bit set and a data beat of zero if the core side meets the reset when it would take
+       the read or at its access edge, else the count before the access edge, counted from the
+       reset when the core side takes the read after the reset has ended
      - 0, cleared by the reset
+   * - core reset during a write
+     - error bit set if the core side meets the reset when it would take the write or at its access
+       edge, else the written data
+     - the written value if the core side took the write after the reset had ended, else 0
    * - ring reset during a read
      - none, the ring master sends the read again
      - as for a read if the node has already passed the read to the core side, which completes it,

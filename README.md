@@ -146,6 +146,16 @@ Open points:
 - For a ring reset during a read, the bench checks the case where the ring node has already passed
   the read to the core side, as it does at this node's timing. The other order is specified but not
   produced.
+- The interface states when each reset takes effect, a ring access that the core side takes after a
+  core reset has ended, the row for a core reset during a counter write, the ring response bound of
+  seven `ring_clk` edges, when a CTRL or POLICY write takes effect, a fetch for every miss whatever
+  its opcode, the acceptance rate behind fills and a request that changes before it transfers. Each
+  was checked against the RTL by reading. No bench run was added for them, and which of them the
+  existing benches check was not traced.
+- The integration notes ask for both resets low for at least four `ring_clk` cycles at power-up.
+  The top-level testbench releases `rst_n` after ten `clk` cycles (9.4 ns at 941 ps), and no bench
+  starts the ring node from a power-up state other than the simulator's initial values, so that
+  limit and the fault of a shorter reset are stated but not tested.
 - Read port 2 of the register file feeds only the data SRAM's write port, not the operand registers,
   which departs from the register file requirement (plan, Register file; DR-22).
 - Only `LANES` = 4 is built. Other values elaborate but are not a working design.
